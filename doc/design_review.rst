@@ -1,0 +1,159 @@
+Epinal-ABD design review
+========================
+
+Before design work the architecture plan was reviewed against the
+requirements. Each finding below is a fault shown with a concrete failing
+case. Findings O1 to O5 concern ordinary operation, L1 to L5 limits, errors
+and mode changes, and B1 to B4 area, timing and routing budgets. R1 to R3 came
+from a second review of the plan after the specification was written. Every
+fix is now part of the Epinal-ABD specification and interface description.
+
+A finding is serious when it loses or corrupts results in service or breaks
+sign-off, and minor otherwise. Tests are named by the testbench run
+(``test=NAME``). Flow runs are kept in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - O1
+     - Windows closed at every slot boundary overlap. A burst at delay 5 in
+       slot n is reported twice, at delay 161 in the window of slots n-1 and
+       n and at delay 5 in the window of slots n and n+1.
+     - serious
+     - Windows are pairs of consecutive slots that do not overlap, with one
+       end-of-window word for each window.
+     - ``test=delays``, ``test=workload``
+   * - O2
+     - Candidates taken in sector order starve sectors 1 and 2 under a limit
+       below 12. At limit 4 with four weak peaks in sector 0, a strong burst
+       in sector 2 is dropped in every window.
+     - serious
+     - Candidates of the window are ranked by peak-to-floor ratio across the
+       sectors (ties by sector, then hypothesis) before the limit applies.
+     - ``test=ranking``
+   * - O3
+     - At 12 lanes the last pass computes delays up to 227, so a path at
+       hypothesis 441 becomes a candidate at 12 lanes and not at 10.
+     - minor
+     - Delays beyond 219 are discarded before the floor and the peak test.
+     - ``test=delays``
+   * - O4
+     - Two register writes (threshold, then limit) cross separately, and a
+       window that closes between them uses a mixed configuration.
+     - minor
+     - Shadow registers and a commit send the whole set in one transfer,
+       adopted at the next window close. ``COMMIT_PENDING`` shows a commit
+       in flight.
+     - ``test=config``
+   * - O5
+     - A write that stalls only one branch shifts that branch against the
+       other, and their sum is wrong.
+     - minor
+     - A write to either SRAM of a sector stalls the reads of both.
+     - ``test=stall``
+   * - L1
+     - Result backpressure held for 1 ms lets later slots overwrite a window
+       still in process, so the remaining candidates are correlated on new
+       samples. An overrun word finds no room in a full queue.
+     - serious
+     - The sequencer drops the remaining candidates once a present path has
+       written 480 words since the window base and sets ``TRUNCATED``.
+       Overrun end-of-window words are counted and sent in window order.
+     - ``test=backpressure``
+   * - L2
+     - A window that waits for every path never closes when one path falls
+       silent, and a lost ``s_axis_tlast`` puts one branch a slot out of
+       step.
+     - serious
+     - The window also closes 32 samples after a path completed its pair.
+       Paths without an accepted pair are flagged missing, their sector is
+       skipped, and the path hunts for the next marked slot.
+     - ``test=malformed``
+   * - L3
+     - After ``rst_n`` alone the core returns to a zero configuration while
+       the registers keep theirs, and nothing sends it again. A color code
+       written before the reset fails every burst.
+     - serious
+     - The register block sends its transfer register again when the
+       synchronized ``core_running`` level rises.
+     - ``test=resets``
+   * - L4
+     - The first window after reset reaches into words not written since
+       reset (random at power-up, unknown in a four-state simulation).
+     - serious
+     - Windows start only at marked slots received since reset, so a window
+       holds only words written since reset.
+     - ``test=resets``, four-state reset simulation, netlist runs from
+       random start states
+   * - L5
+     - An asynchronous reset of the sending side changes held data while
+       the other side copies it.
+     - minor
+     - Only the request and acknowledge levels take the asynchronous reset.
+       The transfer registers load only while both levels are low.
+     - ``test=reset_lengths``
+   * - B1
+     - SRAM input hold at the slow corner is 1.05 ns on ``A_DIN`` and
+       ``A_BM``, not 0.85 ns. Repair sized from 0.85 ns, or at the fast
+       corner alone, leaves about 384 data nets 0.24 ns short at the slow
+       corner.
+     - serious
+     - The SRAM clock pins are clocked about 0.4 ns early, hold is repaired
+       at the slow and the fast corner, and each channel keeps room for
+       delay cells.
+     - flow run: placed and routed timing with hold at the slow and fast
+       corners
+   * - B2
+     - Synthesis may reach 1.5 times the ``cells`` limit, so a limit of
+       twice the planned count lets the netlist grow to three times it. A
+       limit of 32,000 was asked for instead.
+     - minor
+     - Not adopted. The limit is set at twice the planned count on purpose,
+       because synthesis settings alone move the count by half. The planned
+       size of about 32,000 placed cells is tracked by the placed count and
+       set through ``LANES``.
+     - trial synthesis count and placed count
+   * - B3
+     - The cell area estimate of 0.69 mm2 left out storage that the plan
+       names, so the outline was too small.
+     - minor
+     - A flip-flop and cell estimate per unit gives 0.75 mm2. The outline is
+       taken from measured figures at RTL freeze through one set of
+       floorplan figures.
+     - trial synthesis area against the per-unit estimate
+   * - B4
+     - An 80 um channel cannot carry the buses of two SRAMs out of its mouth
+       (about 200 nets against about 255 usable tracks).
+     - minor
+     - Channels are 100 um wide, with soft blockages at their mouths.
+     - flow run: global-route overflow at the channel mouths
+   * - R1
+     - After reset, slot pairing could start on the second slot of a pair,
+       because nothing told the two slots apart, and every later window
+       then joined the wrong slots.
+     - serious
+     - The front end marks the first sample of the first slot of each
+       window (``s_axis_tuser[3]``). A path pairs only from a marked slot and
+       hunts again when a pair does not start with one.
+     - ``test=resets``, ``test=malformed``
+   * - R2
+     - Delay zero left out the eight tail bits ahead of the synchronization
+       sequence. Late bursts fell outside the searched range, and channel
+       taps were read before the start of the window.
+     - serious
+     - The synchronization sequence of a burst at delay ``d`` is placed at
+       window word ``d + 8``.
+     - ``test=delays``
+   * - R3
+     - A core reset could put uncommitted shadow writes into use, if the
+       resend copied the shadow registers.
+     - serious
+     - The resend sends the transfer register unchanged. That register is
+       loaded only by a commit and after the APB reset.
+     - ``test=resets``, ``test=config``
