@@ -1,0 +1,94 @@
+DESIGN = epinal_abd
+BUILD_DIR = build/$(DESIGN)
+
+LANES ?= 12
+SYNTH_THREADS ?= 4
+LAYOUT_THREADS ?= 8
+EQUIV_THREADS ?= 4
+
+RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+SDC = constraints/$(DESIGN).sdc
+
+# kit
+PDK_ROOT ?= /opt/pdk
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEF = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+TYPICAL_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+FAST_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+export PDK_ROOT TECH_LEF CELL_LEF SRAM_LEF SLOW_LIBS TYPICAL_LIBS FAST_LIBS
+
+SYNTH_NETLIST = $(BUILD_DIR)/synth.v
+NETLIST ?= $(BUILD_DIR)/place.v
+
+include tools/tools.mk
+
+SHELL = bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth equivalence ci clean FORCE
+
+all: place
+
+$(BUILD_DIR):
+	mkdir -p $@
+
+# Each stage is redone when the fingerprint of its inputs, scripts and settings changes. The key file is
+# rewritten only then, so its date moves with the content and not with the dates of the inputs.
+define write_key
+@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(BUILD_DIR)/synth.key: $(RTL_FILES) $(SDC) tools/synthesis.tcl FORCE | $(BUILD_DIR)
+	$(call write_key,$(DESIGN) LANES=$(LANES) $(SLOW_LIBS) $(TECH_LEF) $(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(BUILD_DIR)/synth.key
+	$(synthesize)
+
+synth: $(SYNTH_NETLIST)
+
+# layout
+# Stages run in this order, each on the database of the one before. A stage takes part once its
+# script exists in flow/, and other files there are shared by every stage.
+FLOW_STAGES = floorplan global_place place cts route finish
+LAYOUT_STAGES = $(foreach stage,$(FLOW_STAGES),$(if $(wildcard flow/$(stage).tcl),$(stage)))
+FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl),$(wildcard flow/*))
+
+define layout_stage
+$(BUILD_DIR)/$(1).key: $(2) $(SDC) flow/$(1).tcl $(FLOW_SHARED) FORCE | $(BUILD_DIR)
+	$$(call write_key,$(1) $(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_VERSION))
+
+$(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1).def $(BUILD_DIR)/$(1).v &: $(BUILD_DIR)/$(1).key
+	$$(call run_layout,$(1))
+
+.PHONY: $(1)
+$(1): $(BUILD_DIR)/$(1).odb
+endef
+
+floorplan.input = $(SYNTH_NETLIST)
+global_place.input = $(BUILD_DIR)/floorplan.odb
+place.input = $(BUILD_DIR)/global_place.odb
+cts.input = $(BUILD_DIR)/place.odb
+route.input = $(BUILD_DIR)/cts.odb
+finish.input = $(BUILD_DIR)/route.odb
+
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage),$($(stage).input))))
+
+# equivalence
+equivalence: $(NETLIST) $(SYNTH_NETLIST)
+	$(prove_equivalence)
+
+# continuous integration
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) equivalence
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def
+	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD_DIR)
