@@ -1,0 +1,1717 @@
+module epinal_abd_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import epinal_model_pkg::*;
+  import epinal_stimulus_pkg::*;
+
+  localparam logic [11:0] CONTROL = 12'h000;
+  localparam logic [11:0] COLOR = 12'h004;
+  localparam logic [11:0] THRESHOLD = 12'h008;
+  localparam logic [11:0] LIMIT = 12'h00C;
+  localparam logic [11:0] STATUS = 12'h010;
+  localparam logic [11:0] WINDOWS = 12'h014;
+  localparam logic [11:0] ID = 12'h018;
+  localparam logic [31:0] ID_VALUE = 32'h41424401;
+
+  localparam real PCLK_PERIOD_NS = 20.0;
+  localparam real RESET_MINIMUM_NS = 80.0;
+  // six paths at 270.833 ksymbol/s and two samples per symbol
+  localparam real GSM_SAMPLE_NS = 1.0e9 / (6.0 * 2.0 * 270833.333);
+
+  // ports
+
+  logic clk = 0;
+  logic rst_n = 0;
+  logic pclk = 0;
+  logic presetn = 0;
+  logic [31:0] s_axis_tdata = '0;
+  logic [3:0] s_axis_tuser = '0;
+  logic s_axis_tlast = 0;
+  logic s_axis_tvalid = 0;
+  logic s_axis_tready;
+  logic [63:0] m_axis_tdata;
+  logic m_axis_tlast;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 0;
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic [2:0] apb_pprot = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  epinal_abd dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_pstrb     (apb_pstrb),
+    .apb_pprot     (apb_pprot),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // clocks
+
+  real clk_period_ns = 8.695;
+
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text))
+      clk_period_ns = text.atoreal();
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+  end
+
+  longint cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // nonblocking assignments in tasks run as blocking ones in some simulators, so inputs change
+  // 1 ns after a clock edge and the monitors sample at the edge itself
+  localparam real DRIVE_DELAY_NS = 1.0;
+
+  task automatic next_cycle();
+    @(posedge clk);
+    #(DRIVE_DELAY_NS);
+  endtask
+
+  task automatic next_pclk();
+    @(posedge pclk);
+    #(DRIVE_DELAY_NS);
+  endtask
+
+  // run state
+
+  string test_name = "workload";
+  int unsigned seed = 1;
+  random_source rng;
+  random_source event_rng;
+  random_source apb_rng;
+  random_source bus_rng;
+  random_source ready_rng;
+  epinal_model model;
+  epinal_model model_alternative;
+  bit use_alternative = 0;
+  bit alternative_pending = 0;
+  config_t alternative_set = '0;
+  config_t committed_set = '0;
+
+  int errors = 0;
+  bit finished = 0;
+  bit verbose = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors > 20)
+      return;
+    $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (errors == 20) begin
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic string word_text(result_t word);
+    if (word[64])
+      return $sformatf("eow window=%0d found=%0d reported=%0d overrun=%0d truncated=%0d missing=%06b (%017h)",
+                       word[15:0], word[47:44], word[51:48], word[52], word[53], word[59:54], word);
+    return $sformatf("candidate sector=%0d delay=%0d phase=%0d ratio=%0d data=%02h parity=%0d quality=%0d window=%0d (%017h)",
+                     word[62:61], word[60:53], word[52], word[51:28], word[27:20], word[19], word[18:11],
+                     word[10:0], word);
+  endfunction
+
+  // stimulus pacing
+
+  int gap_low = 0;
+  int gap_high = 0;
+  real pace_ns = 0.0;
+  real pace_next_ns = 0.0;
+  bit throttle = 1;
+  int throttle_samples = 280;
+  int hold_budget = -1;
+  int quiet_after_close = 0;
+  longint last_close_cycle = 0;
+  bit garbage_when_idle = 0;
+  int samples_since_close [PATH_COUNT] = '{default: 0};
+  transfer_t driven_item;
+
+  int accepted_count = 0;
+  int plan_count = 0;
+  window_plan plan_table [int];
+  int last_pair_plan = 0;
+
+  // results
+
+  class expected_window;
+    int number;
+    result_t words[$];
+    result_t overrun;
+    bit has_alternative;
+    result_t alternative_words[$];
+    result_t alternative_overrun;
+    longint close_cycle;
+    window_plan plan;
+  endclass
+
+  expected_window expected[$];
+  result_t received[$];
+  bit allow_overrun = 0;
+  bit allow_truncation = 0;
+  int windows_closed = 0;
+  int overruns_seen = 0;
+  int truncations_seen = 0;
+  int processed_seen = 0;
+  int full_windows = 0;
+  longint worst_latency = 0;
+  int bursts_checked = 0;
+  int bursts_required = 0;
+  bit require_all_bursts = 0;
+  int parity_hits [int];
+  bit bad_path_expected = 0;
+  int ready_mode = 0;
+  int ready_percent = 100;
+  longint last_result_cycle = 0;
+
+  // core reset bookkeeping
+
+  function automatic void core_reset_asserted();
+    model.core_reset();
+    if (use_alternative)
+      model_alternative.core_reset();
+    alternative_pending = 0;
+    expected.delete();
+    received.delete();
+    windows_closed = 0;
+    overruns_seen = 0;
+    truncations_seen = 0;
+    bad_path_expected = 0;
+    last_pair_plan = 0;
+    for (int path = 0; path < PATH_COUNT; path++)
+      samples_since_close[path] = 0;
+  endfunction
+
+  // sample stream
+
+  function automatic void window_closed();
+    expected_window entry = new();
+    entry.number = model.window_number;
+    model.window_words(entry.words);
+    entry.overrun = model.overrun_word();
+    entry.has_alternative = use_alternative;
+    if (use_alternative) begin
+      model_alternative.window_words(entry.alternative_words);
+      entry.alternative_overrun = model_alternative.overrun_word();
+    end
+    entry.close_cycle = cycle;
+    entry.plan = null;
+    if (plan_table.exists(last_pair_plan)) begin
+      entry.plan = plan_table[last_pair_plan];
+      plan_table.delete(last_pair_plan);
+    end
+    last_pair_plan = 0;
+    expected.push_back(entry);
+    if (verbose)
+      $display("%0.1f ns: window %0d closes, missing %06b, %0d words expected", $realtime, entry.number,
+               model.window_missing, entry.words.size());
+    windows_closed++;
+    last_close_cycle = cycle;
+    for (int path = 0; path < PATH_COUNT; path++)
+      samples_since_close[path] = 0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (s_axis_tvalid && s_axis_tready) begin
+      bit closed;
+      bit alternative_closed;
+      transfer_t item;
+      item = driven_item;
+      accepted_count++;
+      if (!rst_n)
+        fail("sample accepted while rst_n is low");
+      closed = model.push_sample(s_axis_tdata, s_axis_tuser, s_axis_tlast);
+      if (use_alternative) begin
+        alternative_closed = model_alternative.push_sample(s_axis_tdata, s_axis_tuser, s_axis_tlast);
+        if (alternative_closed != closed)
+          fail("the two reference models disagree on a window close");
+      end
+      if (s_axis_tuser[2:0] < 6)
+        samples_since_close[s_axis_tuser[2:0]]++;
+      else
+        bad_path_expected = 1;
+      if (item.pair_end)
+        last_pair_plan = int'(item.plan);
+      if (closed) begin
+        window_closed();
+        if (alternative_pending) begin
+          model_alternative.receive_config(alternative_set);
+          alternative_pending = 0;
+        end
+      end
+    end
+  end
+
+  task automatic wait_sample_slot(int path);
+    if (throttle)
+      while (expected.size() > 0 && path < PATH_COUNT && samples_since_close[path] >= throttle_samples && rst_n)
+        next_cycle();
+    while (quiet_after_close > 0 && cycle < last_close_cycle + quiet_after_close && windows_closed > 0)
+      next_cycle();
+  endtask
+
+  task automatic drive_idle();
+    s_axis_tvalid = 0;
+    if (garbage_when_idle) begin
+      s_axis_tdata = bus_rng.next();
+      s_axis_tuser = 4'(bus_rng.next());
+      s_axis_tlast = bus_rng.chance(50);
+    end
+  endtask
+
+  // one transfer, held until accepted; a core reset drops it
+  task automatic send_transfer(transfer_t item);
+    int gap = rng.range(gap_low, gap_high);
+    int count;
+    if (pace_ns > 0.0) begin
+      if (pace_next_ns < $realtime)
+        pace_next_ns = $realtime;
+      pace_next_ns += pace_ns;
+      while ($realtime + clk_period_ns < pace_next_ns) begin
+        drive_idle();
+        next_cycle();
+      end
+    end else begin
+      repeat (gap) begin
+        drive_idle();
+        next_cycle();
+      end
+    end
+    wait_sample_slot(int'(item.user[2:0]));
+    while (hold_budget == 0 || !rst_n) begin
+      drive_idle();
+      if (!rst_n)
+        wait (rst_n);
+      else
+        next_cycle();
+    end
+    if (hold_budget > 0)
+      hold_budget--;
+    s_axis_tdata = item.data;
+    s_axis_tuser = item.user;
+    s_axis_tlast = item.last;
+    s_axis_tvalid = 1;
+    driven_item = item;
+    count = accepted_count;
+    forever begin
+      next_cycle();
+      if (accepted_count != count || !rst_n)
+        break;
+    end
+    s_axis_tvalid = 0;
+  endtask
+
+  task automatic send_stream(transfer_list list);
+    next_cycle();
+    foreach (list.items[i])
+      send_transfer(list.items[i]);
+    drive_idle();
+  endtask
+
+  task automatic send_lead();
+    transfer_list streams [PATH_COUNT];
+    new_lists(streams);
+    for (int path = 0; path < PATH_COUNT; path++)
+      lead_transfers(rng, path, rng.range(1, 9), streams[path]);
+    send_stream(interleave(rng, streams));
+  endtask
+
+  // start of a marked slot on every path, enough to close a window whose pair is complete
+  task automatic send_tail();
+    window_plan plan = new(0, rng);
+    transfer_list streams [PATH_COUNT];
+    new_lists(streams);
+    plan.render(rng);
+    for (int path = 0; path < PATH_COUNT; path++)
+      slot_transfers(plan, rng, path, 0, 40, 1, 0, 0, 0, streams[path]);
+    send_stream(interleave(rng, streams));
+  endtask
+
+  function automatic window_plan new_plan();
+    window_plan plan;
+    plan_count++;
+    plan = new(plan_count, rng);
+    return plan;
+  endfunction
+
+  task automatic send_plan(window_plan plan, bit random_mark = 0);
+    transfer_list streams [PATH_COUNT];
+    new_lists(streams);
+    plan.mark_overlaps();
+    plan.render(rng);
+    plan_table[plan.id] = plan;
+    foreach (plan.bursts[i])
+      if (plan.bursts[i].must_report)
+        bursts_required++;
+    if (verbose)
+      $display("%0.1f ns: plan %0d, slots %0d and %0d, second mark %0d, faults %p", $realtime, plan.id,
+               plan.symbols[0], plan.symbols[1], plan.second_mark, plan.fault);
+    for (int path = 0; path < PATH_COUNT; path++)
+      path_transfers(plan, rng, path, random_mark, streams[path]);
+    send_stream(interleave(rng, streams));
+  endtask
+
+  // transfers of paths 6 and 7 at random places
+  function automatic void add_bad_paths(transfer_list list, int count);
+    for (int i = 0; i < count; i++) begin
+      transfer_t item;
+      int position = rng.range(0, list.items.size());
+      item.data = rng.next();
+      item.user[3] = rng.chance(50);
+      item.user[2:0] = rng.chance(50) ? 3'd6 : 3'd7;
+      item.last = rng.chance(50);
+      item.pair_end = 0;
+      item.plan = 0;
+      list.items.insert(position, item);
+    end
+  endfunction
+
+  // result stream
+
+  always @(posedge clk) begin
+    case (ready_mode)
+      0: m_axis_tready <= 1;
+      1: m_axis_tready <= ready_rng.range(0, 99) < ready_percent;
+      default: m_axis_tready <= 0;
+    endcase
+  end
+
+  result_t held_word;
+  bit held = 0;
+
+  // a reset that is low from time 0 acts only at the first clock edge, so judge from the second one
+  int core_reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (core_reset_edges > 0 && s_axis_tready !== 1'b0)
+        fail("s_axis_tready is high while rst_n is low");
+      if (core_reset_edges > 0 && m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid is high while rst_n is low");
+      core_reset_edges++;
+      held = 0;
+    end else begin
+      if (held && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tdata} !== held_word))
+        fail($sformatf("result word changed before it was accepted: held %s", word_text(held_word)));
+      held = 0;
+      if (m_axis_tvalid === 1'b1) begin
+        if (m_axis_tready) begin
+          receive_word({m_axis_tlast, m_axis_tdata});
+          last_result_cycle = cycle;
+        end else begin
+          held = 1;
+          held_word = {m_axis_tlast, m_axis_tdata};
+        end
+      end
+    end
+  end
+
+  function automatic void check_candidate_fields(result_t word);
+    if (word[63] !== 1'b0)
+      fail($sformatf("candidate word with TYPE 1: %s", word_text(word)));
+    if (word[62:61] > 2)
+      fail($sformatf("candidate word with sector 3: %s", word_text(word)));
+    if (word[60:53] > 219)
+      fail($sformatf("candidate word beyond delay 219: %s", word_text(word)));
+  endfunction
+
+  function automatic bit same_words(ref result_t expected_words[$], ref result_t got[$], input result_t eow,
+                                    output string first_difference);
+    first_difference = "";
+    if (got.size() + 1 != expected_words.size()) begin
+      first_difference = $sformatf("%0d candidate words, expected %0d", got.size(), expected_words.size() - 1);
+      for (int i = 0; i < expected_words.size() - 1; i++)
+        if (i >= got.size() || got[i] !== expected_words[i]) begin
+          first_difference = {first_difference, $sformatf("; first difference at word %0d: expected %s",
+                                                           i, word_text(expected_words[i]))};
+          if (i < got.size())
+            first_difference = {first_difference, $sformatf(", got %s", word_text(got[i]))};
+          break;
+        end
+      return 0;
+    end
+    foreach (got[i])
+      if (got[i] !== expected_words[i]) begin
+        first_difference = $sformatf("word %0d: expected %s, got %s", i, word_text(expected_words[i]),
+                                     word_text(got[i]));
+        return 0;
+      end
+    if (eow !== expected_words[expected_words.size() - 1]) begin
+      first_difference = $sformatf("end-of-window word: expected %s, got %s",
+                                   word_text(expected_words[expected_words.size() - 1]), word_text(eow));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit truncated_match(ref result_t expected_words[$], ref result_t got[$], input result_t eow,
+                                         output string first_difference);
+    result_t expected_eow = expected_words[expected_words.size() - 1];
+    first_difference = "";
+    if (got.size() > expected_words.size() - 1) begin
+      first_difference = $sformatf("truncated window sent %0d candidate words, expected at most %0d",
+                                   got.size(), expected_words.size() - 1);
+      return 0;
+    end
+    foreach (got[i])
+      if (got[i] !== expected_words[i]) begin
+        first_difference = $sformatf("truncated window, word %0d: expected %s, got %s", i,
+                                     word_text(expected_words[i]), word_text(got[i]));
+        return 0;
+      end
+    expected_eow[53] = 1'b1;
+    expected_eow[51:48] = 4'(got.size());
+    if (eow !== expected_eow) begin
+      first_difference = $sformatf("truncated end-of-window word: expected %s, got %s", word_text(expected_eow),
+                                   word_text(eow));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit window_match(ref result_t expected_words[$], input result_t overrun, ref result_t got[$],
+                                      input result_t eow, output string first_difference);
+    if (eow[52]) begin
+      if (got.size() != 0 || eow !== overrun) begin
+        first_difference = $sformatf("overrun window: expected %s and no candidate words, got %s after %0d words",
+                                     word_text(overrun), word_text(eow), got.size());
+        return 0;
+      end
+      first_difference = "";
+      return 1;
+    end
+    if (eow[53])
+      return truncated_match(expected_words, got, eow, first_difference);
+    return same_words(expected_words, got, eow, first_difference);
+  endfunction
+
+  function automatic void check_plan(expected_window entry, result_t eow);
+    window_plan plan = entry.plan;
+    if (plan == null)
+      return;
+    if ((eow[59:54] & plan.expect_missing) != plan.expect_missing ||
+        (eow[59:54] & plan.expect_present) != 0)
+      fail($sformatf("window %0d shows missing paths %06b, expected %06b set and %06b clear", eow[15:0],
+                     eow[59:54], plan.expect_missing, plan.expect_present));
+    if (plan.expect_number >= 0 && eow[15:0] != 16'(plan.expect_number))
+      fail($sformatf("plan %0d got window %0d, expected window %0d", plan.id, eow[15:0], plan.expect_number));
+    if (eow[52] || eow[53])
+      return;
+    foreach (plan.bursts[i]) begin
+      burst item = plan.bursts[i];
+      int hits = 0;
+      if (!item.must_report)
+        continue;
+      if (eow[54 + 2 * item.sector] || eow[55 + 2 * item.sector]) begin
+        fail($sformatf("window %0d: burst of sector %0d at delay %0d lost, since the sector was missing",
+                       eow[15:0], item.sector, item.delay));
+        continue;
+      end
+      foreach (received[j])
+        if (received[j][62:61] == 2'(item.sector) && received[j][60:53] == 8'(item.delay) &&
+            received[j][52] == 1'(item.phase)) begin
+          hits++;
+          if (received[j][27:20] !== item.data || (item.clean && received[j][19] !== 1'b1))
+            fail($sformatf("window %0d: burst of sector %0d at delay %0d phase %0d with data %02h decoded as %s",
+                           eow[15:0], item.sector, item.delay, item.phase, item.data, word_text(received[j])));
+        end
+      if (hits != 1)
+        fail($sformatf("window %0d: burst of sector %0d at delay %0d phase %0d reported %0d times",
+                       eow[15:0], item.sector, item.delay, item.phase, hits));
+      bursts_checked++;
+    end
+  endfunction
+
+  function automatic void receive_word(result_t word);
+    expected_window entry;
+    string first_difference;
+    bit matched;
+    longint latency;
+    if (verbose)
+      $display("%0.1f ns: %s", $realtime, word_text(word));
+    if ($isunknown(word)) begin
+      fail($sformatf("result word with X: %017h", word));
+      return;
+    end
+    if (!word[64]) begin
+      check_candidate_fields(word);
+      received.push_back(word);
+      return;
+    end
+    if (word[63] !== 1'b1 || word[62:60] != 0 || word[43:16] != 0)
+      fail($sformatf("end-of-window word with bad fixed bits: %s", word_text(word)));
+    foreach (received[i])
+      if (received[i][19])
+        parity_hits[256 * int'(received[i][62:61]) + int'(received[i][27:20])]++;
+    if (expected.size() == 0) begin
+      fail($sformatf("end-of-window word without a closed window: %s", word_text(word)));
+      received.delete();
+      return;
+    end
+    entry = expected.pop_front();
+    latency = cycle - (entry.close_cycle + 1);
+    if (latency > worst_latency)
+      worst_latency = latency;
+    matched = window_match(entry.words, entry.overrun, received, word, first_difference);
+    if (!matched && entry.has_alternative) begin
+      string alternative_difference;
+      matched = window_match(entry.alternative_words, entry.alternative_overrun, received, word,
+                             alternative_difference);
+      if (!matched)
+        first_difference = {first_difference, " (other configuration: ", alternative_difference, ")"};
+    end
+    if (!matched)
+      fail($sformatf("window %0d: %s; end-of-window word expected %s, got %s", entry.number, first_difference,
+                     word_text(entry.words[entry.words.size() - 1]), word_text(word)));
+    if (word[52]) begin
+      overruns_seen++;
+      if (!allow_overrun)
+        fail($sformatf("unexpected overrun: %s", word_text(word)));
+    end else begin
+      processed_seen++;
+      if (word[53]) begin
+        truncations_seen++;
+        if (!allow_truncation)
+          fail($sformatf("unexpected truncation: %s", word_text(word)));
+      end
+      if (word[47:44] == 12 && word[51:48] == 12)
+        full_windows++;
+    end
+    check_plan(entry, word);
+    received.delete();
+  endfunction
+
+  // reset and output checks
+
+  int cycles_since_release = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      cycles_since_release <= 0;
+    else if (cycles_since_release < 1000)
+      cycles_since_release <= cycles_since_release + 1;
+    if (rst_n && cycles_since_release >= 4 && s_axis_tready !== 1'b1)
+      fail($sformatf("s_axis_tready is low %0d cycles after rst_n rose", cycles_since_release + 1));
+    if (rst_n && presetn && cycles_since_release >= 4 &&
+        $isunknown({s_axis_tready, m_axis_tvalid, m_axis_tdata, m_axis_tlast, scan_out}))
+      fail("X on an output of the clk domain after reset");
+  end
+
+  int pclk_since_release = 0;
+  int apb_reset_edges = 0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      pclk_since_release <= 0;
+      if (apb_reset_edges > 0 && apb_pready !== 1'b0)
+        fail("apb_pready is high while presetn is low");
+      apb_reset_edges++;
+    end else if (pclk_since_release < 1000) begin
+      pclk_since_release <= pclk_since_release + 1;
+    end
+    if (presetn && pclk_since_release >= 4 && $isunknown({apb_pready, apb_pslverr, apb_prdata}))
+      fail("X on an APB output after reset");
+  end
+
+  // APB master
+
+  logic apb_ready_sample = 0;
+  logic apb_error_sample = 0;
+  logic [31:0] apb_data_sample = '0;
+
+  always @(posedge pclk) begin
+    apb_ready_sample <= apb_pready;
+    apb_error_sample <= apb_pslverr;
+    apb_data_sample <= apb_prdata;
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              input logic [3:0] strobe, output logic [31:0] read_data, output logic error);
+    int waits = 0;
+    next_pclk();
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? write_data : apb_rng.next();
+    apb_pstrb = write ? strobe : 4'h0;
+    apb_pprot = 3'(apb_rng.next());
+    next_pclk();
+    apb_penable = 1;
+    forever begin
+      next_pclk();
+      if (apb_ready_sample === 1'b1)
+        break;
+      waits++;
+      if (pclk_since_release >= 5)
+        fail($sformatf("APB wait state at address %03h", address));
+      if (waits > 100) begin
+        fail($sformatf("APB transfer at address %03h never completes", address));
+        break;
+      end
+    end
+    read_data = apb_data_sample;
+    error = apb_error_sample;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                           bit expect_error = 0);
+    logic [31:0] unused;
+    logic error;
+    apb_transfer(1, address, data, strobe, unused, error);
+    if (error !== expect_error)
+      fail($sformatf("APB write to %03h: pslverr %b, expected %b", address, error, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 0);
+    logic error;
+    apb_transfer(0, address, '0, '0, data, error);
+    if (error !== expect_error)
+      fail($sformatf("APB read of %03h: pslverr %b, expected %b", address, error, expect_error));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] value, logic [31:0] mask = '1);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, data, value, mask));
+  endtask
+
+  function automatic logic [31:0] color_register(config_t set);
+    return {10'b0, set.color[17:12], 2'b0, set.color[11:6], 2'b0, set.color[5:0]};
+  endfunction
+
+  function automatic logic [5:0] sector_color(config_t set, int sector);
+    return set.color[6 * sector +: 6];
+  endfunction
+
+  task automatic write_shadows(config_t set);
+    // reserved bits carry noise, they must be ignored
+    apb_write(COLOR, color_register(set) | (apb_rng.next() & 32'hFFC0C0C0));
+    apb_write(THRESHOLD, {24'(apb_rng.next()), set.threshold});
+    apb_write(LIMIT, {28'(apb_rng.next()), set.limit});
+  endtask
+
+  task automatic read_config(output config_t set);
+    logic [31:0] data;
+    apb_read(CONTROL, data);
+    set.enable = data[0];
+    apb_read(COLOR, data);
+    set.color = {data[21:16], data[13:8], data[5:0]};
+    apb_read(THRESHOLD, data);
+    set.threshold = data[7:0];
+    apb_read(LIMIT, data);
+    set.limit = data[3:0];
+  endtask
+
+  task automatic wait_commit_done();
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      apb_read(STATUS, status);
+      polls++;
+    end while (status[0] && polls < 200);
+    if (status[0])
+      fail("COMMIT_PENDING stays high");
+  endtask
+
+  task automatic start_commit(config_t set);
+    logic [31:0] control = apb_rng.next() & 32'hFFFFFEFE;
+    control[8] = 1'b1;
+    control[0] = set.enable;
+    write_shadows(set);
+    apb_write(CONTROL, control);
+    committed_set = set;
+  endtask
+
+  // the set reaches the core before COMMIT_PENDING falls, and windows close far from here
+  task automatic commit(config_t set);
+    start_commit(set);
+    wait_commit_done();
+    model.receive_config(set);
+    if (use_alternative)
+      model_alternative.receive_config(set);
+  endtask
+
+  // branches that run beside the sample driver draw from their own stream
+  function automatic config_t random_set(int threshold_low = 48, int threshold_high = 128, int limit_low = 4,
+                                         int limit_high = 12, random_source source = null);
+    config_t set;
+    if (source == null)
+      source = rng;
+    set.enable = 1;
+    set.color = 18'(source.next());
+    set.threshold = 8'(source.range(threshold_low, threshold_high));
+    set.limit = 4'(source.range(limit_low, limit_high));
+    return set;
+  endfunction
+
+  task automatic wait_status(int bit_index, bit value, string what);
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      apb_read(STATUS, status);
+      polls++;
+    end while (status[bit_index] !== value && polls < 200);
+    if (status[bit_index] !== value)
+      fail($sformatf("STATUS never shows %s", what));
+  endtask
+
+  // stimulus recipes
+
+  function automatic void add_clean_bursts(window_plan plan, config_t set, int per_sector, bit required);
+    for (int sector = 0; sector < 3; sector++) begin
+      int low = 0;
+      for (int i = 0; i < per_sector; i++) begin
+        int span = (220 - low) / (per_sector - i);
+        int delay = rng.range(low, low + span - 95 > low ? low + span - 95 : low);
+        int phase = rng.range(0, 1);
+        int amplitude = rng.range(2500, 6000);
+        burst item;
+        if (delay > 219)
+          break;
+        item = plan.add_burst(rng, sector, delay, phase, sector_color(set, sector), real'(amplitude), 1);
+        item.must_report = required;
+        low = delay + 95;
+      end
+    end
+  endfunction
+
+  function automatic void add_random_bursts(window_plan plan, config_t set);
+    for (int sector = 0; sector < 3; sector++) begin
+      int count = rng.range(0, 2);
+      for (int i = 0; i < count; i++) begin
+        int delay = rng.range(0, 219);
+        int phase = rng.range(0, 1);
+        int amplitude = rng.range(800, 7000);
+        int taps = rng.range(1, 3);
+        void'(plan.add_burst(rng, sector, delay, phase, sector_color(set, sector), real'(amplitude), taps));
+      end
+    end
+  endfunction
+
+  // end of a run
+
+  task automatic drain(int limit_cycles = 200000);
+    longint start = cycle;
+    while ((expected.size() > 0 || received.size() > 0) && cycle < start + limit_cycles)
+      @(posedge clk);
+    if (expected.size() > 0)
+      fail($sformatf("%0d windows never reported, first %0d", expected.size(), expected[0].number));
+    if (received.size() > 0)
+      fail($sformatf("%0d candidate words without an end-of-window word", received.size()));
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] status;
+    repeat (200) @(posedge pclk);
+    apb_read(STATUS, status);
+    if (status[1] !== 1'b1)
+      fail("STATUS shows CORE_RUNNING low");
+    if (status[3] !== committed_set.enable)
+      fail($sformatf("ACTIVE_ENABLE reads %b, expected %b", status[3], committed_set.enable));
+    if (status[2] !== bad_path_expected)
+      fail($sformatf("BAD_PATH reads %b, expected %b", status[2], bad_path_expected));
+    if (status[15:8] !== 8'(overruns_seen))
+      fail($sformatf("OVERRUNS reads %0d, %0d seen", status[15:8], overruns_seen));
+    if (status[23:16] !== 8'(truncations_seen))
+      fail($sformatf("TRUNCATIONS reads %0d, %0d seen", status[23:16], truncations_seen));
+    if (status[31:24] !== 0 || status[7:4] !== 0)
+      fail($sformatf("STATUS reserved bits read %08h", status));
+    apb_expect(WINDOWS, 32'(16'(windows_closed)));
+  endtask
+
+  task automatic finish_run();
+    drain();
+    check_counters();
+    if (require_all_bursts && bursts_checked != bursts_required)
+      fail($sformatf("%0d bursts checked out of %0d required", bursts_checked, bursts_required));
+    $display("windows %0d, processed %0d, overruns %0d, truncations %0d, full %0d, bursts checked %0d",
+             windows_closed, processed_seen, overruns_seen, truncations_seen, full_windows, bursts_checked);
+    $display("FIGURE cycles %0d", cycle);
+    finished = 1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // watchdog
+
+  real watchdog_ns = 3.0e6;
+
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns)
+      #(10000.0);
+    fail($sformatf("watchdog after %0.0f ns in run %s", watchdog_ns, test_name));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  always @(posedge clk)
+    if (expected.size() > 0 && ready_mode == 0 && cycle > last_result_cycle + 60000 &&
+        cycle > expected[0].close_cycle + 60000 && !finished) begin
+      fail($sformatf("no result for window %0d within 60000 cycles", expected[0].number));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+  // start of every run
+
+  task automatic power_on();
+    rst_n = 0;
+    presetn = 0;
+    ready_mode = 0;
+    #(200.0);
+    presetn = 1;
+    #(37.0);
+    rst_n = 1;
+    repeat (10) @(posedge pclk);
+  endtask
+
+  task automatic check_reset_values();
+    apb_expect(CONTROL, 32'h0);
+    apb_expect(COLOR, 32'h0);
+    apb_expect(THRESHOLD, 32'h0);
+    apb_expect(LIMIT, 32'h0);
+    apb_expect(ID, ID_VALUE);
+  endtask
+
+  // recovery after resets
+
+  // rst_n alone; the driver shows a sample in the first cycle after release, then waits for the resend
+  task automatic core_reset_in_traffic(real length_ns, bit check_status);
+    if (verbose)
+      $display("%0.1f ns: rst_n asserted", $realtime);
+    hold_budget = 1;
+    rst_n = 0;
+    core_reset_asserted();
+    if (check_status) begin
+      repeat (4) @(posedge pclk);
+      apb_expect(STATUS, 32'h0, 32'hFFFFFFFE);
+      apb_expect(WINDOWS, 32'h0);
+      apb_write(THRESHOLD, {24'h0, committed_set.threshold});
+    end else begin
+      #(length_ns);
+    end
+    rst_n = 1;
+    repeat (12) @(posedge clk);
+    wait_status(3, committed_set.enable, "the resent ACTIVE_ENABLE");
+    model.receive_config(committed_set);
+    if (use_alternative)
+      model_alternative.receive_config(committed_set);
+    hold_budget = -1;
+  endtask
+
+  // an APB transfer that starts in the first pclk cycle after presetn rises
+  task automatic first_apb_access(logic [11:0] address, logic [31:0] value);
+    int edges = 1;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = address;
+    next_pclk();
+    apb_penable = 1;
+    forever begin
+      next_pclk();
+      edges++;
+      if (apb_ready_sample === 1'b1 || edges >= 5)
+        break;
+    end
+    if (apb_ready_sample !== 1'b1)
+      fail("apb_pready stays low four pclk cycles after presetn rose");
+    else if (apb_data_sample !== value || apb_error_sample !== 1'b0)
+      fail($sformatf("first read after presetn of %03h gives %08h (pslverr %b), expected %08h", address,
+                     apb_data_sample, apb_error_sample, value));
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  // presetn alone; samples wait from the release until the zero set has reached the core
+  task automatic apb_reset_in_traffic(real length_ns, bit first_access);
+    if (verbose)
+      $display("%0.1f ns: presetn asserted", $realtime);
+    presetn = 0;
+    #(length_ns);
+    hold_budget = 0;
+    presetn = 1;
+    if (first_access)
+      first_apb_access(COLOR, 32'h0);
+    repeat (40) @(posedge pclk);
+    wait_status(1, 1, "CORE_RUNNING after presetn");
+    wait_status(3, 0, "ACTIVE_ENABLE low after presetn");
+    committed_set = '0;
+    model.receive_config(committed_set);
+    if (use_alternative)
+      model_alternative.receive_config(committed_set);
+  endtask
+
+  task automatic both_resets(real length_ns);
+    hold_budget = 1;
+    presetn = 0;
+    rst_n = 0;
+    core_reset_asserted();
+    #(length_ns);
+    presetn = 1;
+    rst_n = 1;
+    repeat (40) @(posedge pclk);
+    wait_status(1, 1, "CORE_RUNNING after both resets");
+    committed_set = '0;
+    model.receive_config(committed_set);
+  endtask
+
+  // window plans
+
+  function automatic window_plan workload_plan(config_t set);
+    window_plan plan = new_plan();
+    for (int sector = 0; sector < 3; sector++) begin
+      int delay = rng.range(0, 30);
+      for (int i = 0; i < 4; i++) begin
+        int phase = rng.range(0, 1);
+        int amplitude = rng.range(3000, 6000);
+        int taps = rng.range(1, 3);
+        void'(plan.add_burst(rng, sector, delay, phase, sector_color(set, sector), real'(amplitude), taps));
+        delay += rng.range(35, 60);
+      end
+    end
+    return plan;
+  endfunction
+
+  function automatic window_plan clean_plan(config_t set, int per_sector = 1);
+    window_plan plan = new_plan();
+    add_clean_bursts(plan, set, per_sector, 1);
+    return plan;
+  endfunction
+
+  function automatic window_plan random_plan(config_t set);
+    window_plan plan = new_plan();
+    add_random_bursts(plan, set);
+    return plan;
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    config_t set = random_set(48, 48, 12, 12);
+    commit(set);
+    pace_ns = GSM_SAMPLE_NS;
+    throttle = 0;
+    send_lead();
+    repeat (3)
+      send_plan(workload_plan(set));
+    send_tail();
+    drain();
+    if (full_windows < 3)
+      fail($sformatf("only %0d windows with twelve candidates", full_windows));
+    $display("FIGURE window_latency_cycles %0d", worst_latency);
+  endtask
+
+  task automatic run_backpressure();
+    config_t set = random_set(32, 128, 4, 12);
+    commit(set);
+    gap_low = 0;
+    gap_high = 3;
+    ready_mode = 1;
+    allow_overrun = 1;
+    allow_truncation = 1;
+    garbage_when_idle = 1;
+    send_lead();
+    for (int i = 0; i < 6; i++) begin
+      ready_percent = rng.range(5, 90);
+      send_plan(random_plan(set), 1);
+    end
+    send_tail();
+    drain();
+    ready_mode = 0;
+  endtask
+
+  task automatic run_hold();
+    config_t set = random_set(0, 0, 12, 12);
+    int closed;
+    commit(set);
+    // slow enough for candidate words to fill the result queue before the window is truncated
+    gap_low = 3;
+    gap_high = 4;
+    throttle = 0;
+    allow_overrun = 1;
+    allow_truncation = 1;
+    send_lead();
+    closed = windows_closed;
+    fork
+      for (int i = 0; i < 4; i++)
+        send_plan(random_plan(set));
+      begin
+        wait (windows_closed > closed);
+        // three slots of samples on six paths, at 4.5 cycles a sample
+        ready_mode = 2;
+        repeat (3 * 313 * 6 * 9 / 2) @(posedge clk);
+        ready_mode = 0;
+      end
+    join
+    gap_low = 0;
+    throttle = 1;
+    gap_high = 3;
+    repeat (2)
+      send_plan(clean_plan(set));
+    send_tail();
+    drain();
+    if (overruns_seen == 0 || truncations_seen == 0)
+      fail($sformatf("the hold gave %0d overruns and %0d truncations", overruns_seen, truncations_seen));
+  endtask
+
+  task automatic run_delays();
+    config_t set = random_set(64, 64, 12, 12);
+    int delays [$] = '{0, 218, 1, 219};
+    bit used [3][256];
+    commit(set);
+    gap_low = 0;
+    gap_high = 2;
+    require_all_bursts = 1;
+    send_lead();
+    for (int window = 0; window < 6; window++) begin
+      window_plan plan = new_plan();
+      for (int sector = 0; sector < 3; sector++) begin
+        int first = delays.size() > 0 ? delays.pop_front() : rng.range(0, 124);
+        int second = delays.size() > 0 ? delays.pop_front() : rng.range(first + 95, 219);
+        for (int i = 0; i < 2; i++) begin
+          int phase = rng.range(0, 1);
+          int amplitude = rng.range(4000, 6000);
+          burst item = plan.add_burst(rng, sector, i == 0 ? first : second, phase, sector_color(set, sector),
+                                      real'(amplitude), 1);
+          while (used[sector][item.data])
+            item.data++;
+          used[sector][item.data] = 1;
+          item.must_report = 1;
+        end
+      end
+      send_plan(plan);
+    end
+    send_tail();
+    drain();
+    for (int sector = 0; sector < 3; sector++)
+      for (int data = 0; data < 256; data++)
+        if (used[sector][data] && parity_hits[256 * sector + data] != 1)
+          fail($sformatf("burst of sector %0d with data %02h reported %0d times over the run", sector, data,
+                         parity_hits[256 * sector + data]));
+  endtask
+
+  task automatic run_ranking();
+    config_t set = random_set(64, 64, 4, 4);
+    int limits [5] = '{4, 0, 12, 13, 15};
+    commit(set);
+    gap_low = 0;
+    gap_high = 2;
+    require_all_bursts = 1;
+    send_lead();
+    foreach (limits[i]) begin
+      window_plan plan = new_plan();
+      burst strong_burst;
+      int delay = rng.range(0, 20);
+      if (i > 0) begin
+        set.limit = 4'(limits[i]);
+        commit(set);
+      end
+      for (int j = 0; j < 4; j++) begin
+        int phase = rng.range(0, 1);
+        int amplitude = rng.range(2000, 3000);
+        void'(plan.add_burst(rng, 0, delay, phase, sector_color(set, 0), real'(amplitude), 1));
+        delay += rng.range(45, 60);
+      end
+      begin
+        int strong_delay = rng.range(0, 219);
+        int strong_phase = rng.range(0, 1);
+        strong_burst = plan.add_burst(rng, 2, strong_delay, strong_phase, sector_color(set, 2), 7000.0, 1);
+      end
+      strong_burst.must_report = limits[i] > 0;
+      send_plan(plan);
+    end
+    send_tail();
+    drain();
+  endtask
+
+  task automatic run_threshold();
+    config_t set = random_set(0, 0, 12, 12);
+    window_plan plan;
+    commit(set);
+    gap_low = 0;
+    gap_high = 2;
+    require_all_bursts = 1;
+    send_lead();
+    send_plan(random_plan(set));
+
+    set.threshold = 8'd255;
+    commit(set);
+    send_plan(clean_plan(set));
+
+    // all-zero samples around one burst give a zero floor
+    set.threshold = 8'(rng.range(16, 255));
+    commit(set);
+    plan = new_plan();
+    plan.noise = 0.0;
+    begin
+      int sector = rng.range(0, 2);
+      int delay = rng.range(100, 219);
+      int phase = rng.range(0, 1);
+      burst item = plan.add_burst(rng, sector, delay, phase, 6'h0, 5000.0, 1);
+      item.color = sector_color(set, item.sector);
+      item.must_report = 1;
+    end
+    send_plan(plan);
+
+    // energy just beyond hypothesis 439
+    set.threshold = 8'd32;
+    commit(set);
+    plan = new_plan();
+    void'(plan.add_burst(rng, 0, 220, 0, sector_color(set, 0), 5000.0, 1));
+    void'(plan.add_burst(rng, 1, 220, 1, sector_color(set, 1), 5000.0, 1));
+    void'(plan.add_burst(rng, 2, 221, rng.range(0, 1), sector_color(set, 2), 5000.0, 1));
+    send_plan(plan);
+    plan = new_plan();
+    void'(plan.add_burst(rng, 0, 219, 1, sector_color(set, 0), 5000.0, 1));
+    void'(plan.add_burst(rng, 1, 220, 1, sector_color(set, 1), 5000.0, 2));
+    plan.bursts[0].must_report = 1;
+    send_plan(plan);
+    send_tail();
+    drain();
+  endtask
+
+  task automatic run_malformed();
+    config_t set = random_set(48, 96, 12, 12);
+    window_plan plan;
+    transfer_list streams [PATH_COUNT];
+    transfer_list merged;
+    commit(set);
+    gap_low = 0;
+    gap_high = 2;
+    garbage_when_idle = 1;
+    send_lead();
+
+    // paths 6 and 7 in between
+    plan = clean_plan(set);
+    plan.mark_overlaps();
+    plan.render(rng);
+    plan_table[plan.id] = plan;
+    new_lists(streams);
+    for (int path = 0; path < PATH_COUNT; path++)
+      path_transfers(plan, rng, path, 1, streams[path]);
+    merged = interleave(rng, streams);
+    add_bad_paths(merged, 12);
+    send_stream(merged);
+    wait_status(2, 1, "BAD_PATH");
+
+    // lost TLAST: path 1 misses this window and the next
+    plan = random_plan(set);
+    plan.fault[1] = PATH_LOST_LAST;
+    plan.expect_missing = 6'b000010;
+    send_plan(plan, 1);
+    plan = random_plan(set);
+    plan.expect_missing = 6'b000010;
+    send_plan(plan, 1);
+
+    plan = clean_plan(set);
+    plan.fault[3] = PATH_SILENT;
+    plan.expect_missing = 6'b001000;
+    foreach (plan.bursts[i])
+      plan.bursts[i].must_report = plan.bursts[i].sector != 1;
+    send_plan(plan, 1);
+
+    plan = random_plan(set);
+    plan.fault[4] = PATH_SHORT_SLOT;
+    plan.fault[5] = PATH_LONG_SLOT;
+    plan.expect_missing = 6'b110000;
+    send_plan(plan, 1);
+
+    plan = random_plan(set);
+    plan.fault[0] = PATH_ODD_SLOT;
+    plan.expect_missing = 6'b000001;
+    send_plan(plan, 1);
+
+    plan = random_plan(set);
+    plan.fault[2] = PATH_NO_MARK;
+    plan.expect_missing = 6'b000100;
+    send_plan(plan, 1);
+
+    // shortest and longest accepted slots
+    plan = clean_plan(set);
+    plan.symbols[0] = 155;
+    plan.symbols[1] = 158;
+    plan.expect_present = 6'b111111;
+    send_plan(plan, 1);
+
+    // a marked second slot starts a new pair, so this plan forms no window
+    plan = random_plan(set);
+    plan.second_mark = 1;
+    send_plan(plan, 1);
+    plan = clean_plan(set);
+    plan.expect_present = 6'b111111;
+    send_plan(plan, 1);
+
+    // rst_n released in the middle of a marked slot: that window is never formed
+    plan = random_plan(set);
+    fork
+      send_plan(plan);
+      begin
+        int start = accepted_count;
+        wait (accepted_count >= start + event_rng.range(60, 600));
+        #(1.3);
+        core_reset_in_traffic(event_rng.range(80, 200), 0);
+      end
+    join
+    plan = clean_plan(set);
+    plan.expect_number = 0;
+    plan.expect_present = 6'b111111;
+    send_plan(plan, 1);
+    send_tail();
+    drain();
+  endtask
+
+  task automatic run_resets();
+    config_t set = random_set(48, 96, 12, 12);
+    config_t readback;
+    window_plan plan;
+    commit(set);
+    gap_low = 0;
+    gap_high = 2;
+    send_lead();
+    send_plan(clean_plan(set));
+
+    // rst_n alone while a window is processed and the next one arrives
+    plan = clean_plan(set);
+    fork
+      send_plan(plan);
+      begin
+        int start = accepted_count;
+        wait (accepted_count >= start + event_rng.range(500, 2500));
+        #(1.3);
+        core_reset_in_traffic(0.0, 1);
+      end
+    join
+    read_config(readback);
+    if (readback !== committed_set)
+      fail("configuration read back after rst_n differs from the committed one");
+    send_plan(clean_plan(readback));
+    send_plan(clean_plan(readback));
+
+    // presetn alone while a window is processed; that window still reports
+    plan = clean_plan(readback);
+    send_plan(plan);
+    plan = random_plan(readback);
+    fork
+      send_plan(plan);
+      begin
+        int start = accepted_count;
+        wait (accepted_count >= start + event_rng.range(100, 1500));
+        #(2.1);
+        apb_reset_in_traffic(event_rng.range(80, 200), 1);
+        check_reset_values();
+        set = random_set(48, 96, 12, 12, event_rng);
+        commit(set);
+        hold_budget = -1;
+      end
+    join
+    send_plan(clean_plan(set));
+    send_plan(clean_plan(set));
+    send_tail();
+    drain();
+  endtask
+
+  // random traffic, then a reset of the given kind at a random moment; afterwards a checked window
+  task automatic reset_from_random_state(int kind, ref config_t set);
+    ready_mode = 1;
+    ready_percent = rng.range(20, 90);
+    allow_overrun = 1;
+    allow_truncation = 1;
+    throttle = rng.chance(50);
+    fork
+      for (int i = 0; i < 2; i++)
+        send_plan(random_plan(set), 1);
+      begin
+        int start = accepted_count;
+        wait (accepted_count >= start + event_rng.range(10, 6000));
+        #(real'(event_rng.range(0, 86)) / 10.0);
+        case (kind)
+          0: core_reset_in_traffic(RESET_MINIMUM_NS, 0);
+          1: apb_reset_in_traffic(RESET_MINIMUM_NS, 0);
+          default: both_resets(RESET_MINIMUM_NS);
+        endcase
+        if (kind != 0) begin
+          set = random_set(32, 96, 12, 12, event_rng);
+          commit(set);
+          hold_budget = -1;
+        end
+      end
+    join
+    ready_mode = 0;
+    drain();
+    allow_overrun = 0;
+    allow_truncation = 0;
+    throttle = 1;
+    send_lead();
+    send_plan(clean_plan(set));
+  endtask
+
+  task automatic run_reset_lengths();
+    config_t set = random_set(32, 96, 12, 12);
+    commit(set);
+    gap_low = 0;
+    gap_high = 2;
+    send_lead();
+    for (int kind = 0; kind < 3; kind++)
+      reset_from_random_state(kind, set);
+    send_tail();
+    drain();
+
+    // a reset that starts in each clk cycle of a configuration transfer
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < 36; offset++) begin
+        set = random_set(32, 96, 12, 12);
+        start_commit(set);
+        repeat (offset) @(posedge clk);
+        #(1.7);
+        case (kind)
+          0: begin
+            rst_n = 0;
+            core_reset_asserted();
+            #(RESET_MINIMUM_NS);
+            rst_n = 1;
+          end
+          1: begin
+            presetn = 0;
+            #(RESET_MINIMUM_NS);
+            presetn = 1;
+          end
+          default: begin
+            rst_n = 0;
+            presetn = 0;
+            core_reset_asserted();
+            #(RESET_MINIMUM_NS);
+            rst_n = 1;
+            presetn = 1;
+          end
+        endcase
+        repeat (30) @(posedge pclk);
+        if (kind == 0) begin
+          wait_commit_done();
+          model.receive_config(set);
+        end else begin
+          wait_commit_done();
+          committed_set = '0;
+          model.receive_config(committed_set);
+          commit(set);
+        end
+        wait_status(3, 1, "ACTIVE_ENABLE after a reset during a transfer");
+        if (offset % 8 == 0) begin
+          config_t readback;
+          read_config(readback);
+          if (readback !== set)
+            fail("configuration read back after a reset during a transfer differs");
+        end
+      end
+    send_lead();
+    send_plan(clean_plan(set));
+    send_plan(clean_plan(set));
+    send_tail();
+    drain();
+  endtask
+
+  task automatic check_registers();
+    logic [31:0] color;
+    repeat (10) @(posedge pclk);
+    apb_expect(STATUS, 32'h2);
+    apb_write(COLOR, 32'hFFFFFFFF);
+    apb_expect(COLOR, 32'h003F3F3F);
+    apb_write(THRESHOLD, 32'hFFFFFFFF);
+    apb_expect(THRESHOLD, 32'h000000FF);
+    apb_write(LIMIT, 32'hFFFFFFFF);
+    apb_expect(LIMIT, 32'h0000000F);
+    apb_write(CONTROL, 32'hFFFFFEFF);
+    apb_expect(CONTROL, 32'h00000001);
+    apb_expect(STATUS, 32'h2);
+
+    // byte strobes
+    apb_write(COLOR, 32'h00152A15, 4'b0010);
+    apb_expect(COLOR, 32'h003F2A3F);
+    apb_write(COLOR, 32'h000A0000, 4'b0100);
+    apb_expect(COLOR, 32'h000A2A3F);
+    apb_write(COLOR, 32'h00000000, 4'b0000);
+    apb_expect(COLOR, 32'h000A2A3F);
+    apb_write(THRESHOLD, 32'h0000005A, 4'b1110);
+    apb_expect(THRESHOLD, 32'h000000FF);
+    apb_write(THRESHOLD, 32'h0000005A, 4'b0001);
+    apb_expect(THRESHOLD, 32'h0000005A);
+
+    // unmapped and read-only addresses
+    apb_read(12'h01C, color, 1);
+    if (color !== 0)
+      fail($sformatf("unmapped address reads %08h", color));
+    apb_read(12'hFFC, color, 1);
+    apb_read(12'h100, color, 1);
+    apb_write(12'h020, 32'hFFFFFFFF, 4'hF, 1);
+    apb_write(STATUS, 32'hFFFFFFFF, 4'hF, 1);
+    apb_write(WINDOWS, 32'hFFFFFFFF, 4'hF, 1);
+    apb_write(ID, 32'h0, 4'hF, 1);
+    apb_expect(STATUS, 32'h2);
+    apb_expect(WINDOWS, 32'h0);
+    apb_expect(ID, ID_VALUE);
+
+    apb_write(CONTROL, 32'h0);
+    apb_write(COLOR, 32'h0);
+    apb_write(THRESHOLD, 32'h0);
+    apb_write(LIMIT, 32'h0);
+  endtask
+
+  task automatic run_config();
+    config_t first;
+    config_t second;
+    config_t third;
+    config_t shadow;
+    config_t readback;
+    window_plan plan;
+    int closed;
+    check_registers();
+    use_alternative = 1;
+    first = random_set(48, 96, 12, 12);
+    commit(first);
+    apb_expect(CONTROL, 32'h1);
+    gap_low = 0;
+    gap_high = 2;
+    require_all_bursts = 1;
+    send_lead();
+    send_plan(clean_plan(first));
+
+    // shadow writes during a window, one of them at its close
+    second = random_set(48, 96, 12, 12);
+    plan = clean_plan(first);
+    closed = windows_closed;
+    fork
+      send_plan(plan);
+      begin
+        int start = accepted_count;
+        wait (accepted_count >= start + 1000);
+        write_shadows(second);
+        wait (accepted_count >= start + 2 * plan.words() * 6 - 40);
+        apb_write(CONTROL, 32'h1);
+        wait (windows_closed > closed);
+        write_shadows(second);
+      end
+    join
+    commit(second);
+    send_plan(clean_plan(second));
+
+    // a commit near a window close: that window may use either set
+    third = random_set(48, 96, 12, 12);
+    third.color[11:0] = second.color[11:0];
+    plan = clean_plan(second);
+    foreach (plan.bursts[i])
+      plan.bursts[i].must_report = plan.bursts[i].sector < 2;
+    write_shadows(third);
+    fork
+      send_plan(plan);
+      begin
+        int start = accepted_count;
+        logic [31:0] control = 32'h101;
+        wait (accepted_count >= start + 2 * plan.words() * 6 - event_rng.range(0, 40));
+        // the first model takes the set before the close, the other one after it
+        alternative_set = third;
+        alternative_pending = 1;
+        apb_write(CONTROL, control);
+        committed_set = third;
+        model.receive_config(third);
+        wait_commit_done();
+      end
+    join
+    if (alternative_pending)
+      fail("the window after the late commit never closed");
+    send_plan(clean_plan(third));
+    drain();
+    use_alternative = 0;
+
+    // commits while one is pending: the last shadow set wins
+    second = random_set(48, 96, 12, 12);
+    first = random_set(48, 96, 12, 12);
+    start_commit(second);
+    start_commit(first);
+    wait_commit_done();
+    model.receive_config(second);
+    model.receive_config(first);
+    send_plan(clean_plan(first));
+
+    // uncommitted shadow writes then rst_n alone: the core gets the committed set
+    drain();
+    shadow = random_set(48, 96, 12, 12);
+    write_shadows(shadow);
+    apb_write(CONTROL, 32'h1);
+    core_reset_in_traffic(150.0, 0);
+    read_config(readback);
+    if (readback !== shadow)
+      fail("shadow registers changed across rst_n");
+    send_lead();
+    send_plan(clean_plan(first));
+    send_plan(clean_plan(first));
+    send_tail();
+    drain();
+  endtask
+
+  task automatic run_stall();
+    config_t set = random_set(64, 64, 12, 12);
+    commit(set);
+    gap_low = 0;
+    gap_high = 1;
+    throttle_samples = 280;
+    require_all_bursts = 1;
+    send_lead();
+    for (int i = 0; i < 6; i++) begin
+      // every other window sees its writes during candidate processing instead of correlation
+      quiet_after_close = (i % 2 == 1) ? 3200 : 0;
+      send_plan(clean_plan(set, 1 + i % 2));
+    end
+    quiet_after_close = 0;
+    send_tail();
+    drain();
+  endtask
+
+  task automatic run_random();
+    config_t set = random_set(0, 160, 0, 15);
+    commit(set);
+    allow_overrun = 1;
+    allow_truncation = 1;
+    garbage_when_idle = 1;
+    send_lead();
+    for (int i = 0; i < 8; i++) begin
+      window_plan plan = random_plan(set);
+      int choice = rng.range(0, 99);
+      gap_low = rng.range(0, 2);
+      gap_high = gap_low + rng.range(0, 4);
+      throttle = rng.chance(70);
+      ready_mode = rng.chance(50) ? 1 : 0;
+      ready_percent = rng.range(10, 95);
+      plan.second_mark = rng.chance(20);
+      for (int path = 0; path < PATH_COUNT; path++)
+        if (rng.chance(8))
+          plan.fault[path] = path_fault_t'(rng.range(1, 6));
+      if (choice < 10) begin
+        fork
+          send_plan(plan, 1);
+          begin
+            int start = accepted_count;
+            wait (accepted_count >= start + event_rng.range(10, 3000));
+            #(1.1);
+            core_reset_in_traffic(event_rng.range(80, 300), 0);
+          end
+        join
+      end else if (choice < 18) begin
+        fork
+          send_plan(plan, 1);
+          begin
+            int start = accepted_count;
+            wait (accepted_count >= start + event_rng.range(10, 3000));
+            #(2.3);
+            apb_reset_in_traffic(event_rng.range(80, 300), event_rng.chance(50));
+            set = random_set(0, 160, 0, 15, event_rng);
+            commit(set);
+            hold_budget = -1;
+          end
+        join
+      end else begin
+        send_plan(plan, 1);
+      end
+      ready_mode = 0;
+      // a new set only once this window has surely closed
+      if (rng.chance(40)) begin
+        send_tail();
+        drain();
+        set = random_set(0, 160, 0, 15);
+        commit(set);
+        send_lead();
+      end
+    end
+    send_tail();
+    drain();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    foreach (test_name[i])
+      seed = seed * 31 + int'(test_name[i]);
+    if (test_name == "workload" || test_name == "random")
+      watchdog_ns = 6.0e6;
+    rng = new(seed);
+    event_rng = new(seed ^ 32'h3C3C9876);
+    apb_rng = new(seed ^ 32'h6B6B4321);
+    bus_rng = new(seed ^ 32'h5A5A1234);
+    ready_rng = new(seed ^ 32'h0F0F7777);
+    model = new();
+    model_alternative = new();
+    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+    power_on();
+    check_reset_values();
+    apb_expect(WINDOWS, 32'h0);
+    case (test_name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "hold": run_hold();
+      "delays": run_delays();
+      "ranking": run_ranking();
+      "threshold": run_threshold();
+      "malformed": run_malformed();
+      "resets": run_resets();
+      "reset_lengths": run_reset_lengths();
+      "config": run_config();
+      "stall": run_stall();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
