@@ -1,0 +1,7 @@
+# simulator of the reset and scan checks
+# @FILES@ and @TOP@ are filled in by the check scripts. Timing checks and path delays are off, since the
+# kit's models carry zero delays and their checks would only toggle notifiers to x.
+CHECK_THREADS ?= 4
+CHECK_SIMULATOR = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify
+CHECK_RTL_SIMULATE = $(CHECK_SIMULATOR) -G LANES=$(LANES) -f @FILES@ --top @TOP@
+CHECK_GATE_SIMULATE = $(CHECK_SIMULATOR) -f @FILES@ --top @TOP@
