@@ -1,0 +1,264 @@
+Epinal-ABD floorplan
+====================
+
+The block is an L-shaped die: a rectangle of aspect 1.4 (width to height) whose
+north-east corner is cut away by 30% of the width and 35% of the height, where
+the uplink channel filter of the chip sits. The six sample memories stand in a
+stack against the west edge, the logic fills the rest, and the sample stream
+enters on the two inner edges of the notch. All figures below live in
+``flow/settings.tcl``; the floorplan stage derives the outline from them, so a
+new cell area is the only edit the outline needs at RTL freeze.
+
+Outline
+-------
+
+The notched core is sized so that the standard cells, with every flop counted
+as a scan flop (``sg13g2_sdfrbpq_1``, 63.5 um2), and the six memories fill 53%
+of it. The die is the core grown by a margin of about 7.6 um on each side, and
+the notch of the core has the size of the notch of the die. With ``a`` the
+aspect, ``n`` the product of the two notch fractions and ``m`` the margin, the
+die height ``H`` solves::
+
+    A = (a H - 2m)(H - 2m) - n a H^2,    A = (cells + 6 x 784.48 x 191.34 um2) / 0.53
+
+The core is then rounded to whole rows (3.78 um) and sites (0.48 um). The
+cell area is that of the trial synthesis at ``LANES = 10``.
+
+=============================  ===================  ===========================
+figure                         value                origin
+=============================  ===================  ===========================
+cell area with scan flops      1,040,000 um2        trial synthesis, to be replaced at freeze
+memory area                    900,614 um2          6 x 784.48 x 191.34 um
+notched core                   3,660,305 um2        (cells + memories) / 0.53
+die                            2,413.92 x 1,723.68  aspect 1.400
+notch                          723.84 x 604.80      0.300 of the width, 0.351 of the height
+core origin                    (7.68, 7.56)         margin in sites and rows
+planned utilization            53.02%               after rounding
+=============================  ===================  ===========================
+
+The die is drawn as a polygon. The rows are made only inside the notched core,
+the pin placer leaves the notch edges alone, and the grid stops at the notch, so
+the notch holds no cell, wire, pin or strap without further blockages.
+
+Memory stack
+------------
+
+The memories are found by their master, ``RM_IHPSG13_1P_512x64_c2_bm_bist``,
+and their path number is read from the instance name (``u_memory_N``). Each
+sector has a pair that faces its pins into a channel of its own:
+
+========  ======  ======  ===========  ==================================
+sector    path    orient  y (um)       edge with pins
+========  ======  ======  ===========  ==================================
+0         0       N       1,523.34     south, into channel 0
+0         1       FS      1,199.70     north, into channel 0
+1         2       N       997.92       south, into channel 1
+1         3       FS      674.28       north, into channel 1
+2         4       N       472.50       south, into channel 2
+2         5       FS      148.86       north, into channel 2
+========  ======  ======  ===========  ==================================
+
+Every memory sits at x = 7.68 um, flush with the west edge of the core, and is
+never rotated, since its Metal4 supply pins must cross the Metal5 straps. The
+pin edges lie on row boundaries, so each channel is a whole number of rows:
+35 rows, 132.3 um, for the buses of two memories (about 250 wires) and the
+registers and tie cells under their pins. With 27 rows (102 um) the buses
+overflowed the horizontal tracks at the channel mouths. The pairs are 7.56 um
+apart, plus up to one row of rounding, and the rows in that gap are removed
+with the halo. The stack spans 1,567.3 um from the north edge of the core
+down, which leaves 133.7 um of rows below it.
+
+Rows are cut 10 um east of each memory and one row (3.78 um) above and below
+it. The placement keep-outs around the stack are:
+
+==========================  ====================================================  ==========
+keep-out                    extent                                                kind
+==========================  ====================================================  ==========
+channel fence               each channel, from the core edge to 10 um east of     exclusive
+                            the stack, for the cells of its two memory wrappers   region
+channel mouth               from 40 um inside each channel to 60 um east of the   soft
+                            stack                                                 blockage
+pocket below the stack      rows under the lowest memory, from the core edge to   hard
+                            the east edge of the stack                            blockage
+west strip                  between the die edge and each memory, Metal2 to       routing
+                            Metal5                                                obstruction
+==========================  ====================================================  ==========
+
+Without the fences, global placement pulls the sample capture and the
+sequencer into the middle channel, whose buses then overflow. The fences serve
+placement only and are removed at the start of the clock tree stage, so that
+tree, repair and hold cells can stand next to the memory pins. The pocket below
+the stack can be left only to the east, past the mouth of the lowest channel,
+and logic placed there crowded that mouth. The west strip is one gcell wide,
+too narrow for the read buses that the router otherwise runs down it.
+
+Cells under the memory pins
+---------------------------
+
+At the place stage, before the incremental global placement, the cells that
+belong at the memory pins are put under them and fixed (FIRM):
+
+============================  ==============================================================
+cells                         placement
+============================  ==============================================================
+read registers                one for each used ``A_DOUT`` bit (48 a memory), D pin within
+                              4.8 um of the output along the row, in the first two free rows
+tie cells                     one ``sg13g2_tiehi`` or ``sg13g2_tielo`` for each group of
+                              equal tie-offs within 8 um, in the first four rows
+============================  ==============================================================
+
+A read register is found as the only load of its output, looking through the
+buffers and inverter pairs that timing-driven global placement adds. Those
+cells are removed, so the register takes its data straight from the pin, and
+the net is marked dont-touch so that no repair buffers it again. With a row
+of halo between the pin edge and the first row, the outline of a read register
+lies 3.78 um (first row) or 7.56 um (second row) from its pin.
+
+The tie-offs of ``A_BM``, ``A_DLY`` and the BIST inputs come out of synthesis
+as a few tie cells per memory, which global placement then buffers, so that
+the constants run the length of the channel. They are replaced by 133 tie
+cells per memory under their pins, and the old tie cells and buffers that are
+left without loads are removed.
+
+Pins
+----
+
+Signal pins are on Metal2 along horizontal edges and on Metal3 along vertical
+ones, 0.2 um wide and 0.72 um long.
+
+================================  ========================  =====================================================================
+pins                              edge                      placement
+================================  ========================  =====================================================================
+``s_axis_tdata[31:0]``            notch floor               1.92 um apart, from 20 um east of the inner corner
+other ``s_axis_*`` pins           notch wall                1.68 um apart, from 20 um north of the inner corner
+``m_axis_*``, ``clk``, ``rst_n``  south, east of the stack  pin placer, up to 0.6 of the width
+``apb_*``, ``pclk``, ``presetn``  south-east                pin placer, from 0.6 of the width to 20 um from the corner
+``scan_in``, ``scan_out``         west, in the channels     chains 0 to 2 in channel 0, 3 to 5 in channel 1, 6 and 7 in channel 2
+``scan_en``, ``test_mode``        west, in channel 2        pin placer
+================================  ========================  =====================================================================
+
+The notch pins stand 0.21 um (the Metal2 and Metal3 spacing) inside the notch
+edge, since the router reads the outside of the die as an obstruction and
+marks a pin that touches it as a short. Every input and output port except
+the clocks gets a buffer at the place stage, which legalization moves into the
+rows nearest its pin.
+
+The supply pins are the TopMetal1 straps of the grid.
+
+Power grid
+----------
+
+=========================  =========  ==========  ==========  ==============================
+shapes                     layer      width (um)  pitch (um)  notes
+=========================  =========  ==========  ==========  ==============================
+rails                      Metal1     0.44        3.78        along the rows
+core straps                Metal5     2.0         52.92       horizontal, over rails of their own net
+block straps and pins      TopMetal1  4.0         75.6        vertical, to the die edge
+memory straps              Metal5     2.0         30.0        over each memory, across its Metal4 pins
+=========================  =========  ==========  ==========  ==============================
+
+The Metal5 straps are placed exactly over rails of their own net: the pitch
+is 14 rows and a VDD strap lies seven rows from a VSS strap, so the via stacks
+from the rails to TopMetal1 never meet a strap of the other net. The memory
+straps connect ``VDD!``, ``VDDARRAY!`` and ``VSS!`` down to Metal4 and up to
+TopMetal1. A pitch of 30 um puts a VDD strap within the lowest 38.8 um of each
+memory, where its short ``VDD!`` pins are, in both orientations. Nothing is
+drawn on TopMetal2, which belongs to the chip.
+
+The grid is built in two passes. The first lays the Metal5 and TopMetal1 straps
+and the memory grid, the second the rails with their vias to TopMetal1. In a
+single pass the grid generator treats the rails between the parallel Metal5
+straps as open channels and stops. Both supply nets must pass the connectivity
+check of the grid at the end of the floorplan stage.
+
+Bit slices
+----------
+
+After global placement the correlator accumulators
+(``u_correlator.*accumulator*``) and the equalizer state metrics
+(``u_equalizer.*metric*``) are placed as bit-sliced columns. Registers are
+formed from the flops by their trailing bit index. The correlator keeps the
+lanes of branch 0 as a tier above those of branch 1, one column per lane with
+its four accumulators stacked, at a pitch of 80 um. The equalizer has one
+column per state in butterfly order (0, 8, 1, 9, up to 7, 15), two rows per
+bit, at a pitch of 40 um. Bits rise in order within a register.
+
+The correlator block lies next to the mouth of the lowest channel and takes
+the read buses of all six memories. At a pitch of 48 um its lane logic left no
+room for them, and global routing overflowed by about 20,000 tracks inside the
+block. At 80 um the block is 801.6 um wide. Global placement targets a density
+of 0.45, which spreads the logic over the core, where the standard cells fill
+about a third of the rows.
+
+Each block is centred where global placement put its registers, then moved
+30 um clear of the memory stack, the notch and the block placed before it.
+Every register gets an inclusive region one flop wide plus 4.8 um on each side,
+so other logic may share it, and its flops are held fixed while the rest of the
+design is placed again around them. They are released after legalization and
+stay inside their regions from then on.
+
+Scan chains
+-----------
+
+Every flop becomes ``sg13g2_sdfrbpq_1`` at the floorplan stage, before the grid
+exists. After the slices are placed, the flops are traced to their clock port
+through clock gates and buffers. The ``clk`` flops are cut into seven bands from
+north to south (chains 0 to 6) and the ``pclk`` flops form chain 7. Each chain
+runs east along the upper half of its band and back west along the lower half,
+so both of its ends lie near the west edge. The last flop of a chain is never
+the first stage of a synchronizer, that is a flop whose data comes straight
+from another clock or a tie cell, or whose name matches ``*.stage*``. The tie
+cells that hold ``scan_out`` low in the RTL are removed and each port is moved
+onto its chain's last output.
+
+``scan_en`` drives the 8,184 scan enables through a balanced tree of
+``sg13g2_buf_4``. The enable pins are split in two along the longer side of
+their spread until each group holds at most eight, each group gets a buffer
+at its centre, and the buffers are grouped the same way, level by level. With
+the port buffer in front, the tree is five cells deep (1,169 buffers). Its
+cells and nets are dont-touch, because the repairs otherwise chain its leaves
+(33 levels were seen).
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` reads a placed or routed DEF (``CHECK_DEF``)
+with the LEF files and the settings in OpenROAD and fails on any of these:
+
+* an outline off the aspect or notch fractions,
+* a utilization of the notched core more than 2 points from 53%,
+* a cell, pin, row, grid shape or wire in the notch,
+* a memory that is not N (even path) or FS (odd path), not flush with the west
+  edge, or out of order in the stack,
+* a used memory output that drives anything but the D pin of one register, or
+  a read register whose outline lies more than 10 um from its pin,
+* a pin off its edge or on a layer above Metal5,
+* other than eight complete chains, a chain that mixes clocks or ends on a
+  synchronizer's first stage, or a scan flop on no chain,
+* signal layers beyond Metal1 to Metal5, or grid shapes off Metal1, Metal5 and
+  TopMetal1,
+* a slice register outside its region, or a slice pattern that matches nothing.
+
+Wires are judged shape by shape, so a routed net near the notch passes as
+long as none of its shapes enters it. Chains are traced through the port
+buffers and through the buffers, delay cells and inverter pairs of the
+repairs. A DEF in which one memory is rotated or moved off the west edge fails
+it, and so do one with a read register moved 200 um from its pin and one with
+a wire drawn into the notch.
+
+The utilization counts every placed cell, so it includes the buffers and
+resizing of placement and repair, which added 1.3 points to the floorplan's
+figure with the development netlist. The tolerance covers that growth. A
+netlist larger than the cell area in ``flow/settings.tcl`` by more than about
+3% fails the check until the figure is updated.
+
+Routing
+-------
+
+Global routing keeps a reserve of each layer for the detailed router (0.65 of
+Metal2, 0.5 of Metal3 and 0.15 of Metal4 and Metal5). The route stage stops
+ahead of detailed routing where the global routes need more tracks than there
+are. It also counts the gcell edges whose wires eat into the reserve and lists
+them in ``build/epinal_abd/route_congestion.rpt``. With the floorplan above,
+about 20 edges at the memory corners use one track of the reserve each, and
+every edge keeps free tracks.

@@ -1,0 +1,41 @@
+set previous global_place
+source [file join [file dirname [info script]] setup.tcl]
+
+# bit slices
+source $flow_dir/slices.tcl
+
+# read registers and tie cells under the memory pins
+source $flow_dir/memory_pins.tcl
+
+# The incremental pass runs without timing, because with slice regions the timing-driven mode stops on an
+# internal error of the placer. Timing weights from the first global placement still shape the rest.
+global_placement -incremental -density $place_density
+
+# scan chains
+source $flow_dir/scan_chains.tcl
+
+# port buffers
+# The buffers start at their ports and legalization moves them into the nearest rows, so they keep the
+# sides of their pins.
+buffer_ports -inputs -outputs
+
+# repair and legalization
+# Cells are legalized before the timing repair, so that it sees their final places. The slice flops stay
+# fixed until legalization is done, then they are freed to move within their regions.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+foreach inst $slice_flops {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_stage place
