@@ -1,7 +1,7 @@
 DESIGN = epinal_abd
 BUILD_DIR = build/$(DESIGN)
 
-LANES ?= 12
+LANES ?= 10
 SYNTH_THREADS ?= 4
 LAYOUT_THREADS ?= 8
 EQUIV_THREADS ?= 4
@@ -9,22 +9,27 @@ EQUIV_THREADS ?= 4
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 SDC = constraints/$(DESIGN).sdc
 
-# kit
+# kit views, as the sign-off reads them
 PDK_ROOT ?= /opt/pdk
-KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
-TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-SRAM_LEF = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
-SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
-TYPICAL_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
-FAST_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
-export PDK_ROOT TECH_LEF CELL_LEF SRAM_LEF SLOW_LIBS TYPICAL_LIBS FAST_LIBS
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEF = $(PLATFORM_DIR)/lef/$(SRAM).lef
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+TYPICAL_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export PDK_ROOT FLOW_HOME PLATFORM_DIR CELL_GDS SRAM_GDS TECH_LEF CELL_LEF SRAM_LEF SLOW_LIBS TYPICAL_LIBS FAST_LIBS
 
 SYNTH_NETLIST = $(BUILD_DIR)/synth.v
 NETLIST ?= $(BUILD_DIR)/place.v
 
 include tools/tools.mk
+include tools/checks_tools.mk
+include tests/checks.mk
 
 SHELL = bash
 .SHELLFLAGS = -o pipefail -c
@@ -85,10 +90,11 @@ equivalence: $(NETLIST) $(SYNTH_NETLIST)
 
 # continuous integration
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
+	$(MAKE) place
+	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
 	$(MAKE) equivalence
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def
-	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -88,6 +88,11 @@ set_input_delay {*}$core_clock -max [expr {0.25 * $clk_period}] $test_inputs
 set_input_delay {*}$core_clock -min 0.0 $test_inputs
 set_input_delay {*}$apb_clock -max [expr {0.25 * $pclk_period}] -add_delay $test_inputs
 set_input_delay {*}$apb_clock -min 0.0 -add_delay $test_inputs
+if {$mode eq "flow"} {
+    # Both test inputs are static in the two sign-off modes (case analysis above) and change only between
+    # tester cycles at 25 MHz, so the flow leaves them to the slew and fanout repair, which builds their trees.
+    set_false_path -from $test_inputs
+}
 
 # asynchronous resets
 set crossing_bound 8.695
