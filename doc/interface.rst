@@ -81,11 +81,13 @@ bits     field       content
 Registers
 ---------
 
-All registers are 32 bits wide at word addresses. Reserved bits read as 0
-and ignore writes. A write takes effect per byte lane where ``apb_pstrb`` is
-set. A transfer to an address not listed reads 0 and completes with
-``apb_pslverr`` high; so does a write to ``STATUS`` or ``WINDOWS``, which
-changes nothing.
+All registers are 32 bits wide at word addresses, and all 12 address bits
+are decoded. Reserved bits read as 0 and ignore writes. A write takes effect
+per byte lane where ``apb_pstrb`` is set. A transfer to an address not listed,
+unaligned ones included, reads 0 and completes with ``apb_pslverr`` high; so
+does a write to ``STATUS``, ``WINDOWS`` or ``ID``, which changes nothing.
+``apb_prdata`` and ``apb_pslverr`` are registered in the setup phase and held
+through the access phase.
 
 =======  ===========  ===========  ===============================================
 address  name         reset        fields
@@ -101,11 +103,13 @@ address  name         reset        fields
 =======  ===========  ===========  ===============================================
 
 The shadow registers read back what was written. A write with ``COMMIT`` set
-first applies the write's other bits of ``CONTROL``, then copies the whole
-shadow set into the transfer register. ``COMMIT_PENDING`` is high from a
-commit until the core has acknowledged the transfer. A commit while one is
-pending is remembered and sent once the transfer in flight completes, with
-the shadow set as it stands at the commit.
+(bit 8, byte lane 1 strobed) first applies the write's ``ENABLE`` if byte
+lane 0 is strobed, then copies the whole shadow set for sending.
+``COMMIT_PENDING`` is high from a commit until the core has acknowledged the
+transfer. A commit while one is pending is remembered and sent once the
+transfer in flight completes, with the shadow set as it stood at the commit;
+of several such commits only the latest is sent. The set sent after the APB
+reset does not raise ``COMMIT_PENDING``.
 
 ``STATUS`` bits 2 and above and ``WINDOWS`` are the last snapshot sent by the
 core. ``BAD_PATH`` is sticky in the core until the core reset. ``OVERRUNS``

@@ -88,7 +88,9 @@ window. Every other path is missing, and its flag is set in the end-of-window
 word. A missing path that is in the second slot of a pair abandons the pair.
 A path that is in the first slot of a pair keeps it, since that slot began
 after the window's slots and starts the path's next window. A sector is
-processed only if both of its paths are present.
+processed only if both of its paths are present. Should a path complete a
+second pair before the close (only possible with slots shorter than 32
+samples, which are never accepted), the newer pair replaces the older one.
 
 A path that loses one window therefore rejoins at the next marked slot. A
 silent path, a malformed slot or a lost ``s_axis_tlast`` inside a window costs
@@ -324,7 +326,7 @@ The decoder is a 16-state Viterbi decoder over 18 stages with state
 ``(v0, v1)`` is ``(1 - 2 v0) * soft_u(2k) + (1 - 2 v1) * soft_u(2k+1)``, and
 the larger path metric wins; on a tie the predecessor with ``c(k-4) = 0``
 wins. Metrics start with state 0 at 0 and every other state at -512, and are
-exact integers (11 bits with sign suffice). Traceback starts from state 0
+exact integers and fit 11-bit two's complement (-602 to 540 are reachable). Traceback starts from state 0
 after stage 17, which the tail bits force. The decoded ``c(0)`` to ``c(7)``
 are the data; the parity check passes when ``c(8 + k) xor B(k)`` equals
 ``p(k)`` computed from the decoded data for every ``k``.
@@ -344,18 +346,23 @@ the first being 0.
 Overrun
 ~~~~~~~
 
-A window that closes while the previous window is still in process (its
-end-of-window word not yet written to the result queue) is an overrun. It is
-not processed. Its end-of-window word, with the overrun flag set, no missing
-flags and zero counts, is sent after the end-of-window word of the window in
-process. Up to 255 such words wait at a time; beyond that the count stays at
-255 and the later window numbers show the gap.
+A window that closes while an earlier end-of-window word has not yet been
+written to the result queue (that of the window in process, or of an earlier
+overrun) is an overrun. It is not processed. Its end-of-window word, with the
+overrun flag set, no missing flags and zero counts, is sent after the
+end-of-window word of the window in process. Up to 255 such words wait at a
+time. A window that finds 255 waiting is dropped without a word, and so is
+every later window until the sequencer is idle again, so the words that are
+sent keep consecutive window numbers and the gap follows them. ``OVERRUNS``
+counts every overrun window, dropped ones included.
 
 Truncation
 ~~~~~~~~~~
 
-A window whose remaining candidates were dropped (see Memories) carries the
-truncation flag and the number of candidates that it did report.
+The 480-word test is made before each candidate starts, on every present
+path of the window. A window whose remaining candidates were dropped carries
+the truncation flag and the number of candidates that it did report; a window
+whose last candidate ends after the mark without a drop is not flagged.
 
 Configuration
 -------------
@@ -364,7 +371,8 @@ The core uses an active configuration: enable, three 6-bit color codes, the
 threshold factor ``T`` and the candidate limit. Software writes shadow
 registers in the APB domain; a commit sends the whole set to the core in one
 transfer. The core adopts the set it last received at the next window close,
-so a window always uses one consistent configuration.
+so a window always uses one consistent configuration. A set received in the
+cycle of a close waits for the next close.
 
 The enable is the exception, since no window closes while the core is
 disabled. A received set whose enable differs from the active one is adopted
@@ -399,9 +407,10 @@ A reset of one domain clears only that domain:
   complete; a read of ``STATUS`` returns ``CORE_RUNNING = 0`` and zero in every
   field that the core reports.
 * ``presetn`` clears the APB registers to their reset values and reloads the
-  transfer register from them, which is then sent to the core. The core keeps
-  running on its active configuration until the next window close after the
-  transfer arrives.
+  transfer register from them, which is then sent to the core without setting
+  ``COMMIT_PENDING``. That set has the enable low, so a core that was enabled
+  adopts it at once and stops pairing; a window already closed is finished.
+  Software must write and commit its configuration again.
 
 Crossings
 ~~~~~~~~~
@@ -423,21 +432,25 @@ synchronized into ``pclk``; its rising edge starts the resend above.
 Window budget
 -------------
 
-Correlation costs ``3 * ceil(220 / LANES) * (LANES + 40)`` cycles plus a
-short pipeline fill per pass: 2,964 at 12 lanes. Candidate processing costs
-about 575 cycles each (table below). At 12 candidates the worst window takes
-about 9,900 cycles against the deadline of 14,375 cycles (125 us) from window
-close to the accepted end-of-window word, with ``m_axis_tready`` held high.
+Correlation costs ``3 * ceil(220 / LANES) * (LANES + 40)`` cycles, 3,300 at
+10 lanes. Each processed sector adds up to about 120 cycles for the floor, the
+threshold products and the ratios, and the ranking takes about 145 cycles per
+window. A candidate takes about 306 cycles (table below), so twelve take about
+3,700. The worst window thus needs about 7,500 cycles against the deadline of
+14,375 cycles (125 us) from window close to the accepted end-of-window word,
+with ``m_axis_tready`` held high, which leaves about 6,800 cycles for write
+stalls and short result backpressure.
 
-============================================  ======
-step (per candidate)                          cycles
-============================================  ======
-channel estimate, 5 taps x 41 terms            205
-autocorrelation, 15 products                   15
-matched filter, 39 symbols x 5 taps            195
-equalizer, 39 steps and soft values            about 120
-decoder, 18 stages and traceback               about 40
-============================================  ======
+==============================================  ======
+step (per candidate)                            cycles
+==============================================  ======
+channel estimate, 45 words read once, 10 taps   about 50
+exponent and 8-bit taps                         up to 12
+autocorrelation, 10 products per branch         about 15
+matched filter, 39 symbols x 5 words            195
+equalizer, 39 steps and soft values             about 45
+decoder, 18 stages and traceback                about 40
+==============================================  ======
 
 At the GSM rate (270.833 ksymbol/s, two samples per symbol, six paths) the
 block receives one sample per about 35 core cycles and a path writes one
@@ -453,7 +466,7 @@ sample_capture           accepts samples, packs words, pairs slots, closes windo
 sample_memory (x6)       SRAM wrapper, write and read staging, read register
 window_sequencer         runs a window, reads the SRAMs, broadcasts samples, ranks
 correlator_array         2 x LANES correlator_lane, passes of LANES delays
-energy_unit              squared magnitudes and branch sum, two hypotheses a cycle
+energy_unit              squared magnitudes and branch sum, one delay every other cycle
 peak_detector            floor, local peaks, sorted lists, threshold, ratio, ranking
 channel_estimator        taps, exponent, autocorrelation, matched filter
 trellis_equalizer        16 acs_unit, soft values, quality
