@@ -74,8 +74,8 @@ module energy_unit (
     logic [17:0] low_square [4];
 
     for (genvar index = 0; index < 4; index++) begin : square
-        logic signed [8:0] high;
-        logic signed [9:0] low;
+        logic signed [8:0]  high;
+        logic signed [9:0]  low;
         logic        [16:0] high_product;
         logic        [17:0] cross_term;
         logic        [17:0] low_product;
