@@ -139,9 +139,9 @@ other ``s_axis_*`` pins           notch wall                1.68 um apart, from 
 
 The notch pins stand 0.21 um (the Metal2 and Metal3 spacing) inside the notch
 edge, since the router reads the outside of the die as an obstruction and
-marks a pin that touches it as a short. Every input and output port except
-the clocks gets a buffer at the place stage, which legalization moves into the
-rows nearest its pin.
+marks a pin that touches it as a short. At the place stage the ports get
+buffers (86 inputs and 109 outputs; the clocks and the test inputs get none),
+which start at their pins and are legalized into the nearest rows.
 
 The supply pins are the TopMetal1 straps of the grid.
 
@@ -211,13 +211,12 @@ from another clock or a tie cell, or whose name matches ``*.stage*``. The tie
 cells that hold ``scan_out`` low in the RTL are removed and each port is moved
 onto its chain's last output.
 
-``scan_en`` drives the 8,184 scan enables through a balanced tree of
+``scan_en`` drives the 7,925 scan enables through a balanced tree of
 ``sg13g2_buf_4``. The enable pins are split in two along the longer side of
 their spread until each group holds at most eight, each group gets a buffer
-at its centre, and the buffers are grouped the same way, level by level. With
-the port buffer in front, the tree is five cells deep (1,169 buffers). Its
-cells and nets are dont-touch, because the repairs otherwise chain its leaves
-(33 levels were seen).
+at its centre, and the buffers are grouped the same way, level by level. The
+tree has 1,133 buffers in four levels. Its cells and nets are dont-touch,
+because the repairs otherwise chain its leaves (33 levels were seen).
 
 Floorplan check
 ---------------

@@ -34,7 +34,7 @@ proc free_spot {y x width} {
     return 1
 }
 
-# Puts a cell in the nearest row below the pin edge where it fits within reach of its wanted x, and fixes it
+# Puts a cell in the nearest row on the pin side where it fits within reach of its wanted x, and fixes it
 # there. Returns the row index used.
 proc place_at_pin {inst wanted_x rows reach} {
     set width [[$inst getMaster] getWidth]

@@ -4,7 +4,8 @@ Global-route congestion around the memory stack
 Each idea was judged on a global route of the clock tree stage's database,
 with the flow's layer reserve, by the tracks that the routes take out of the
 reserve and where. The netlist changed at 01:42 (correlator and sample
-capture, 63,000 to 59,200 cells), so the runs fall in two groups.
+capture, 63,000 to 59,200 cells, synthesized again at 01:46 with the same
+count), so the runs fall in two groups.
 
 Causes
 ------
@@ -32,26 +33,27 @@ the memories and a hard blockage over the pocket below the stack.
 Runs
 ----
 
-=====================================  =======  ==============================  ========
-run                                    netlist  tracks over the reserve         kept
-=====================================  =======  ==============================  ========
-channel 100 um, pins fixed             01:12    8,309 (3,895 in channel 1, 2)   base
-channel 130 um, 50% partial blockage   01:12    18,951                          no
-channel 130 um                         01:12    5,030                           yes
-west strip closed (100 um channels)    01:12    9,445 against 8,605             no
-channel fences                         01:12    2,222 (1,546 in the west strip) yes
-channel fences                         01:42    22,918 (16,494 in the logic)    base
-correlator pitch 64 um                 01:42    9,639                           no
-correlator pitch 80 um                 01:42    1,726 (1,225 in the west strip) yes
-west strip closed at routing only      01:42    2,141                           no
-west strip closed at the floorplan     01:42    954                             yes
-slice clearance 80 um                  01:42    1,410                           no
-placement density 0.45                 01:42    282                             yes
-placement density 0.40                 01:42    22,342                          no
-pocket below the stack blocked         01:42    23                              yes
-mouth blockages 20 um past corners     01:42    35                              no
-halo 20 um east of the memories        01:42    251                             no
-=====================================  =======  ==============================  ========
+=====================================  =======  =================================  ====
+run                                    netlist  tracks over the reserve            kept
+=====================================  =======  =================================  ====
+channel 100 um, pins fixed             01:12    8,309 (3,895 in channels 1 and 2)  base
+channel 130 um, 50% partial blockage   01:12    18,951                             no
+channel 130 um                         01:12    5,030                              yes
+west strip closed (100 um channels)    01:12    9,445 against 8,605                no
+channel fences                         01:12    2,222 (1,546 in the west strip)    yes
+channel fences                         01:42    22,918 (16,494 in the logic)       base
+correlator pitch 64 um                 01:42    9,639                              no
+correlator pitch 80 um                 01:42    1,726 (1,225 in the west strip)    yes
+west strip closed at routing only      01:42    2,141                              no
+west strip closed at the floorplan     01:42    954                                yes
+slice clearance 80 um                  01:42    1,410                              no
+placement density 0.45                 01:46    282                                yes
+placement density 0.40                 01:46    22,342                             no
+pocket below the stack blocked         01:46    23                                 yes
+mouth blockages 20 um past corners     01:46    35                                 no
+halo 20 um east of the memories        01:46    251                                no
+TopMetal1 straps moved off the mouths  01:46    28                                 no
+=====================================  =======  =================================  ====
 
 The partial blockage acted as a full one: the channels were left empty and the
 logic crowded the mouths. Results move by a few hundred tracks between runs
@@ -59,7 +61,8 @@ that differ in one setting only, so single runs of 10% or less were not taken
 as gains.
 
 The last run left 20 gcell edges one track into the reserve, at the memory
-corners, every one with free tracks:
+corners, where the via stacks from the rails to a TopMetal1 strap cut the
+vertical tracks. Every one of them has free tracks:
 
 ::
 

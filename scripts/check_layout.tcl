@@ -83,17 +83,21 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    set iterator [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
     $iterator begin $wire
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            set hit [expr {[via_reaches [$shape getTechVia]] || [via_reaches [$shape getVia]]}]
-        } else {
-            set hit [expr {[$shape getTechLayer] eq $chip_layer}]
-        }
-        if {$hit} {
-            lappend shapes "wire of [$net getName]"
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set hit [expr {[via_reaches [$shape getTechVia]] || [via_reaches [$shape getVia]]}]
+            } else {
+                set hit [expr {[$shape getTechLayer] eq $chip_layer}]
+            }
+            if {$hit} {
+                lappend shapes "wire of [$net getName]"
+            }
         }
     }
 }
