@@ -42,7 +42,10 @@ sign-off, and minor otherwise. Tests are named by the testbench run
        hypothesis 441 becomes a candidate at 12 lanes and not at 10.
      - minor
      - Delays beyond 219 are discarded before the floor and the peak test.
-     - ``test=delays``
+       At the chosen 10 lanes no pass computes them at all.
+     - ``test=delays`` and ``test=threshold`` check the edge at 219; the
+       discard itself runs only at 12 to 16 lanes, which the testbench
+       cannot set, and is not covered by a kept test
    * - O4
      - Two register writes (threshold, then limit) cross separately, and a
        window that closes between them uses a mixed configuration.
@@ -65,7 +68,7 @@ sign-off, and minor otherwise. Tests are named by the testbench run
      - The sequencer drops the remaining candidates once a present path has
        written 480 words since the window base and sets ``TRUNCATED``.
        Overrun end-of-window words are counted and sent in window order.
-     - ``test=backpressure``
+     - ``test=hold``, ``test=backpressure``
    * - L2
      - A window that waits for every path never closes when one path falls
        silent, and a lost ``s_axis_tlast`` puts one branch a slot out of

@@ -226,7 +226,7 @@ foreach inst $memories {
         lappend groups $group
         foreach group $groups {
             set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${name}_tie_$tie_count"]
-            set tie_net [odb::dbNet_create $block "${name}_tie_$tie_count"]
+            set tie_net [odb::dbNet_create $block "${name}_tie_net_$tie_count"]
             [$tie findITerm $output] connect $tie_net
             set sum 0
             foreach entry $group {
