@@ -137,7 +137,7 @@ dict for {name root_net} $sram_clocks {
         set net [lindex $candidate 1]
         $clock_pin connect $net
         set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $sta_pin \
-            -location [list $buffer_x $buffer_y] -buffer_name ${name}_clock -net_name ${name}_clock]
+            -location [list $buffer_x $buffer_y] -buffer_name ${name}_clock -net_name ${name}_clock_net]
         estimate_parasitics -placement
         set arrival [rise_arrival $sta_pin slow]
         set error [expr {abs($arrival - $target)}]
@@ -158,7 +158,7 @@ dict for {name root_net} $sram_clocks {
     lassign $best error net arrival
     $clock_pin connect $net
     insert_buffer -buffer_cell $sram_clock_buffer -load_pins $sta_pin \
-        -location [list $buffer_x $buffer_y] -buffer_name ${name}_clock -net_name ${name}_clock
+        -location [list $buffer_x $buffer_y] -buffer_name ${name}_clock -net_name ${name}_clock_net
     puts [format "early clock: %s from %s, %.3f ns against its registers at %.3f ns (slow)" \
         $name [$net getName] $arrival $register_arrival]
 }

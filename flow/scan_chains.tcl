@@ -243,7 +243,7 @@ while {[llength $loads] > $clock_fanout} {
     foreach group [split_loads $loads $clock_fanout] {
         set name "scan_en_tree_${level}_$index"
         set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm X] connect $net
         [$buffer findITerm A] connect $scan_enable
         set sum_x 0

@@ -1,4 +1,4 @@
-include = "signoff/epinal_abd.limits.toml"
+include = ["signoff/epinal_abd.limits.toml", "signoff/epinal_abd.power.toml"]
 design = "design.json"
 
 [files]
@@ -46,3 +46,46 @@ reason = "the chains are stitched by location after the first global placement"
 what = "unread_input"
 names = ["apb_pprot"]
 reason = "the register file grants every access whatever its protection type"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pstrb[3]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "reserved bits of the register map: no register has a writable bit in byte lane 3 or in bits 15:14 and 23:22"
+
+# crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.config_acknowledge", "u_registers.config_request", "u_registers.status_acknowledge", "u_registers.status_request"]
+reason = "four-phase request and acknowledge levels of the configuration and status handshakes, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_registers.core_running"]
+reason = "a level that rises one cycle after the core reset ends; the register side sees it through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.transfer_word"]
+to = ["u_registers.config_color", "u_registers.config_enable", "u_registers.config_limit", "u_registers.config_threshold"]
+reason = "configuration word held stable by the register side while the synchronized request is high; the core copies it only then"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.status_word"]
+to = ["u_registers.status_snapshot"]
+reason = "status word held stable by the core while the synchronized status request is high; the register side copies it only then"
+
+# asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.released", "u_core_reset.stage"]
+modes = ["func"]
+reason = "core reset, asserted at any time, released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.released", "u_apb_reset.stage"]
+modes = ["func"]
+reason = "APB reset, asserted at any time, released through its own two-stage synchronizer"
