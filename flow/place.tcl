@@ -24,7 +24,9 @@ buffer_ports -inputs -outputs
 # fixed until legalization is done, then they are freed to move within their regions.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.0
+# Pin swaps are left out because they rebuild arithmetic cones, which the proof of the placed netlist against
+# the RTL then takes over half an hour to settle; without them it takes seconds and setup still closes.
+repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 detailed_placement
 foreach inst $slice_flops {
     $inst setPlacementStatus PLACED
