@@ -13,7 +13,7 @@ period of ``clk`` is taken from ``+period_ns`` (8.695 ns by default) and
 Structure
 ---------
 
-===========.. list-table::
+.. list-table::
    :header-rows: 1
    :widths: 14 70 16
 
@@ -37,7 +37,13 @@ Structure
      - ``m_axis_tready`` low for three slots of samples from the first close,
        at threshold 0 and limit 12. Requires at least one overrun and one
        truncation, the end-of-window words in window order, and normal windows
-       afterwards.
+       afterwards. Then a flood: a window with twelve candidates is held behind
+       ``m_axis_tready`` until it has stopped, 270 windows of one-sample slots
+       close behind it at one sample a cycle, and six more close while the
+       waiting words drain. Checks the held window's words, exactly 255
+       overrun words with consecutive window numbers, no word for the 21
+       windows beyond them, ``OVERRUNS`` counting every overrun window, and
+       ``OVERRUNS`` back at zero after ``rst_n``.
      - L1
    * - ``delays``
      - Six windows with two clean bursts per sector, at delays that include 0,
@@ -47,12 +53,23 @@ Structure
    * - ``ranking``
      - A crowded sector 0 and one strong burst in sector 2 at limit 4, then
        limits 0, 12, 13 and 15. The strong burst must be reported whenever the
-       limit is above 0.
+       limit is above 0. Then windows whose eight strongest candidates all
+       have the saturated ratio (four in sector 0, two in each other sector,
+       a noise-only first block, three different color codes), so that sector
+       and hypothesis rank them. Each is held behind ``m_axis_tready`` until a
+       candidate waits for room; tries move the sample that completes word 480
+       of a present path one cycle at a time against the release, until the
+       last cycle that truncates before that candidate and the first that
+       starts it are found. The candidate started at that boundary follows one
+       of another sector and must be decoded against its own color code.
      - O2
    * - ``threshold``
      - Threshold 0 and 255, a window of all-zero samples with one burst (zero
        floor), and bursts at delays 220 and 221 that put their energy just
-       beyond hypothesis 439.
+       beyond hypothesis 439. Then four windows of weak bursts (one to three
+       taps) in strong noise at threshold 0, where soft values and quality
+       stay inside their limits: at least twelve candidates report a quality
+       below 255.
      - O3
    * - ``malformed``
      - Transfers on paths 6 and 7, a lost ``s_axis_tlast``, a silent path,
@@ -91,6 +108,15 @@ Structure
      - A random mix of configurations, faults, marked second slots, sample
        rates, ``m_axis_tready`` duty cycles and resets of either domain.
      - all
+
+Coverage
+--------
+
+All runs together reach more than 99% of the RTL's lines and branches. Not
+reached: the ``default`` arm of the peak detector's state machine (no state
+code outside the enumeration arises), the ``test_mode`` arm of the reset
+synchronizer (scan test only; the bench holds ``test_mode`` low), and a cycle
+in which overrun words wait while the result queue has no room.
 
 Building
 --------

@@ -186,6 +186,8 @@ module epinal_abd_tb;
     result_t alternative_overrun;
     longint close_cycle;
     window_plan plan;
+    // closed while the overrun words were full: it gets no end-of-window word
+    bit dropped;
   endclass
 
   expected_window expected[$];
@@ -206,6 +208,18 @@ module epinal_abd_tb;
   int ready_mode = 0;
   int ready_percent = 100;
   longint last_result_cycle = 0;
+  result_t last_end_word = '0;
+  int end_words = 0;
+  int quality_below_limit = 0;
+
+  // overrun words of the window in process; counted only while a flood of windows is driven
+  localparam int OVERRUN_WORDS = 255;
+  // words of writes after which the rest of a window is dropped
+  localparam int TRUNCATION_WORDS = 480;
+  bit flood_active = 0;
+  int flood_waiting = 0;
+  bit flood_dropping = 0;
+  int dropped_windows = 0;
 
   // core reset bookkeeping
 
@@ -221,6 +235,9 @@ module epinal_abd_tb;
     truncations_seen = 0;
     bad_path_expected = 0;
     last_pair_plan = 0;
+    flood_active = 0;
+    flood_waiting = 0;
+    flood_dropping = 0;
     for (int path = 0; path < PATH_COUNT; path++)
       samples_since_close[path] = 0;
   endfunction
@@ -239,6 +256,17 @@ module epinal_abd_tb;
     end
     entry.close_cycle = cycle;
     entry.plan = null;
+    entry.dropped = 0;
+    if (flood_active) begin
+      if (flood_dropping || flood_waiting == OVERRUN_WORDS) begin
+        entry.dropped = 1;
+        flood_dropping = 1;
+        dropped_windows++;
+        overruns_seen++;
+      end else begin
+        flood_waiting++;
+      end
+    end
     if (plan_table.exists(last_pair_plan)) begin
       entry.plan = plan_table[last_pair_plan];
       plan_table.delete(last_pair_plan);
@@ -409,6 +437,23 @@ module epinal_abd_tb;
     end
   endfunction
 
+  // windows of one-sample slots on every path, each closed by its last transfer
+  function automatic transfer_list short_windows(int count);
+    transfer_list list = new();
+    repeat (count)
+      for (int slot = 0; slot < 2; slot++)
+        for (int path = 0; path < PATH_COUNT; path++) begin
+          transfer_t item;
+          item.data = noise_word(rng, 24.0);
+          item.user = {slot == 0, 3'(path)};
+          item.last = 1;
+          item.pair_end = 0;
+          item.plan = 0;
+          list.items.push_back(item);
+        end
+    return list;
+  endfunction
+
   // result stream
 
   always @(posedge clk) begin
@@ -577,6 +622,8 @@ module epinal_abd_tb;
       return;
     end
     if (!word[64]) begin
+      if (word[18:11] < 255)
+        quality_below_limit++;
       check_candidate_fields(word);
       received.push_back(word);
       return;
@@ -586,6 +633,10 @@ module epinal_abd_tb;
     foreach (received[i])
       if (received[i][19])
         parity_hits[256 * int'(received[i][62:61]) + int'(received[i][27:20])]++;
+    last_end_word = word;
+    end_words++;
+    while (expected.size() > 0 && expected[0].dropped)
+      void'(expected.pop_front());
     if (expected.size() == 0) begin
       fail($sformatf("end-of-window word without a closed window: %s", word_text(word)));
       received.delete();
@@ -838,12 +889,22 @@ module epinal_abd_tb;
 
   // end of a run
 
+  function automatic int waiting_windows();
+    int count = 0;
+    foreach (expected[i])
+      if (!expected[i].dropped)
+        count++;
+    return count;
+  endfunction
+
   task automatic drain(int limit_cycles = 200000);
     longint start = cycle;
-    while ((expected.size() > 0 || received.size() > 0) && cycle < start + limit_cycles)
+    while ((waiting_windows() > 0 || received.size() > 0) && cycle < start + limit_cycles)
       @(posedge clk);
-    if (expected.size() > 0)
-      fail($sformatf("%0d windows never reported, first %0d", expected.size(), expected[0].number));
+    if (waiting_windows() > 0)
+      fail($sformatf("%0d windows never reported, first %0d", waiting_windows(), expected[0].number));
+    // dropped windows at the end are settled once every other window has reported
+    expected.delete();
     if (received.size() > 0)
       fail($sformatf("%0d candidate words without an end-of-window word", received.size()));
   endtask
@@ -897,7 +958,7 @@ module epinal_abd_tb;
   end
 
   always @(posedge clk)
-    if (expected.size() > 0 && ready_mode == 0 && cycle > last_result_cycle + 60000 &&
+    if (expected.size() > 0 && !expected[0].dropped && ready_mode == 0 && cycle > last_result_cycle + 60000 &&
         cycle > expected[0].close_cycle + 60000 && !finished) begin
       fail($sformatf("no result for window %0d within 60000 cycles", expected[0].number));
       $display("BENCH FAIL");
@@ -1105,6 +1166,63 @@ module epinal_abd_tb;
     drain();
     if (overruns_seen == 0 || truncations_seen == 0)
       fail($sformatf("the hold gave %0d overruns and %0d truncations", overruns_seen, truncations_seen));
+    overrun_flood();
+  endtask
+
+  // more windows than overrun words can wait behind a held window, at one sample a cycle
+  task automatic overrun_flood();
+    config_t set = random_set(0, 0, 12, 12);
+    logic [31:0] status;
+    int closed;
+    int held_number;
+    int ends;
+    commit(set);
+    gap_low = 0;
+    gap_high = 0;
+    throttle = 0;
+    send_lead();
+    ready_mode = 2;
+    closed = windows_closed;
+    send_plan(clean_plan(set));
+    if (windows_closed != closed + 1)
+      fail("the held window did not close");
+    held_number = windows_closed - 1;
+    // the held window fills the result queue and stops before its end-of-window word
+    repeat (12000) @(posedge clk);
+    flood_active = 1;
+    flood_waiting = 0;
+    flood_dropping = 0;
+    send_stream(short_windows(OVERRUN_WORDS + 15));
+    if (windows_closed != closed + 1 + OVERRUN_WORDS + 15)
+      fail($sformatf("%0d short windows closed, expected %0d", windows_closed - closed - 1, OVERRUN_WORDS + 15));
+    ends = end_words;
+    ready_mode = 0;
+    wait (end_words > ends);
+    if (last_end_word[15:0] !== 16'(held_number))
+      fail($sformatf("first word after the hold is %s, expected the end of window %0d", word_text(last_end_word),
+                     held_number));
+    // windows that close while the waiting words drain are dropped as well
+    send_stream(short_windows(6));
+    if (end_words - ends > OVERRUN_WORDS / 2)
+      fail("the short windows after the hold closed after the waiting words had drained");
+    drain();
+    flood_active = 0;
+    if (dropped_windows != 21)
+      fail($sformatf("%0d windows dropped, expected 21", dropped_windows));
+    repeat (200) @(posedge pclk);
+    apb_read(STATUS, status);
+    if (status[15:8] !== 8'(overruns_seen))
+      fail($sformatf("OVERRUNS reads %0d after the flood, %0d overrun windows", status[15:8], overruns_seen));
+    apb_expect(WINDOWS, 32'(16'(windows_closed)));
+
+    // the core reset clears the counts
+    core_reset_in_traffic(150.0, 1);
+    gap_high = 2;
+    throttle = 1;
+    send_lead();
+    send_plan(clean_plan(set));
+    send_tail();
+    drain();
   endtask
 
   task automatic run_delays();
@@ -1175,11 +1293,141 @@ module epinal_abd_tb;
     end
     send_tail();
     drain();
+    truncation_boundary();
+  endtask
+
+  // strong bursts behind a clean first block: every ratio saturates, so sector and hypothesis rank them
+  function automatic window_plan tied_plan(config_t set);
+    window_plan plan = new_plan();
+    int delays [8] = '{70, 108, 146, 186, 72, 170, 76, 178};
+    int sectors [8] = '{0, 0, 0, 0, 1, 1, 2, 2};
+    foreach (delays[i])
+      void'(plan.add_burst(rng, sectors[i], delays[i] + rng.range(0, 4), rng.range(0, 1),
+                           sector_color(set, sectors[i]), real'(rng.range(4000, 5000)), 1));
+    return plan;
+  endfunction
+
+  // m_axis_tready rises in one cycle and the item is offered offset cycles later
+  task automatic offer_at(int offset, transfer_t item);
+    int ready_at = offset < 0 ? -offset : 0;
+    int sample_at = ready_at + offset;
+    int last = ready_at > sample_at ? ready_at : sample_at;
+    for (int c = 0; c <= last; c++) begin
+      if (c == ready_at)
+        ready_mode = 0;
+      if (c == sample_at) begin
+        s_axis_tdata = item.data;
+        s_axis_tuser = item.user;
+        s_axis_tlast = item.last;
+        s_axis_tvalid = 1;
+        driven_item = item;
+      end
+      next_cycle();
+      s_axis_tvalid = 0;
+    end
+  endtask
+
+  // a held candidate may start in the cycle in which its window reaches the truncation limit; each try
+  // moves the sample that completes word 480 of a present path by one cycle against the release of the
+  // result stream, until the last cycle that truncates and the first that starts the candidate are found
+  task automatic truncation_boundary();
+    config_t set = random_set(48, 48, 12, 12);
+    window_plan plan;
+    window_plan next;
+    candidate_t ranked [$];
+    candidate_t boundary_ranked [$];
+    int low = 0;
+    int high = 5;
+    int low_reported = -1;
+    int high_reported = -1;
+    int tries = 0;
+    set.color[11:6] = set.color[5:0] ^ 6'h15;
+    set.color[17:12] = set.color[5:0] ^ 6'h2A;
+    commit(set);
+    allow_truncation = 1;
+    throttle = 0;
+    gap_low = 0;
+    gap_high = 1;
+    send_lead();
+    ready_mode = 2;
+    plan = tied_plan(set);
+    send_plan(plan);
+    while (low_reported < 0 || high_reported < 0 || high - low > 1) begin
+      transfer_list streams [PATH_COUNT];
+      transfer_list first = new();
+      longint close_cycle = last_close_cycle;
+      int final_index = 2 * (TRUNCATION_WORDS - 1 - plan.words()) + 1;
+      int offset;
+      int reported;
+      model.window_candidates(ranked);
+      if (low_reported < 0)
+        offset = low;
+      else if (high_reported < 0)
+        offset = high;
+      else
+        offset = (low + high) >>> 1;
+      tries++;
+      next = tied_plan(set);
+      next.mark_overlaps();
+      next.render(rng);
+      plan_table[next.id] = next;
+      new_lists(streams);
+      for (int path = 0; path < PATH_COUNT; path++)
+        path_transfers(next, rng, path, 0, streams[path]);
+      for (int i = 0; i < final_index; i++)
+        first.items.push_back(streams[0].items[i]);
+      send_stream(first);
+      while (cycle < close_cycle + 12000)
+        next_cycle();
+      offer_at(offset, streams[0].items[final_index]);
+      drain();
+      reported = int'(last_end_word[51:48]);
+      if (last_end_word[53] !== 1'b1)
+        fail($sformatf("try at offset %0d was not truncated: %s", offset, word_text(last_end_word)));
+      if (verbose)
+        $display("truncation try %0d at offset %0d: %0d reported", tries, offset, reported);
+      if (low_reported < 0) begin
+        low_reported = reported;
+      end else if (high_reported < 0) begin
+        high_reported = reported;
+        boundary_ranked = ranked;
+        if (high_reported == low_reported) begin
+          low -= 6;
+          high += 6;
+          low_reported = -1;
+          high_reported = -1;
+        end
+      end else if (reported == low_reported) begin
+        low = offset;
+      end else begin
+        high = offset;
+        boundary_ranked = ranked;
+      end
+      if (tries > 12) begin
+        fail("no boundary between truncation and candidate start within the tries");
+        break;
+      end
+      ready_mode = (low_reported >= 0 && high_reported >= 0 && high - low <= 1) ? 0 : 2;
+      for (int i = 0; i <= final_index; i++)
+        void'(streams[0].items.pop_front());
+      send_stream(interleave(rng, streams));
+      plan = next;
+    end
+    if (high_reported != low_reported + 1)
+      fail($sformatf("truncation tries reported %0d and %0d candidates", low_reported, high_reported));
+    else if (boundary_ranked.size() <= high_reported - 1 || boundary_ranked[low_reported].parity_ok !== 1'b1 ||
+             sector_color(set, boundary_ranked[low_reported].sector) ==
+             sector_color(set, boundary_ranked[low_reported - 1].sector))
+      fail("the candidate held at the truncation boundary does not follow a sector of another color code");
+    ready_mode = 0;
+    send_tail();
+    drain();
   endtask
 
   task automatic run_threshold();
     config_t set = random_set(0, 0, 12, 12);
     window_plan plan;
+    int below;
     commit(set);
     gap_low = 0;
     gap_high = 2;
@@ -1219,8 +1467,25 @@ module epinal_abd_tb;
     void'(plan.add_burst(rng, 1, 220, 1, sector_color(set, 1), 5000.0, 2));
     plan.bursts[0].must_report = 1;
     send_plan(plan);
+
+    // weak bursts in strong noise keep soft values and quality inside their limits
+    set.threshold = 8'd0;
+    commit(set);
+    drain();
+    below = quality_below_limit;
+    repeat (4) begin
+      plan = new_plan();
+      plan.noise = 200.0;
+      for (int sector = 0; sector < 3; sector++)
+        for (int i = 0; i < 4; i++)
+          void'(plan.add_burst(rng, sector, rng.range(0, 219), rng.range(0, 1), sector_color(set, sector),
+                               real'(rng.range(300, 1500)), rng.range(1, 3)));
+      send_plan(plan);
+    end
     send_tail();
     drain();
+    if (quality_below_limit - below < 12)
+      fail($sformatf("weak bursts gave %0d candidates with quality below 255", quality_below_limit - below));
   endtask
 
   task automatic run_malformed();
