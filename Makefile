@@ -96,5 +96,25 @@ ci:
 	$(MAKE) equivalence
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def
 
+# feed points of the drop analysis, from the routed layout
+signoff/$(DESIGN).power.toml: $(BUILD_DIR)/finish.def scripts/power_sources.tcl
+	LAYOUT_DEF=$(BUILD_DIR)/finish.def SOURCES_TOML=$@ openroad -no_splash -exit scripts/power_sources.tcl
+
+# layout checks of the project's own
+layout_checks: $(BUILD_DIR)/finish.def
+	CHECK_DEF=$(BUILD_DIR)/finish.def openroad -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$(BUILD_DIR)/finish.def openroad -no_splash -exit scripts/check_layout.tcl
+
+# the whole sign-off, from a clean checkout: every stage to GDS, the sign-off command, then the project's
+# own checks on the final layout
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+signoff: $(BUILD_DIR)/finish.odb signoff/$(DESIGN).power.toml
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+	$(MAKE) layout_checks
+	$(MAKE) checks SCAN_NETLIST=$(BUILD_DIR)/finish.v
+	$(MAKE) equivalence NETLIST=$(BUILD_DIR)/finish.v
+
+.PHONY: ci signoff layout_checks
+
 clean:
 	rm -rf $(BUILD_DIR)

@@ -174,7 +174,7 @@ estimate_parasitics -placement
 
 # repair
 repair_design -slew_margin $electrical_margin_pct -cap_margin $electrical_margin_pct
-repair_timing -setup -hold -setup_margin $setup_margin_ns -hold_margin $hold_margin_ns
+repair_timing -setup -hold -setup_margin $setup_margin_ns -hold_margin $hold_margin_ns -skip_pin_swap
 detailed_placement
 check_placement
 global_connect

@@ -5,6 +5,28 @@ proc snap {value step} {
     expr {round($value / $step) * $step}
 }
 
+# frozen cell area
+# The outline follows the figure frozen with the RTL, and a netlist that has grown or shrunk since stops the
+# flow here rather than silently filling the core to another share.
+set scan_area_um2 [expr {[[[ord::get_db] findMaster $scan_master] getWidth] * [[[ord::get_db] findMaster $scan_master] getHeight] / double($dbu * $dbu)}]
+set netlist_area_um2 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    if {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
+        set netlist_area_um2 [expr {$netlist_area_um2 + $scan_area_um2}]
+    } else {
+        set netlist_area_um2 [expr {$netlist_area_um2 + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+puts [format "netlist: %.0f um2 of cells with scan flops, frozen figure %.0f um2" $netlist_area_um2 $cell_area_um2]
+if {abs($netlist_area_um2 - $cell_area_um2) > $frozen_area_tolerance * $cell_area_um2} {
+    error [format "the netlist's cell area %.0f um2 differs from the frozen %.0f um2 by more than %.0f%%" \
+        $netlist_area_um2 $cell_area_um2 [expr {100.0 * $frozen_area_tolerance}]]
+}
+
 # outline
 # The die is the notched rectangle and the core is the die inset by the margin, so both notches have the
 # same size. The die height solves core area = (a H - 2m)(H - 2m) - n a H^2 for the wanted core area.
@@ -230,7 +252,8 @@ foreach {channel chains} $scan_channels {
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # power grid
-# Metal5 straps sit over rails of their own net, so the via stacks of the rails clear them.
+# Metal5 straps sit midway between two rails, so the via stacks of the rails pass beside them. Over a rail
+# a strap cut that rail off from the TopMetal1 straps, and whole rows then hung on one distant via.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}

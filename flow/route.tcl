@@ -57,7 +57,7 @@ foreach corner $corners {
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin_pct -cap_margin $electrical_margin_pct
 if {$timing_missed} {
-    repair_timing -setup -hold -setup_margin $setup_margin_ns -hold_margin $hold_margin_ns
+    repair_timing -setup -hold -setup_margin $setup_margin_ns -hold_margin $hold_margin_ns -skip_pin_swap
 }
 detailed_placement
 route_globally -end_incremental
@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin_pct -cap_margin $electrical_margin_pct
-repair_timing -setup -hold -setup_margin $setup_margin_ns -hold_margin $hold_margin_ns
+repair_timing -setup -hold -setup_margin $setup_margin_ns -hold_margin $hold_margin_ns -skip_pin_swap
 detailed_placement
 set touched {}
 foreach inst [$block getInsts] {

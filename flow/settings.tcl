@@ -3,9 +3,12 @@ set design epinal_abd
 # outline
 # The cell area is that of the synthesized netlist with every flop counted as a scan flop. It is the one
 # figure to update when the outline is frozen.
-set cell_area_um2 1040000
+set cell_area_um2 990383
+set frozen_area_tolerance 0.01
 set target_utilization 0.53
-set utilization_tolerance 0.02
+set outline_tolerance 0.005
+# placement, the tree and repair add about two points to the frozen netlist
+set utilization_tolerance 0.04
 set aspect_ratio 1.4
 set notch_width_fraction 0.30
 set notch_height_fraction 0.35
@@ -84,7 +87,7 @@ set via_resistance {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e
 set rail_width_um 0.44
 set metal5_strap_width_um 2.0
 set metal5_strap_pitch_um 52.92
-set metal5_strap_offset_um 14.12
+set metal5_strap_offset_um 17.01
 set topmetal1_strap_width_um 4.0
 set topmetal1_strap_pitch_um 75.6
 set topmetal1_strap_offset_um 20.0

@@ -107,12 +107,28 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-set utilization [expr {$cell_area / $core_area}]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-    fail [format "utilization of the notched core %.4f, target %.2f within %.3f" \
-        $utilization $target_utilization $utilization_tolerance]
+# The outline is held to the frozen figure: the synthesized netlist with scan flops, and the memories, fill
+# the target share of the notched core. Placement, the tree and repair add cells on top of that, so the
+# placed share is only held below a ceiling.
+set macro_area 0.0
+foreach inst $macros {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set planned [expr {($cell_area_um2 + $macro_area) / $core_area}]
+if {abs($planned - $target_utilization) > $outline_tolerance} {
+    fail [format "outline holds the frozen netlist at %.4f of the notched core, target %.2f within %.3f" \
+        $planned $target_utilization $outline_tolerance]
 } else {
-    pass [format "utilization of the notched core %.4f (%.0f of %.0f um2)" $utilization $cell_area $core_area]
+    pass [format "outline holds the frozen netlist at %.4f of the notched core (%.0f of %.0f um2)" \
+        $planned [expr {$cell_area_um2 + $macro_area}] $core_area]
+}
+set utilization [expr {$cell_area / $core_area}]
+if {$utilization > $target_utilization + $utilization_tolerance} {
+    fail [format "placed cells fill %.4f of the notched core, above %.3f" \
+        $utilization [expr {$target_utilization + $utilization_tolerance}]]
+} else {
+    pass [format "placed cells fill %.4f of the notched core (%.0f of %.0f um2)" $utilization $cell_area $core_area]
 }
 
 # notch
