@@ -27,13 +27,13 @@ cell area is that of the trial synthesis at ``LANES = 10``.
 =============================  ===================  ===========================
 figure                         value                origin
 =============================  ===================  ===========================
-cell area with scan flops      1,040,000 um2        trial synthesis, to be replaced at freeze
+cell area with scan flops      990,383 um2          synthesized netlist at RTL freeze
 memory area                    900,614 um2          6 x 784.48 x 191.34 um
-notched core                   3,660,305 um2        (cells + memories) / 0.53
-die                            2,413.92 x 1,723.68  aspect 1.400
-notch                          723.84 x 604.80      0.300 of the width, 0.351 of the height
+notched core                   3,564,226 um2        (cells + memories) / 0.53
+die                            2,382.72 x 1,701.00  aspect 1.401
+notch                          714.72 x 597.24      0.300 of the width, 0.351 of the height
 core origin                    (7.68, 7.56)         margin in sites and rows
-planned utilization            53.02%               after rounding
+planned utilization            53.05%               after rounding
 =============================  ===================  ===========================
 
 The die is drawn as a polygon. The rows are made only inside the notched core,
@@ -66,7 +66,7 @@ registers and tie cells under their pins. With 27 rows (102 um) the buses
 overflowed the horizontal tracks at the channel mouths. The pairs are 7.56 um
 apart, plus up to one row of rounding, and the rows in that gap are removed
 with the halo. The stack spans 1,567.3 um from the north edge of the core
-down, which leaves 133.7 um of rows below it.
+down, which leaves 118.6 um of rows below it.
 
 Rows are cut 10 um east of each memory and one row (3.78 um) above and below
 it. The placement keep-outs around the stack are:
@@ -152,14 +152,16 @@ Power grid
 shapes                     layer      width (um)  pitch (um)  notes
 =========================  =========  ==========  ==========  ==============================
 rails                      Metal1     0.44        3.78        along the rows
-core straps                Metal5     2.0         52.92       horizontal, over rails of their own net
+core straps                Metal5     2.0         52.92       horizontal, midway between two rails
 block straps and pins      TopMetal1  4.0         75.6        vertical, to the die edge
 memory straps              Metal5     2.0         30.0        over each memory, across its Metal4 pins
 =========================  =========  ==========  ==========  ==============================
 
-The Metal5 straps are placed exactly over rails of their own net: the pitch
-is 14 rows and a VDD strap lies seven rows from a VSS strap, so the via stacks
-from the rails to TopMetal1 never meet a strap of the other net. The memory
+The Metal5 straps lie midway between two rails. The pitch is 14 rows and a
+VDD strap lies seven rows from a VSS strap, so every strap keeps clear of the
+via stacks that join each rail to the TopMetal1 straps. A strap laid over a
+rail cut that rail off from TopMetal1: the first routed layout had 33 rails
+of each net fed through a single via, and a static drop of 4.6%. The memory
 straps connect ``VDD!``, ``VDDARRAY!`` and ``VSS!`` down to Metal4 and up to
 TopMetal1. A pitch of 30 um puts a VDD strap within the lowest 38.8 um of each
 memory, where its short ``VDD!`` pins are, in both orientations. Nothing is
