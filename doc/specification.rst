@@ -479,3 +479,24 @@ apb_registers            APB4 slave, shadow set, both handshakes
 of a pass starting at delay ``d0`` accumulates delay ``d0 + j``, both phases,
 I and Q (72 bits). A pass reads ``LANES + 40`` consecutive words, and the
 reference for lane ``j`` at word ``i`` of the pass is ``r(i - j)``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``dedeaae`` (energy unit on four squarers), with
+``LANES = 10``. The outline is fixed from the synthesized netlist of that
+commit. Later RTL changes need a reason from a report, a review or a failing
+test, and the floorplan stops when the netlist's cell area moves by more than
+1% from the frozen figure.
+
+=========================================  ========================
+figure                                     value
+=========================================  ========================
+synthesized cells                          59,190
+cell area, every flop a scan flop          990,383 um2
+SRAM area, six macros                      900,614 um2
+notched core at 53% utilization            3,564,226 um2
+die bounding box                           2,382.72 x 1,701.00 um
+notch (north-east corner)                  714.72 x 597.24 um
+die area                                   3,626,147 um2
+=========================================  ========================
