@@ -90,7 +90,7 @@ equivalence: $(NETLIST) $(SYNTH_NETLIST)
 
 # continuous integration
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
 	$(MAKE) equivalence
@@ -115,6 +115,38 @@ signoff: $(BUILD_DIR)/finish.odb signoff/$(DESIGN).power.toml
 	$(MAKE) equivalence NETLIST=$(BUILD_DIR)/finish.v
 
 .PHONY: ci signoff layout_checks
+
+# hand-off views
+# the routed design is read as it stands and never remade; each timing model gets a session of its own
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_SDC = $(HANDOFF_DIR)/work/model.sdc
+HANDOFF_SESSION_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.lef .v _slow.lib _slow.spef _fast.lib _fast.spef)
+
+$(HANDOFF_DIR)/work:
+	mkdir -p $@
+
+$(HANDOFF_DIR)/work/handoff.key: $(SDC) flow/handoff.tcl flow/setup.tcl flow/settings.tcl FORCE | $(HANDOFF_DIR)/work
+	@{ echo 'handoff $(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_VERSION)'; sha256sum $(BUILD_DIR)/finish.odb $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_SDC): $(SDC) | $(HANDOFF_DIR)/work
+	{ echo 'set ::SIGNOFF_MODE func'; grep -v '^ *set_driving_cell' $<; } > $@
+
+$(HANDOFF_SESSION_VIEWS) &: $(HANDOFF_DIR)/work/handoff.key $(HANDOFF_SDC)
+	$(call run_handoff,layout)
+	$(call run_handoff,slow)
+	$(call run_handoff,fast)
+
+$(HANDOFF_DIR)/$(DESIGN).sdc: $(SDC) | $(HANDOFF_DIR)/work
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD_DIR)/$(DESIGN).gds | $(HANDOFF_DIR)/work
+	cp $< $@
+
+handoff: $(HANDOFF_SESSION_VIEWS) $(HANDOFF_DIR)/$(DESIGN).sdc $(HANDOFF_DIR)/$(DESIGN).gds
+
+.PHONY: handoff
 
 clean:
 	rm -rf $(BUILD_DIR)
