@@ -19,6 +19,12 @@ define run_layout
 	$(LAYOUT_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl 2>&1 | tee $(BUILD_DIR)/$(1).log
 endef
 
+# hand-off views, one part a session
+define run_handoff
+	BUILD_DIR=$(BUILD_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PART=$(1) SDC=$(HANDOFF_SDC) THREADS=$(HANDOFF_THREADS) \
+	$(LAYOUT_TOOL) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/work/$(1).log
+endef
+
 # equivalence
 # The checker refuses paths through the build link and inputs in its own folder, so it runs in the
 # resolved folder with its inputs one level down. The scan outputs are taken off both sides, and
