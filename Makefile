@@ -62,7 +62,7 @@ synth: $(SYNTH_NETLIST)
 # script exists in flow/, and other files there are shared by every stage.
 FLOW_STAGES = floorplan global_place place cts route finish
 LAYOUT_STAGES = $(foreach stage,$(FLOW_STAGES),$(if $(wildcard flow/$(stage).tcl),$(stage)))
-FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl),$(wildcard flow/*))
+FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/handoff.tcl,$(wildcard flow/*))
 
 define layout_stage
 $(BUILD_DIR)/$(1).key: $(2) $(SDC) flow/$(1).tcl $(FLOW_SHARED) FORCE | $(BUILD_DIR)
