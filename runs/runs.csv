@@ -10,3 +10,5 @@ layout-fence,2026-12-25,cts,10,0.853,0,0.101,2222,,,,"130 um channels fenced for
 layout-pitch,2026-12-25,cts,10,0.965,0,0.100,1726,,,,"correlator pitch 80 um (netlist of 01:42); global-route probe"
 layout-density,2026-12-25,route,10,0.686,0,0.100,281,,,,"placement density 0.45, west strip closed"
 layout-finish,2026-12-25,finish,10,0.828,0,0.122,24,0,1075369,68320,"pocket below the stack blocked; sign-off layout checks pass"
+signoff-1,2026-12-25,signoff,10,0.828,0,0.122,24,0,1075369,68320,"whole sign-off; drop 4.65% failed; Metal5 straps over rails"
+signoff-2,2026-12-25,signoff,10,0.086,0,0.124,32,0,1074074,68088,"frozen outline; straps between rails; SIGNOFF PASS"
