@@ -7,27 +7,43 @@ each one with its delay, peak-to-floor ratio, decoded data and parity check.
 It is hardened as one flat IHP SG13G2 macro, `epinal_abd`, at 115 MHz at the
 slow corner, with six 512x64 single-port SRAMs.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
-The picture shows the placed design of run place-3: the SRAM pairs on the west
-edge, the correlator accumulators and equalizer metrics in their bit-sliced
-columns, and the north-east notch left free for the uplink channel filter.
+The picture shows the routed design of run signoff-2: the three SRAM pairs on
+the west edge with their channels, the correlator accumulators and the
+equalizer metrics in their bit-sliced columns, and the north-east notch left
+free for the uplink channel filter.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns | +0.53 ns setup slack after placement, ideal clocks | place-3 |
-| window deadline | at most 14,375 cycles | 7,163 cycles, worst window | bench run `test=workload` |
-| size | about 32,000 placed cells | 63,033 synthesized cells at LANES = 10 | trial-l10 |
-| utilization of the notched core | 53% | 54.2% after placement | place-3 |
-| outline | 1.4:1, notch 30% x 35% | 2,413.9 x 1,723.7 um, notch 0.300 x 0.351 | place-3 |
-| static IR drop | at most 3% per rail | not measured yet | |
-| sign-off | SIGNOFF PASS | not run on a routed layout yet | |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, modes func and shift, three corners | signoff-2 |
+| core clock, slow corner | 8.695 ns (115 MHz) | +0.086 ns setup, +0.352 ns hold | signoff-2 |
+| hold, fast corner | 50 ps uncertainty | +0.124 ns | signoff-2 |
+| APB clock | 20 ns, asynchronous | met in both modes | signoff-2 |
+| port budgets | 3.5, 4.3 and 9 ns | met; port skew 0.054 ns | signoff-2 |
+| window deadline | at most 14,375 cycles | 7,558 cycles, worst window | bench run `test=workload` |
+| static IR drop | at most 3% per rail | 0.03% (0.37 mV) | signoff-2 |
+| utilization of the notched core | 53% at RTL freeze | 53.05% frozen netlist; 55.4% placed | signoff-2 |
+| outline | 1.4:1, notch 30% x 35% | 2,382.72 x 1,701.00 um, notch 714.72 x 597.24 um | signoff-2 |
+| size | about 32,000 placed cells | 68,088 placed, 59,190 synthesized at LANES = 10 | signoff-2 |
+| slice registers in place | every one | 1,696 of 1,696 after routing | signoff-2 |
+| power, sustained workload | | 16.5 mW at the typical corner | signoff-2 |
 
-The design is **not signed off**. The cell count is about twice the planned
-size at every value of `LANES` (see `runs/trial_synthesis.rst`); `LANES` is set
-to 10, the nearest. Open items stand in `signoff/pending`.
+The block is signed off by the sign-off command, and the project's own checks
+(floorplan and layout, scan flush through the routed netlist, four-state reset
+simulation, proof of the routed netlist against the RTL) pass on the same
+layout. One target of the plan is missed: the design has about twice the
+planned cell count at every value of `LANES`, because every unit came out
+larger than the plan's estimate (`runs/trial_synthesis.rst`); `LANES` is set
+to 10, the nearest, and no function was added or removed to move the count.
+Global routing leaves 20 to 32 tracks over the adjusted capacity at the
+memory corners, and detailed routing was run on that and finished clean
+(`runs/signoff_pass.rst`).
+
+The RTL is frozen at commit `dedeaae`; the outline follows from its measured
+area (see the specification's RTL freeze section).
 
 ## Layout of the repository
 
@@ -48,12 +64,17 @@ to 10, the nearest. Open items stand in `signoff/pending`.
 ## Building and testing
 
 The test command is `make ci` (the CI entry `.ci/run` calls it). It runs the
-sign-off's lock, design, bench and mutant checks, the flow through detailed
-placement, the floorplan check, equivalence of the placed netlist with the RTL,
-and the sign-off's early check on the placed layout.
+sign-off's lock, design, bench, coverage and mutant checks, the flow through
+detailed placement, the floorplan check, the proof of the placed netlist
+against the RTL, and the sign-off's early check on the placed layout.
+
+`make signoff` rebuilds every stage to GDS from a clean checkout, runs the
+whole sign-off, then the project's own checks on the final layout. `make
+handoff` writes the hand-off views (LEF, slow and fast Liberty, SPEF, netlist,
+SDC, GDS) under `build/epinal_abd/handoff/`.
 
 Stages are made with `make synth`, `make floorplan`, `make global_place`,
-`make place`, and later stages as their scripts exist; each stage saves its
+`make place`, `make cts`, `make route` and `make finish`; each stage saves its
 database under `build/epinal_abd/` and is redone only when the content of its
 inputs changes.
 
