@@ -21,6 +21,7 @@ free for the uplink channel filter.
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, modes func and shift, three corners | signoff-2 |
 | core clock, slow corner | 8.695 ns (115 MHz) | +0.086 ns setup, +0.352 ns hold | signoff-2 |
 | hold, fast corner | 50 ps uncertainty | +0.124 ns | signoff-2 |
+| placed timing, slow corner | within 5% of the period (-0.43 ns) | +0.32 ns setup, ideal clocks, scan flops and 5% derates in | place stage of signoff-2 |
 | APB clock | 20 ns, asynchronous | met in both modes | signoff-2 |
 | port budgets | 3.5, 4.3 and 9 ns | met; port skew 0.054 ns | signoff-2 |
 | window deadline | at most 14,375 cycles | 7,558 cycles, worst window | bench run `test=workload` |
