@@ -47,3 +47,8 @@ slow corner with 1.12 times the nominal wire capacitance. Global routing left
 20 to 32 tracks over the adjusted capacity at the memory corners, where the
 via stacks to TopMetal1 cut vertical tracks. Detailed routing was run on it,
 and finished with no violation.
+
+Not run: a clock-tree slew script of the project's own, since the SDC sets no
+slew limit on clock paths; the sign-off's own clock-pin slew limit (150 ps at
+the typical corner) is met at 63 ps. No TopMetal2 shape exists in the block,
+so the TopMetal2 spacing rule for wide lines has no pair to measure.
