@@ -10,10 +10,8 @@ place-1
 -------
 
 The incremental global placement that follows the slice regions stopped on an
-internal error of the placer in its timing-driven mode::
-
-    [CRITICAL] internal error: panicked ... index out of bounds: the len is 1 but the index is 1
-
+internal error of the placer in its timing-driven mode (the log excerpt is
+kept with the tools' logs as ``placement_incremental.log``).
 The incremental pass now runs without timing weights; the first global
 placement keeps them.
 
