@@ -14,8 +14,11 @@ define synthesize
 endef
 
 # layout, one stage a session
+# steps of the layout tool's own that the flow scripts call through hooks
+LAYOUT_HOOKS = tools/track_hook.tcl
+
 define run_layout
-	BUILD_DIR=$(BUILD_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(SDC) THREADS=$(LAYOUT_THREADS) \
+	BUILD_DIR=$(BUILD_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(SDC) THREADS=$(LAYOUT_THREADS) TRACK_HOOK=tools/track_hook.tcl \
 	$(LAYOUT_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl 2>&1 | tee $(BUILD_DIR)/$(1).log
 endef
 

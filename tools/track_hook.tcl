@@ -1,0 +1,2 @@
+# the place-and-route tool's own step: snap the tracks to the cells' grid
+align_tracks
