@@ -65,7 +65,7 @@ LAYOUT_STAGES = $(foreach stage,$(FLOW_STAGES),$(if $(wildcard flow/$(stage).tcl
 FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/handoff.tcl,$(wildcard flow/*))
 
 define layout_stage
-$(BUILD_DIR)/$(1).key: $(2) $(SDC) flow/$(1).tcl $(FLOW_SHARED) FORCE | $(BUILD_DIR)
+$(BUILD_DIR)/$(1).key: $(2) $(SDC) flow/$(1).tcl $(FLOW_SHARED) $(LAYOUT_HOOKS) FORCE | $(BUILD_DIR)
 	$$(call write_key,$(1) $(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_VERSION))
 
 $(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1).def $(BUILD_DIR)/$(1).v &: $(BUILD_DIR)/$(1).key

@@ -75,7 +75,9 @@ foreach {layer pitch} $track_pitch {
     make_tracks $layer -x_pitch [lindex $pitch 0] -y_pitch [lindex $pitch 1] \
         -x_offset [lindex $offset 0] -y_offset [lindex $offset 1]
 }
-align_tracks
+if {[info exists ::env(TRACK_HOOK)]} {
+    source $::env(TRACK_HOOK)
+}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # scan flops
