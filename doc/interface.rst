@@ -119,18 +119,31 @@ and ``TRUNCATIONS`` count windows since the core reset, modulo 256. While
 Requests that meet
 ------------------
 
-================================================  ==================================================================
-case                                              outcome
-================================================  ==================================================================
-SRAM write and read in one cycle                  the write is done; reads of both SRAMs of that sector wait one cycle; results do not change
-APB write to a shadow register at a window close  the close uses the active set; the write takes effect after a commit and the following close
-commit at a window close                          the close uses the set active before it; the committed set applies from the next close
-window close while a window is in process         overrun: not processed, its end-of-window word follows the window in process
-result backpressure                               results wait in the queue; the sequencer waits for room; see truncation
-backpressure beyond 480 words of writes           remaining candidates dropped, TRUNCATED set
-two samples of different paths in one cycle       cannot happen: one transfer per cycle
-reset in any cycle of a configuration transfer    the other side returns to idle; the transfer is sent again after the reset ends
-reset in any cycle of a status transfer           the APB side shows zeros until the next snapshot after the core runs again
-access in the first cycle after ``rst_n`` rises   ``s_axis_tready`` rises within four ``clk`` cycles, once the synchronized reset is released; no sample is taken before
-access in the first cycle after ``presetn`` rises ``apb_pready`` rises within four ``pclk`` cycles; registers read their reset values
-================================================  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - SRAM write and read in one cycle
+     - the write is done; reads of both SRAMs of that sector wait one cycle; results do not change
+   * - APB write to a shadow register at a window close
+     - the close uses the active set; the write takes effect after a commit and the following close
+   * - commit at a window close
+     - the close uses the set active before it; the committed set applies from the next close
+   * - window close while a window is in process
+     - overrun: not processed, its end-of-window word follows the window in process
+   * - result backpressure
+     - results wait in the queue; the sequencer waits for room; see truncation
+   * - backpressure beyond 480 words of writes
+     - remaining candidates dropped, TRUNCATED set
+   * - two samples of different paths in one cycle
+     - cannot happen: one transfer per cycle
+   * - reset in any cycle of a configuration transfer
+     - the other side returns to idle; the transfer is sent again after the reset ends
+   * - reset in any cycle of a status transfer
+     - the APB side shows zeros until the next snapshot after the core runs again
+   * - access in the first cycle after ``rst_n`` rises
+     - ``s_axis_tready`` rises within four ``clk`` cycles, once the synchronized reset is released; no sample is taken before
+   * - access in the first cycle after ``presetn`` rises
+     - ``apb_pready`` rises within four ``pclk`` cycles; registers read their reset values

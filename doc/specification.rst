@@ -158,8 +158,8 @@ For a processed sector, branch ``b`` and hypothesis ``h = 2d + p``::
     C_b(h) = sum over k = 0..40 of  y_b,p(d + 8 + k) * conj(r(k))
 
 where ``y_b,p(w)`` is the 12-bit sample of phase ``p`` in window word ``w``
-of branch ``b``. Both components of ``C`` fit 18-bit two's complement
-(|C| <= 41 * 2048).
+of branch ``b``. Both components of ``C`` fit 18-bit two's complement,
+since each is at most 41 * 2048 in magnitude.
 
 Energy
 ~~~~~~
