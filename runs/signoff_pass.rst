@@ -52,3 +52,11 @@ Not run: a clock-tree slew script of the project's own, since the SDC sets no
 slew limit on clock paths; the sign-off's own clock-pin slew limit (150 ps at
 the typical corner) is met at 63 ps. No TopMetal2 shape exists in the block,
 so the TopMetal2 spacing rule for wide lines has no pair to measure.
+
+Rebuild
+-------
+
+``make signoff`` on a clean checkout rebuilt every stage from the RTL and ran
+the sign-off and the project's own checks in 50 min 21 s. It gave the same
+verdict, with the record check holding all 17 main figures within 2% of
+``runs/signoff.csv``, and every own check passed.
