@@ -56,3 +56,8 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_window_latency_cycles"
 max = 14375
+
+# outline frozen at RTL freeze: the notched core at 53% utilization, bounding box 2,382.72 x 1,701.00 um
+[[goal]]
+figure = "die_area_um2"
+max = 4053010
