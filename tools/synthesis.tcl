@@ -6,7 +6,7 @@ set_thread_count $::env(SYNTH_THREADS)
 
 # cells
 # Scan flops come in after the floorplan and delay cells are left to hold repair. Flops are held to the one plain
-# kind that has a scan twin, and the only clock gates are those that the RTL instantiates.
+# kind that has a scan twin, and clock gates are the kit's gate with a test enable.
 read_liberty {*}$::env(LIB_FILES)
 set_dont_use {
     sg13g2_sdf* sg13g2_dfrbp_* sg13g2_dfrbpq_2
@@ -28,6 +28,14 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # an always-enabled clock gate would be dropped unless held
 set_dont_touch [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1} *]
+
+# clock gating
+# Registers that load only on an enable get a gate of the kit in place of the multiplexer that holds them,
+# where at least CLOCK_GATE_MIN_BITS bits share the enable. The test enables are tied here and joined to
+# scan_en after the floorplan.
+if {$::env(CLOCK_GATE_MIN_BITS) > 0} {
+    set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS)
+}
 
 synthesize -stages $::env(STAGES)
 
