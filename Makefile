@@ -2,6 +2,9 @@ DESIGN = epinal_abd
 BUILD_DIR = build/$(DESIGN)
 
 LANES ?= 10
+# the fewest register bits that share an enable to get a clock gate (0: none but those of the RTL)
+CLOCK_GATE_CELL = sg13g2_slgcp_1
+CLOCK_GATE_MIN_BITS ?= 8
 SYNTH_THREADS ?= 4
 LAYOUT_THREADS ?= 8
 EQUIV_THREADS ?= 4
@@ -50,7 +53,7 @@ endef
 
 # synthesis
 $(BUILD_DIR)/synth.key: $(RTL_FILES) $(SDC) tools/synthesis.tcl FORCE | $(BUILD_DIR)
-	$(call write_key,$(DESIGN) LANES=$(LANES) $(SLOW_LIBS) $(TECH_LEF) $(SYNTH_VERSION))
+	$(call write_key,$(DESIGN) LANES=$(LANES) CLOCK_GATES=$(CLOCK_GATE_CELL):$(CLOCK_GATE_MIN_BITS) $(SLOW_LIBS) $(TECH_LEF) $(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth.key
 	$(synthesize)
@@ -62,7 +65,7 @@ synth: $(SYNTH_NETLIST)
 # script exists in flow/, and other files there are shared by every stage.
 FLOW_STAGES = floorplan global_place place cts route finish
 LAYOUT_STAGES = $(foreach stage,$(FLOW_STAGES),$(if $(wildcard flow/$(stage).tcl),$(stage)))
-FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/handoff.tcl,$(wildcard flow/*))
+FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/handoff.tcl,$(wildcard flow/*)) scripts/extract_parasitics.tcl
 
 define layout_stage
 $(BUILD_DIR)/$(1).key: $(2) $(SDC) flow/$(1).tcl $(FLOW_SHARED) $(LAYOUT_HOOKS) FORCE | $(BUILD_DIR)

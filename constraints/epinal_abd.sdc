@@ -1,7 +1,10 @@
-# sign-off names its mode (func or shift), and the flow runs with neither
+# sign-off names its mode (func or shift), synthesis names its own (SDC_MODE=synthesis), and the layout
+# runs with neither
 set mode flow
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SDC_MODE)]} {
+    set mode $::env(SDC_MODE)
 }
 
 # clocks
@@ -25,8 +28,8 @@ set_timing_derate -late -net_delay 1.05
 
 # test mode
 # The flow leaves both test inputs free so that shift paths are timed and get hold repair.
-if {$mode eq "func"} {
-    # functional mode runs with scan and the reset bypass off
+if {$mode in {func synthesis}} {
+    # functional mode runs with scan and the reset bypass off; synthesis builds the functional logic
     set_case_analysis 0 [get_ports test_mode]
     # functional mode never shifts the chains
     set_case_analysis 0 [get_ports scan_en]
@@ -86,8 +89,12 @@ set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_clock -max [expr {0.25 * $clk_period}] $test_inputs
 set_input_delay {*}$core_clock -min 0.0 $test_inputs
-set_input_delay {*}$apb_clock -max [expr {0.25 * $pclk_period}] -add_delay $test_inputs
-set_input_delay {*}$apb_clock -min 0.0 -add_delay $test_inputs
+if {$mode ne "synthesis"} {
+    # Synthesis gates no register whose reset the test mode reaches from two clocks; it holds both test
+    # inputs at 0 in any case.
+    set_input_delay {*}$apb_clock -max [expr {0.25 * $pclk_period}] -add_delay $test_inputs
+    set_input_delay {*}$apb_clock -min 0.0 -add_delay $test_inputs
+}
 if {$mode eq "flow"} {
     # Both test inputs are static in the two sign-off modes (case analysis above) and change only between
     # tester cycles at 25 MHz, so the flow leaves them to the slew and fanout repair, which builds their trees.
@@ -97,7 +104,14 @@ if {$mode eq "flow"} {
 # asynchronous resets
 set crossing_bound 8.695
 # Both resets assert at any time and are released through the synchronizer of their own domain, so they get a bound and no hold check.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n presetn}]
+if {$mode eq "synthesis"} {
+    # Synthesis gates no register whose reset passes an exception, so it takes the same bound as an input
+    # delay of each reset's own clock.
+    set_input_delay {*}$core_clock -max [expr {$clk_period - $crossing_bound}] [get_ports rst_n]
+    set_input_delay {*}$apb_clock -max [expr {$pclk_period - $crossing_bound}] [get_ports presetn]
+} else {
+    set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n presetn}]
+}
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # crossings between clk and pclk

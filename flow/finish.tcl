@@ -20,13 +20,9 @@ exec python3 [file join $script_dir merge_gds.py] $build_dir/finish.def $build_d
 exec python3 [file join $script_dir layout_picture.py] $build_dir/finish.def $build_dir/finish.png >@ stdout 2>@ stderr
 
 # parasitics
-# The extraction serves this stage's own report. Sign-off extracts again and scales the capacitance by
-# its corners, so the slack here is nominal wires against slow and fast cells.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build_dir/finish.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/finish.spef
-}
+# The extraction serves this stage's own report. Sign-off extracts again with the same rules and scales the
+# capacitance by its corners, and each corner here reads the same scaled copy.
+extract_corners finish
 report_design_area
 foreach corner $corners {
     puts [format "finish, %s: setup %.3f ns (tns %.2f), hold %.3f ns (tns %.2f)" $corner \

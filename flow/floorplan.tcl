@@ -6,8 +6,8 @@ proc snap {value step} {
 }
 
 # frozen cell area
-# The outline follows the figure frozen with the RTL, and a netlist that has grown or shrunk since stops the
-# flow here rather than silently filling the core to another share.
+# The outline follows the figure frozen with the RTL, and a netlist that has grown or shrunk from its own
+# figure stops the flow here rather than silently filling the core to another share.
 set scan_area_um2 [expr {[[[ord::get_db] findMaster $scan_master] getWidth] * [[[ord::get_db] findMaster $scan_master] getHeight] / double($dbu * $dbu)}]
 set netlist_area_um2 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -21,7 +21,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         set netlist_area_um2 [expr {$netlist_area_um2 + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
 }
-puts [format "netlist: %.0f um2 of cells with scan flops, frozen figure %.0f um2" $netlist_area_um2 $cell_area_um2]
+puts [format "netlist: %.0f um2 of cells with scan flops, its figure %.0f um2, outline sized for %.0f um2" \
+    $netlist_area_um2 $cell_area_um2 $outline_cell_area_um2]
 if {abs($netlist_area_um2 - $cell_area_um2) > $frozen_area_tolerance * $cell_area_um2} {
     error [format "the netlist's cell area %.0f um2 differs from the frozen %.0f um2 by more than %.0f%%" \
         $netlist_area_um2 $cell_area_um2 [expr {100.0 * $frozen_area_tolerance}]]
@@ -33,7 +34,7 @@ if {abs($netlist_area_um2 - $cell_area_um2) > $frozen_area_tolerance * $cell_are
 set sram_master_object [[ord::get_db] findMaster $sram_master]
 set sram_width_um [expr {[$sram_master_object getWidth] / double($dbu)}]
 set sram_height_um [expr {[$sram_master_object getHeight] / double($dbu)}]
-set core_area_um2 [expr {($cell_area_um2 + $sram_count * $sram_width_um * $sram_height_um) / $target_utilization}]
+set core_area_um2 [expr {($outline_cell_area_um2 + $sram_count * $sram_width_um * $sram_height_um) / $target_utilization}]
 
 set notch_share [expr {$notch_width_fraction * $notch_height_fraction}]
 set qa [expr {$aspect_ratio * (1.0 - $notch_share)}]
@@ -62,7 +63,9 @@ set core_polygon [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 [expr {$notc
 set notched_core_um2 [expr {$core_width * $core_height - $notch_width * $notch_height}]
 puts [format "outline: die %.2f x %.2f um, notch %.2f x %.2f um, notched core %.0f um2, planned utilization %.4f" \
     $die_width $die_height $notch_width $notch_height $notched_core_um2 \
-    [expr {($cell_area_um2 + $sram_count * $sram_width_um * $sram_height_um) / $notched_core_um2}]]
+    [expr {($outline_cell_area_um2 + $sram_count * $sram_width_um * $sram_height_um) / $notched_core_um2}]]
+puts [format "utilization: the netlist with scan flops fills %.4f of the frozen outline" \
+    [expr {($netlist_area_um2 + $sram_count * $sram_width_um * $sram_height_um) / $notched_core_um2}]]
 
 initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site
 

@@ -11,6 +11,9 @@ source $flow_dir/memory_pins.tcl
 # internal error of the placer. Timing weights from the first global placement still shape the rest.
 global_placement -incremental -density $place_density
 
+# clock gates beside their registers
+source $flow_dir/clock_gates.tcl
+
 # scan chains
 source $flow_dir/scan_chains.tcl
 

@@ -77,12 +77,7 @@ detailed_route -output_drc $build_dir/route_drc.rpt {*}$route_options
 # Detours through the memory channels make some nets far heavier than their global routes. The repair is
 # made again on the extracted wires, and every net whose cells were added, moved or resized loses its wire
 # and is routed anew.
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-write_spef $build_dir/route.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/route.spef
-}
+extract_corners route
 report_slack "detailed route"
 
 set placed {}
@@ -116,11 +111,7 @@ route_globally -end_incremental
 detailed_route -output_drc $build_dir/route_drc.rpt {*}$route_options
 puts "route: [dict size $touched] nets routed again after the repair"
 
-extract_parasitics -ext_model_file $rules
-write_spef $build_dir/route.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/route.spef
-}
+extract_corners route
 report_slack "repaired detailed route"
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $build_dir/route_antennas.rpt]

@@ -202,11 +202,62 @@ foreach chain [lsort -integer [dict keys $chains]] {
         [llength $order] [$ending getName]]
 }
 
+# clock gates
+# Synthesis ties the test enable of each gate that it infers. Every test enable is joined to scan_en here,
+# so that each chain shifts through open gates, and the tie cells and buffers left without a load go.
+proc drop_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        set next [$input getNet]
+                    }
+                }
+                odb::dbInst_destroy $driver
+            }
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_master} {
+        lappend gates $inst
+    }
+}
+set joined 0
+foreach inst $gates {
+    set pin [$inst findITerm SCE]
+    set tied [$pin getNet]
+    if {$tied eq $scan_enable} {
+        continue
+    }
+    $pin disconnect
+    $pin connect $scan_enable
+    incr joined
+    if {$tied ne "NULL"} {
+        drop_unloaded $tied
+    }
+}
+puts "scan: [llength $gates] clock gates, $joined test enables joined to scan_en"
+
 # scan enable tree
 # The enable pins are cut in two along the longer side of their spread until each group holds at most the
 # fanout limit, and each group gets a buffer at its centre. The buffers are then grouped the same way, level
 # by level, so that the tree is balanced and its depth grows with the log of the flop count. The tree is kept
-# from the repairs, which would otherwise chain its leaves.
+# from the repairs, which would otherwise chain its leaves. scan_en is static in both sign-off modes and
+# changes only between tester cycles, so each buffer is the smallest whose estimated load stays within a
+# share of its capacitance limit.
 proc split_loads {loads size} {
     if {[llength $loads] <= $size} {
         return [list $loads]
@@ -225,7 +276,25 @@ proc split_loads {loads size} {
     concat [split_loads [lrange $loads 0 [expr {$cut - 1}]] $size] [split_loads [lrange $loads $cut end] $size]
 }
 
-set buffer_master [[ord::get_db] findMaster $scan_enable_buffer]
+proc enable_buffer {group} {
+    set xs {}
+    set ys {}
+    foreach load $group {
+        lappend xs [lindex $load 0]
+        lappend ys [lindex $load 1]
+    }
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu) * $::scan_enable_route_factor}]
+    set wire_pf [expr {$length * [lindex [dict get $::layer_rc Metal3] 1] * [dict get $::corner_capacitance slow]}]
+    set load_pf [expr {$wire_pf + [llength $group] * $::scan_enable_pin_pf}]
+    foreach {master limit} $::scan_enable_buffers {
+        if {$load_pf <= $::scan_enable_load_share * $limit} {
+            return $master
+        }
+    }
+    return $master
+}
+
 set loads {}
 foreach iterm [$scan_enable getITerms] {
     if {[$iterm isInputSignal]} {
@@ -236,13 +305,16 @@ foreach iterm [$scan_enable getITerms] {
 set level 0
 set buffers 0
 set tree {}
+set sizes {}
 while {[llength $loads] > $clock_fanout} {
     incr level
     set next {}
     set index 0
     foreach group [split_loads $loads $clock_fanout] {
         set name "scan_en_tree_${level}_$index"
-        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set master [enable_buffer $group]
+        dict incr sizes $master
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
         set net [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm X] connect $net
         [$buffer findITerm A] connect $scan_enable
@@ -269,4 +341,4 @@ while {[llength $loads] > $clock_fanout} {
 foreach object $tree {
     $object setDoNotTouch 1
 }
-puts "scan: enable tree of $buffers buffers in $level levels"
+puts "scan: enable tree of $buffers buffers in $level levels ([join [lmap {master count} $sizes {list $count $master}] {, }])"

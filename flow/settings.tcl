@@ -1,9 +1,12 @@
 set design epinal_abd
 
 # outline
-# The cell area is that of the synthesized netlist with every flop counted as a scan flop. It is the one
-# figure to update when the outline is frozen.
-set cell_area_um2 990383
+# The outline was sized at the RTL freeze from the cell area of that netlist with every flop counted as a
+# scan flop, and stays as frozen. The netlist's own figure, counted the same way, is held apart: a netlist
+# that moves from it by more than the tolerance stops the flow. Clock gating took out the multiplexers
+# that held the enabled registers and so lowered the netlist's figure, not the outline.
+set outline_cell_area_um2 990383
+set cell_area_um2 895726
 set frozen_area_tolerance 0.01
 set target_utilization 0.53
 set outline_tolerance 0.005
@@ -72,8 +75,9 @@ set top_signal_layer Metal5
 set grid_layers {Metal1 Metal5 TopMetal1}
 
 # wire estimates
-# Resistance and capacitance per um of each layer and resistance of each via, as the kit's flow fits them.
-# Estimates from the LEF's own values read 40% under the extracted capacitance of routed nets.
+# Resistance and capacitance per um of each layer, as the kit's flow fits them to its extraction, and the
+# resistance of each via cut as the extraction and the sign-off take it. Estimates from the LEF's own values
+# read 40% under the extracted capacitance of routed nets.
 set layer_rc {
     Metal1 {8.54576e-3 1e-10}
     Metal2 {2.53519e-3 1.69121e-4}
@@ -81,7 +85,10 @@ set layer_rc {
     Metal4 {6.31424e-4 1.66454e-4}
     Metal5 {6.84051e-4 8.57431e-5}
 }
-set via_resistance {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3 TopVia2 0.22e-3}
+set via_resistance {Via1 20.0e-3 Via2 20.0e-3 Via3 20.0e-3 Via4 20.0e-3 TopVia1 4.0e-3 TopVia2 2.2e-3}
+# The sign-off times the slow corner with the maximum wire capacitance and the fast one with the minimum,
+# as the nominal extraction scaled by these factors; every stage estimates and reads its extraction the same.
+set corner_capacitance {slow 1.12 fast 0.88}
 
 # power grid
 set rail_width_um 0.44
@@ -108,7 +115,22 @@ set scan_channels {
     2 {6 7}
 }
 set synchronizer_first_stage {*.stage*}
-set scan_enable_buffer sg13g2_buf_4
+# Buffers of the enable tree with the capacitance limits of their Liberty (pF), the share of the limit that
+# a buffer's estimated load may take, the load of an enable pin (pF, the scan flop's, the larger of the two
+# kinds) and the wire length of a group over its half perimeter.
+set scan_enable_buffers {sg13g2_buf_1 0.3 sg13g2_buf_2 0.6 sg13g2_buf_4 1.2 sg13g2_buf_8 2.4}
+set scan_enable_load_share 0.4
+set scan_enable_pin_pf 0.0044
+set scan_enable_route_factor 1.5
+
+# clock gates
+# An inferred gate whose registers spread wider than the span is split after global placement, and each
+# gate stands within the reach (Manhattan) of the centre of the registers behind it. The unit gates of the
+# RTL stand at the root of their units' trees.
+set clock_gate_master sg13g2_slgcp_1
+set clock_gate_span_um 100.0
+set clock_gate_reach_um 60.0
+set unit_clock_gates {u_gate_*}
 
 # bit slices
 # Registers that match a group are cut into registers by their trailing bit index. Registers with the same

@@ -35,14 +35,46 @@ read_sdc $::env(SDC)
 set_dont_use $dont_use
 
 # wires
-foreach {layer values} $layer_rc {
-    set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+# Each corner gets the capacitance of the sign-off's corner; a stage that reads the slow libraries alone
+# takes the slow corner's.
+proc set_corner_wires {corner args} {
+    set scale [dict get $::corner_capacitance $corner]
+    foreach {layer values} $::layer_rc {
+        set_layer_rc -layer $layer -resistance [lindex $values 0] \
+            -capacitance [expr {[lindex $values 1] * $scale}] {*}$args
+    }
+    foreach {via resistance} $::via_resistance {
+        set_layer_rc -via $via -resistance $resistance {*}$args
+    }
+    set_wire_rc -signal -layer Metal3 {*}$args
+    set_wire_rc -clock -layer Metal4 {*}$args
 }
-foreach {via resistance} $via_resistance {
-    set_layer_rc -via $via -resistance $resistance
+if {[info exists corners]} {
+    foreach corner $corners {
+        set_corner_wires $corner -corner $corner
+    }
+} else {
+    set_corner_wires slow
 }
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
+
+# Extracted wires: the nominal SPEF is written as it is, and each corner reads a copy whose capacitance
+# unit carries the corner's factor, as the sign-off scales it.
+proc read_corner_parasitics {spef} {
+    set stream [open $spef]
+    set text [read $stream]
+    close $stream
+    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+        error "$spef has no capacitance unit of 1 PF"
+    }
+    foreach corner $::corners {
+        set copy "[file rootname $spef]_$corner.spef"
+        set stream [open $copy w]
+        puts -nonewline $stream [regsub -line {^\*C_UNIT 1 PF$} $text \
+            "*C_UNIT [dict get $::corner_capacitance $corner] PF"]
+        close $stream
+        read_spef -corner $corner $copy
+    }
+}
 if {$previous ne ""} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }
@@ -56,3 +88,18 @@ proc write_stage {name} {
     write_def $::build_dir/$name.def
     write_verilog $::build_dir/$name.v
 }
+
+# The routed wires are extracted by the sign-off's own extractor from a DEF of the stage, since the layout
+# tool's extraction reads nets under 10 fF about 9% heavier and put the routed setup slack 0.1 ns under the
+# sign-off's.
+proc extract_corners {name} {
+    set def $::build_dir/${name}_extract.def
+    set spef $::build_dir/$name.spef
+    write_def $def
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef EXTRACT_RULES=$::env(PLATFORM_DIR)/rcx_patterns.rules \
+        openroad -no_splash -exit [file join $::flow_dir .. scripts extract_parasitics.tcl] \
+        > $::build_dir/${name}_extract.log 2>@ stderr
+    file delete $def
+    read_corner_parasitics $spef
+}
+

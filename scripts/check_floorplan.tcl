@@ -107,21 +107,21 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-# The outline is held to the frozen figure: the synthesized netlist with scan flops, and the memories, fill
-# the target share of the notched core. Placement, the tree and repair add cells on top of that, so the
+# The outline is held to the frozen figure: the netlist of the RTL freeze with scan flops, and the memories,
+# fill the target share of the notched core. Placement, the tree and repair add cells on top of that, so the
 # placed share is only held below a ceiling.
 set macro_area 0.0
 foreach inst $macros {
     set master [$inst getMaster]
     set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set planned [expr {($cell_area_um2 + $macro_area) / $core_area}]
+set planned [expr {($outline_cell_area_um2 + $macro_area) / $core_area}]
 if {abs($planned - $target_utilization) > $outline_tolerance} {
     fail [format "outline holds the frozen netlist at %.4f of the notched core, target %.2f within %.3f" \
         $planned $target_utilization $outline_tolerance]
 } else {
     pass [format "outline holds the frozen netlist at %.4f of the notched core (%.0f of %.0f um2)" \
-        $planned [expr {$cell_area_um2 + $macro_area}] $core_area]
+        $planned [expr {$outline_cell_area_um2 + $macro_area}] $core_area]
 }
 set utilization [expr {$cell_area / $core_area}]
 if {$utilization > $target_utilization + $utilization_tolerance} {
@@ -566,6 +566,69 @@ if {$unsliced > 0} {
     fail "$unsliced slice registers have no region"
 } elseif {$slice_count > 0} {
     pass "$slice_count slice registers checked against their regions"
+}
+
+# clock gates beside their registers
+# Each gate's registers are found behind the buffers and inverters of its own tree, and the gate must stand
+# within reach of their centre. The unit gates of the RTL feed whole units through a tree and are left out.
+proc gated_flops {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[flop $inst]} {
+            lappend found $inst
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+                lappend found {*}[gated_flops [$output getNet]]
+            }
+        }
+    }
+    return $found
+}
+set gate_count 0
+set gated_count 0
+set worst_reach 0.0
+set worst_gate ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_master ||
+        [string match $unit_clock_gates [plain [$inst getName]]]} {
+        continue
+    }
+    incr gate_count
+    set flops [gated_flops [[$inst findITerm GCLK] getNet]]
+    if {[llength $flops] == 0} {
+        fail "clock gate [plain [$inst getName]] drives no register"
+        continue
+    }
+    incr gated_count [llength $flops]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop_inst $flops {
+        set box [$flop_inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set box [$inst getBBox]
+    set reach [um [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $sum_x / [llength $flops]) +
+        abs(([$box yMin] + [$box yMax]) / 2.0 - $sum_y / [llength $flops])}]]
+    if {$reach > $worst_reach} {
+        set worst_reach $reach
+        set worst_gate [plain [$inst getName]]
+    }
+}
+if {$gate_count == 0} {
+    fail "no clock gate of $clock_gate_master found"
+} elseif {$worst_reach > $clock_gate_reach_um} {
+    fail [format "clock gate %s stands %.1f um from the centre of its registers, above %.1f um" \
+        $worst_gate $worst_reach $clock_gate_reach_um]
+} else {
+    pass [format "%d clock gates drive %d registers, each within %.1f um of their centre (worst %.1f um)" \
+        $gate_count $gated_count $clock_gate_reach_um $worst_reach]
 }
 
 if {[llength $failures] > 0} {
