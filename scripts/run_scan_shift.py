@@ -18,6 +18,7 @@ TOP = "scan_shift_tb"
 TESTBENCH = "tests/scan_shift_tb.sv"
 SCAN_CELL = re.compile(r"sg13g2_sdf\w+")
 FOLLOWED_CELL = re.compile(r"sg13g2_(buf|inv|dly)\w*")
+CLOCK_GATE_CELL = "sg13g2_slgcp_1"
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((\s*\..*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]*)\s*\)")
@@ -123,11 +124,50 @@ def open_link(text, chain):
     return text[:start] + body + text[end:]
 
 
+def tie_test_enable(text, chain):
+    instances, chains = trace_chains(text)
+    drivers = {}
+    for name, (cell, pins, span) in instances.items():
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS and net:
+                drivers[net] = name
+
+    def clock_gate(net):
+        while net in drivers:
+            cell, pins, span = instances[drivers[net]]
+            if cell == CLOCK_GATE_CELL:
+                return drivers[net]
+            if not FOLLOWED_CELL.fullmatch(cell):
+                return None
+            net = pins.get("A", "")
+        return None
+
+    # the gate in front of the most flops of the chain that has no gate behind it
+    behind = {}
+    for flop in chains[chain]["flops"]:
+        gate = clock_gate(instances[flop][1].get("CLK", ""))
+        if gate:
+            behind.setdefault(gate, []).append(flop)
+    parents = {clock_gate(pins.get("CLK", "")) for cell, pins, span in instances.values()
+               if cell == CLOCK_GATE_CELL}
+    leaves = sorted(set(behind) - parents)
+    if not leaves:
+        fail(f"no clock gate without a gate behind it clocks flops of chain {chain}")
+    gate = max(leaves, key=lambda name: len(behind[name]))
+    start, end = instances[gate][2]
+    body, count = re.subn(r"\.SCE\(\s*(\\\S+|[^\s()]*)\s*\)", ".SCE(1'b0)", text[start:end])
+    if count != 1:
+        fail(f"no test enable pin found on {gate}")
+    print(f"fault: test enable of clock gate {gate}, in front of {len(behind[gate])} flops of chain {chain}, "
+          f"tied low")
+    return text[:start] + body + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description="scan shift check of a layout netlist")
     parser.add_argument("--netlist", help="layout netlist (default: finish.v, else place.v)")
     parser.add_argument("--build", default="build/checks/scan_shift", help="build folder of the check")
-    parser.add_argument("--fault", choices=["swap", "open"], help="check a broken copy of the netlist")
+    parser.add_argument("--fault", choices=["swap", "open", "gate"], help="check a broken copy of the netlist")
     parser.add_argument("--timeout", type=int, default=900, help="seconds the simulation may take")
     args = parser.parse_args()
 
@@ -164,6 +204,8 @@ def main():
         text = swap_inputs(text, 0, 1)
     elif args.fault == "open":
         text = open_link(text, 3)
+    elif args.fault == "gate":
+        text = tie_test_enable(text, 3)
     copy = os.path.join(args.build, "netlist.v")
     with open(copy, "w") as handle:
         handle.write(text)

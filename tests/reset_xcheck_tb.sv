@@ -41,9 +41,13 @@ module reset_xcheck_tb #(
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
+`ifdef RESET_XCHECK_NETLIST
+  epinal_abd dut (
+`else
   epinal_abd #(
     .LANES (LANES)
   ) dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .pclk          (pclk),
@@ -121,6 +125,78 @@ module reset_xcheck_tb #(
     end
   end
 
+`ifdef RESET_XCHECK_NETLIST
+  // registers and clock gates of the netlist
+  // registers.svh lists the flops by instance name, those with a reset and those without, and the clock
+  // gates by clock. A flop with a reset must be known at every clk fall after the synchronizers release;
+  // a flop without one is only counted, since data may stay unknown until it is loaded. A gated clock is
+  // read a quarter period after its clock rises, while it follows the gate's latched enable.
+  `include "registers.svh"
+
+  localparam int REPORTED_NAMES = 20;
+
+  bit register_watch = 0;
+  bit register_unknown [$size(reset_register_q)];
+  bit core_gate_unknown [$size(core_gate_clock)];
+  bit apb_gate_unknown [$size(apb_gate_clock)];
+  int unknown_registers = 0;
+  int unknown_gates = 0;
+
+  function automatic void report_unknown(ref int count, input string message);
+    count++;
+    errors++;
+    if (count <= REPORTED_NAMES) begin
+      $error("%0t: %s after reset", $realtime, message);
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (register_watch && $isunknown(reset_register_q)) begin
+      for (int index = 0; index < RESET_REGISTERS; index++) begin
+        if ($isunknown(reset_register_q[index]) && !register_unknown[index]) begin
+          register_unknown[index] = 1;
+          report_unknown(unknown_registers, $sformatf("register %s is %b", RESET_REGISTERS_NAMES[index],
+                                                      reset_register_q[index]));
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    #(CLK_PERIOD_NS / 4.0);
+    if (register_watch && $isunknown(core_gate_clock)) begin
+      for (int index = 0; index < CORE_GATES; index++) begin
+        if ($isunknown(core_gate_clock[index]) && !core_gate_unknown[index]) begin
+          core_gate_unknown[index] = 1;
+          report_unknown(unknown_gates, $sformatf("clock gate %s gives %b on clk", CORE_GATES_NAMES[index],
+                                                  core_gate_clock[index]));
+        end
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    #(PCLK_PERIOD_NS / 4.0);
+    if (register_watch && $isunknown(apb_gate_clock)) begin
+      for (int index = 0; index < APB_GATES; index++) begin
+        if ($isunknown(apb_gate_clock[index]) && !apb_gate_unknown[index]) begin
+          apb_gate_unknown[index] = 1;
+          report_unknown(unknown_gates, $sformatf("clock gate %s gives %b on pclk", APB_GATES_NAMES[index],
+                                                  apb_gate_clock[index]));
+        end
+      end
+    end
+  end
+
+  function automatic int unknown_unreset_registers();
+    int count = 0;
+    for (int index = 0; index < UNRESET_REGISTERS; index++) begin
+      count += $isunknown(unreset_register_q[index]);
+    end
+    return count;
+  endfunction
+`endif
+
   // apb read
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
     int waits;
@@ -165,6 +241,12 @@ module reset_xcheck_tb #(
       errors++;
       $error("%0t: outputs are known before any reset, the run is not four-state", $realtime);
     end
+`ifdef RESET_XCHECK_NETLIST
+    if (!$isunknown(reset_register_q)) begin
+      errors++;
+      $error("%0t: registers are known before any reset, the run is not four-state", $realtime);
+    end
+`endif
 
     // both resets for the minimum length
     rst_n = 0;
@@ -184,6 +266,9 @@ module reset_xcheck_tb #(
         apb_watch = 1;
       end
     join
+`ifdef RESET_XCHECK_NETLIST
+    register_watch = 1;
+`endif
 
     repeat (20) @(posedge pclk);
     apb_read(STATUS, status, status_error);
@@ -200,6 +285,11 @@ module reset_xcheck_tb #(
     repeat (WATCH_PCLK_CYCLES) @(posedge pclk);
     $display("outputs: s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b apb_pready %b apb_pslverr %b",
              s_axis_tready, m_axis_tvalid, m_axis_tlast, apb_pready, apb_pslverr);
+`ifdef RESET_XCHECK_NETLIST
+    $display("registers: %0d with a reset, %0d of them unknown after reset; %0d without, %0d of them unknown",
+             RESET_REGISTERS, unknown_registers, UNRESET_REGISTERS, unknown_unreset_registers());
+    $display("gates: %0d clock gates, %0d of them unknown after reset", CORE_GATES + APB_GATES, unknown_gates);
+`endif
     if (errors == 0) begin
       $display("reset x check: PASS");
     end else begin
