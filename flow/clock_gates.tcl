@@ -1,6 +1,7 @@
 # clock gate splitting
 # A gate whose registers spread over more than the span (half perimeter) after global placement is cloned,
 # one copy for each group that its registers are cut into, and each copy is placed at its group's centre.
+# No group is cut below the least bits, so that each copy still saves more clock load than it adds.
 # The copies share the enable and the test enable of the gate, and its placement group.
 proc split_span {loads span} {
     set xs {}
@@ -11,7 +12,7 @@ proc split_span {loads span} {
     }
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] < 2 || $width + $height <= $span} {
+    if {[llength $loads] < 2 * $::clock_gate_least_bits || $width + $height <= $span} {
         return [list $loads]
     }
     set loads [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]

@@ -180,6 +180,10 @@ check_placement
 global_connect
 
 # scan enable tree
+source $flow_dir/scan_enable.tcl
+puts "scan enable: [resize_enable_tree] buffers resized on their legalized places"
+detailed_placement
+check_placement
 set scan_nets [tree_nets [[$block findBTerm scan_en] getNet]]
 set scan_pins 0
 set widest 0

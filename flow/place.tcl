@@ -15,6 +15,7 @@ global_placement -incremental -density $place_density
 source $flow_dir/clock_gates.tcl
 
 # scan chains
+source $flow_dir/scan_enable.tcl
 source $flow_dir/scan_chains.tcl
 
 # port buffers

@@ -239,7 +239,7 @@ set joined 0
 foreach inst $gates {
     set pin [$inst findITerm SCE]
     set tied [$pin getNet]
-    if {$tied eq $scan_enable} {
+    if {$tied ne "NULL" && [$tied getId] == [$scan_enable getId]} {
         continue
     }
     $pin disconnect
@@ -255,9 +255,7 @@ puts "scan: [llength $gates] clock gates, $joined test enables joined to scan_en
 # The enable pins are cut in two along the longer side of their spread until each group holds at most the
 # fanout limit, and each group gets a buffer at its centre. The buffers are then grouped the same way, level
 # by level, so that the tree is balanced and its depth grows with the log of the flop count. The tree is kept
-# from the repairs, which would otherwise chain its leaves. scan_en is static in both sign-off modes and
-# changes only between tester cycles, so each buffer is the smallest whose estimated load stays within a
-# share of its capacitance limit.
+# from the repairs, which would otherwise chain its leaves. Its buffers are sized as scan_enable.tcl says.
 proc split_loads {loads size} {
     if {[llength $loads] <= $size} {
         return [list $loads]
@@ -276,23 +274,20 @@ proc split_loads {loads size} {
     concat [split_loads [lrange $loads 0 [expr {$cut - 1}]] $size] [split_loads [lrange $loads $cut end] $size]
 }
 
-proc enable_buffer {group} {
-    set xs {}
-    set ys {}
-    foreach load $group {
-        lappend xs [lindex $load 0]
-        lappend ys [lindex $load 1]
-    }
-    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu) * $::scan_enable_route_factor}]
-    set wire_pf [expr {$length * [lindex [dict get $::layer_rc Metal3] 1] * [dict get $::corner_capacitance slow]}]
-    set load_pf [expr {$wire_pf + [llength $group] * $::scan_enable_pin_pf}]
-    foreach {master limit} $::scan_enable_buffers {
-        if {$load_pf <= $::scan_enable_load_share * $limit} {
-            return $master
+
+# Loads inside a channel fence get buffers of their own that join the fence, since a buffer outside it
+# whose centre falls in the channel would be legalized far away.
+proc fence_parts {loads} {
+    set parts {}
+    foreach load $loads {
+        set group [[[lindex $load 2] getInst] getGroup]
+        set fence ""
+        if {$group ne "NULL" && [string match channel_* [$group getName]]} {
+            set fence [$group getName]
         }
+        dict lappend parts $fence $load
     }
-    return $master
+    return $parts
 }
 
 set loads {}
@@ -310,11 +305,20 @@ while {[llength $loads] > $clock_fanout} {
     incr level
     set next {}
     set index 0
-    foreach group [split_loads $loads $clock_fanout] {
+    set groups {}
+    foreach {fence part} [fence_parts $loads] {
+        foreach group [split_loads $part $clock_fanout] {
+            lappend groups $fence $group
+        }
+    }
+    foreach {fence group} $groups {
         set name "scan_en_tree_${level}_$index"
         set master [enable_buffer $group]
         dict incr sizes $master
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        if {$fence ne ""} {
+            [$block findGroup $fence] addInst $buffer
+        }
         set net [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm X] connect $net
         [$buffer findITerm A] connect $scan_enable

@@ -129,7 +129,8 @@ set scan_enable_route_factor 1.5
 # RTL stand at the root of their units' trees.
 set clock_gate_master sg13g2_slgcp_1
 set clock_gate_span_um 100.0
-set clock_gate_reach_um 60.0
+set clock_gate_least_bits 3
+set clock_gate_reach_um 100.0
 set unit_clock_gates {u_gate_*}
 
 # bit slices
