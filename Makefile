@@ -96,6 +96,7 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_clock_gates.tcl
 	$(MAKE) equivalence
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def
 
@@ -107,6 +108,7 @@ signoff/$(DESIGN).power.toml: $(BUILD_DIR)/finish.def scripts/power_sources.tcl
 layout_checks: $(BUILD_DIR)/finish.def
 	CHECK_DEF=$(BUILD_DIR)/finish.def openroad -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_DEF=$(BUILD_DIR)/finish.def openroad -no_splash -exit scripts/check_layout.tcl
+	CHECK_DEF=$(BUILD_DIR)/finish.def openroad -no_splash -exit scripts/check_clock_gates.tcl
 
 # the whole sign-off, from a clean checkout: every stage to GDS, the sign-off command, then the project's
 # own checks on the final layout

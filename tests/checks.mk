@@ -11,8 +11,9 @@ checks_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: checks reset_xcheck reset_xcheck_broken reset_xcheck_netlist reset_xcheck_netlist_broken
 .PHONY: scan_shift scan_shift_broken
+.PHONY: clock_gate_check clock_gate_check_broken gate_xcheck gate_xcheck_broken
 
-checks: reset_xcheck reset_xcheck_netlist scan_shift
+checks: reset_xcheck reset_xcheck_netlist scan_shift gate_xcheck
 
 # four-state reset of the RTL
 reset_xcheck: $(RTL_FILES) tests/reset_xcheck_tb.sv
@@ -46,5 +47,35 @@ scan_shift_broken: tests/scan_shift_tb.sv
 	CHECK_SIMULATE='$(CHECK_GATE_SIMULATE)' \
 	    python3 scripts/run_scan_shift.py --netlist $(SCAN_NETLIST) --fault $(SCAN_FAULT) \
 	    --build $(CHECKS_DIR)/scan_shift_$(SCAN_FAULT)
+
+# clock gates of the layout: every test enable on scan_en, every enable read from the gate's own clock
+CLOCK_GATE_DEF ?= $(BUILD_DIR)/finish.def
+CLOCK_GATE_FAULT ?= tie
+
+clock_gate_check:
+	CHECK_DEF=$(CLOCK_GATE_DEF) openroad -no_splash -exit scripts/check_clock_gates.tcl
+
+# must fail on a broken copy: the test enable of one gate on a tie cell (tie) or on test_mode (net), or its
+# enable read from a pclk flop (crossing); the target passes only when the check fails on that finding
+clock_gate_check_broken:
+	mkdir -p $(CHECKS_DIR)/clock_gate_$(CLOCK_GATE_FAULT)
+	CHECK_DEF=$(CLOCK_GATE_DEF) CLOCK_GATE_FAULT=$(CLOCK_GATE_FAULT) \
+	CLOCK_GATE_BROKEN_DEF=$(CHECKS_DIR)/clock_gate_$(CLOCK_GATE_FAULT)/broken.def \
+	    openroad -no_splash -exit scripts/check_clock_gates.tcl
+
+# clock gates of the layout netlist in four states, under the design's own bench
+GATE_NETLIST ?= $(SCAN_NETLIST)
+GATE_TEST ?= workload
+
+gate_xcheck: tests/gate_xcheck_tb.sv tests/gate_xcheck_dut.sv
+	CHECK_SIMULATE='$(CHECK_GATE_SIMULATE)' \
+	    python3 scripts/run_gate_xcheck.py --netlist $(GATE_NETLIST) --test $(GATE_TEST) \
+	    --build $(CHECKS_DIR)/gate_xcheck
+
+# must fail: the enable of one clock gate tied to x; the target passes only when the check reports that pin
+gate_xcheck_broken: tests/gate_xcheck_tb.sv tests/gate_xcheck_dut.sv
+	CHECK_SIMULATE='$(CHECK_GATE_SIMULATE)' \
+	    python3 scripts/run_gate_xcheck.py --netlist $(GATE_NETLIST) --test $(GATE_TEST) --fault gate \
+	    --build $(CHECKS_DIR)/gate_xcheck_gate
 
 .DEFAULT_GOAL := $(checks_default_goal)
