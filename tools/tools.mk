@@ -23,10 +23,13 @@ define run_layout
 	$(LAYOUT_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl 2>&1 | tee $(BUILD_DIR)/$(1).log
 endef
 
-# hand-off views, one part a session
+# hand-off views, one part a session: the layout's views, then the constraints and the timing model of each
+# mode and corner
 define run_handoff
-	BUILD_DIR=$(BUILD_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PART=$(1) SDC=$(HANDOFF_SDC) THREADS=$(HANDOFF_THREADS) \
-	$(LAYOUT_TOOL) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/work/$(1).log
+	BUILD_DIR=$(BUILD_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PART=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) SDC=$(4) \
+	HANDOFF_TIMING_HOOK=$(HANDOFF_TIMING_HOOK) THREADS=$(HANDOFF_THREADS) \
+	$(LAYOUT_TOOL) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl 2>&1 \
+	    | tee $(HANDOFF_DIR)/work/$(1)$(if $(2),_$(2)_$(3)).log
 endef
 
 # equivalence
