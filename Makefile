@@ -125,33 +125,88 @@ signoff: $(BUILD_DIR)/finish.odb signoff/$(DESIGN).power.toml
 # the routed design is read as it stands and never remade; each timing model gets a session of its own
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_THREADS ?= 4
-HANDOFF_SDC = $(HANDOFF_DIR)/work/model.sdc
-HANDOFF_SESSION_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.lef .v _slow.lib _slow.spef _fast.lib _fast.spef)
+HANDOFF_TIMING_HOOK = tools/handoff_timing_hook.tcl
+HANDOFF_VIEWS = func_slow func_fast shift_slow shift_fast
+HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.lef .v _slow.spef _fast.spef)
+HANDOFF_LIBS_slow = $(SLOW_LIBS)
+HANDOFF_LIBS_fast = $(FAST_LIBS)
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
 
 $(HANDOFF_DIR)/work:
 	mkdir -p $@
 
-$(HANDOFF_DIR)/work/handoff.key: $(SDC) flow/handoff.tcl flow/setup.tcl flow/settings.tcl FORCE | $(HANDOFF_DIR)/work
+$(HANDOFF_DIR)/work/handoff.key: $(SDC) flow/handoff.tcl flow/setup.tcl flow/settings.tcl scripts/handoff_sdc.tcl \
+    scripts/extract_parasitics.tcl $(HANDOFF_TIMING_HOOK) FORCE | $(HANDOFF_DIR)/work
 	@{ echo 'handoff $(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_VERSION)'; sha256sum $(BUILD_DIR)/finish.odb $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(HANDOFF_SDC): $(SDC) | $(HANDOFF_DIR)/work
-	{ echo 'set ::SIGNOFF_MODE func'; grep -v '^ *set_driving_cell' $<; } > $@
+# Views of earlier runs go first, so that none is left that this run did not write.
+$(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_DIR)/work/handoff.key
+	rm -f $(HANDOFF_DIR)/*.sdc $(HANDOFF_DIR)/*.lib $(HANDOFF_DIR)/*.txt
+	$(call run_handoff,layout,,,$(SDC))
 
-$(HANDOFF_SESSION_VIEWS) &: $(HANDOFF_DIR)/work/handoff.key $(HANDOFF_SDC)
-	$(call run_handoff,layout)
-	$(call run_handoff,slow)
-	$(call run_handoff,fast)
+# constraints and timing models by mode and corner
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_LAYOUT_VIEWS)
+	$(call run_handoff,constraints,$(call view_mode,$*),$(call view_corner,$*),$(SDC))
 
-$(HANDOFF_DIR)/$(DESIGN).sdc: $(SDC) | $(HANDOFF_DIR)/work
-	cp $< $@
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.sdc
+	$(call run_handoff,model,$(call view_mode,$*),$(call view_corner,$*),$<)
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD_DIR)/$(DESIGN).gds | $(HANDOFF_DIR)/work
 	cp $< $@
 
-handoff: $(HANDOFF_SESSION_VIEWS) $(HANDOFF_DIR)/$(DESIGN).sdc $(HANDOFF_DIR)/$(DESIGN).gds
+# checks of the views
+$(HANDOFF_DIR)/work/%_sdc_check.txt: $(HANDOFF_DIR)/$(DESIGN)_%.lib scripts/handoff_sdc_check.py
+	python3 scripts/handoff_sdc_check.py $(HANDOFF_DIR)/work/$*_flow.sdc $(HANDOFF_DIR)/work/$*_read.sdc \
+	    $(HANDOFF_DIR)/work/$*_arrival.txt | tee $@
 
-.PHONY: handoff
+$(HANDOFF_DIR)/work/%_read_back.txt: $(HANDOFF_DIR)/$(DESIGN)_%.sdc scripts/handoff_read_back.tcl
+	DESIGN=$(DESIGN) READ_BACK_SDC=$< READ_BACK_LIBS="$(HANDOFF_LIBS_$(call view_corner,$*))" \
+	READ_BACK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v READ_BACK_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(call view_corner,$*).spef \
+	    sta -no_splash -exit scripts/handoff_read_back.tcl 2>&1 | tee $@
+
+$(HANDOFF_DIR)/work/%_flat.tsv: $(HANDOFF_DIR)/work/%_read_back.txt scripts/handoff_port_timing.tcl
+	DESIGN=$(DESIGN) PORT_TIMING_VIEW=flat PORT_TIMING_SDC=$(HANDOFF_DIR)/$(DESIGN)_$*.sdc PORT_TIMING_OUT=$@ \
+	PORT_TIMING_LIBS="$(HANDOFF_LIBS_$(call view_corner,$*))" PORT_TIMING_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+	PORT_TIMING_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(call view_corner,$*).spef \
+	    sta -no_splash -exit scripts/handoff_port_timing.tcl 2>&1 | tee $(HANDOFF_DIR)/work/$*_flat.log
+
+$(HANDOFF_DIR)/work/%_model.tsv: $(HANDOFF_DIR)/$(DESIGN)_%.lib scripts/handoff_port_timing.tcl
+	DESIGN=$(DESIGN) PORT_TIMING_VIEW=model PORT_TIMING_SDC=$(HANDOFF_DIR)/$(DESIGN)_$*.sdc PORT_TIMING_OUT=$@ \
+	PORT_TIMING_MODEL=$< sta -no_splash -exit scripts/handoff_port_timing.tcl 2>&1 | tee $(HANDOFF_DIR)/work/$*_model.log
+
+$(HANDOFF_DIR)/model_check.txt: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/work/$(view)_flat.tsv \
+    $(HANDOFF_DIR)/work/$(view)_model.tsv) scripts/handoff_model_check.py
+	python3 scripts/handoff_model_check.py --out $@ $(foreach view,$(HANDOFF_VIEWS),\
+	    $(view):$(HANDOFF_DIR)/$(DESIGN)_$(view).sdc:$(HANDOFF_DIR)/work/$(view)_flat.tsv:$(HANDOFF_DIR)/work/$(view)_model.tsv)
+
+# clock insertion delay and the settling of the test inputs on the final layout, at each corner
+$(HANDOFF_DIR)/timing_%.txt: $(HANDOFF_LAYOUT_VIEWS) scripts/integration_timing.tcl
+	for part in clocks inputs; do \
+	    LAYOUT_DEF=$(BUILD_DIR)/finish.def LAYOUT_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef CORNER_LIBS="$(HANDOFF_LIBS_$*)" \
+	    SDC=$(SDC) INTEGRATION_PART=$$part INSERTION_FILE=$(HANDOFF_DIR)/work/timing_$*_$$part.txt \
+	    openroad -no_splash -exit scripts/integration_timing.tcl > $(HANDOFF_DIR)/work/timing_$*_$$part.log 2>&1 \
+	    || { tail -5 $(HANDOFF_DIR)/work/timing_$*_$$part.log; exit 1; }; \
+	done
+	cat $(HANDOFF_DIR)/work/timing_$*_clocks.txt $(HANDOFF_DIR)/work/timing_$*_inputs.txt | tee $@
+
+HANDOFF_PIN_CHECK = python3 scripts/check_abstract_pins.py --lef $(HANDOFF_DIR)/$(DESIGN).lef \
+    --gds $(HANDOFF_DIR)/$(DESIGN).gds --netlist $(HANDOFF_DIR)/$(DESIGN).v --top $(DESIGN) --map $(PLATFORM_DIR)/sg13g2.map
+
+$(HANDOFF_DIR)/pin_check.txt: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(DESIGN).gds scripts/check_abstract_pins.py
+	$(HANDOFF_PIN_CHECK) | tee $@
+
+# must fail: the pin check on a copy of the LEF with apb_pready moved, on the views as they stand
+handoff_check_broken: | $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(DESIGN).gds
+	$(HANDOFF_PIN_CHECK) --move-pin apb_pready --moved-lef $(HANDOFF_DIR)/work/moved_pin.lef
+
+handoff: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(DESIGN).gds $(foreach view,$(HANDOFF_VIEWS),\
+    $(HANDOFF_DIR)/$(DESIGN)_$(view).sdc $(HANDOFF_DIR)/$(DESIGN)_$(view).lib $(HANDOFF_DIR)/work/$(view)_sdc_check.txt \
+    $(HANDOFF_DIR)/work/$(view)_read_back.txt) $(HANDOFF_DIR)/model_check.txt $(HANDOFF_DIR)/pin_check.txt \
+    $(HANDOFF_DIR)/timing_slow.txt $(HANDOFF_DIR)/timing_fast.txt
+
+.PHONY: handoff handoff_check_broken
 
 clean:
 	rm -rf $(BUILD_DIR)

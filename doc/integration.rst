@@ -66,3 +66,213 @@ Test
 ``scan_en`` shifts the eight chains. Chains 0 to 6 are clocked by ``clk`` and
 chain 7 by ``pclk``, so no chain crosses a clock and none needs a lockup
 latch. Both test inputs are static in functional operation.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the routed layout as it stands and
+never remakes the layout. They go to ``handoff/`` in the build folder, which
+is ``build/epinal_abd/`` unless ``BUILD_DIR`` names another.
+
+=============================  ============  ======  ======  ==============================
+file                           view          mode    corner  RC
+=============================  ============  ======  ======  ==============================
+``epinal_abd.lef``             abstract      all     all     none
+``epinal_abd.gds``             layout        all     all     drawn
+``epinal_abd.v``               netlist       all     all     none
+``epinal_abd_slow.spef``       parasitics    all     slow    maximum, 1.12 of nominal C
+``epinal_abd_fast.spef``       parasitics    all     fast    minimum, 0.88 of nominal C
+``epinal_abd_func_slow.sdc``   constraints   func    slow    maximum
+``epinal_abd_func_fast.sdc``   constraints   func    fast    minimum
+``epinal_abd_shift_slow.sdc``  constraints   shift   slow    maximum
+``epinal_abd_shift_fast.sdc``  constraints   shift   fast    minimum
+``epinal_abd_func_slow.lib``   timing model  func    slow    maximum
+``epinal_abd_func_fast.lib``   timing model  func    fast    minimum
+``epinal_abd_shift_slow.lib``  timing model  shift   slow    maximum
+``epinal_abd_shift_fast.lib``  timing model  shift   fast    minimum
+=============================  ============  ======  ======  ==============================
+
+The slow corner is the kit's slow Liberty at 1.08 V and 125 °C, and the fast
+corner its fast Liberty at 1.32 V and -40 °C (-55 °C for the SRAM). The
+netlist leaves out the fill cells. ``model_check.txt`` and ``pin_check.txt``
+hold the results of the checks described below.
+
+Parasitics
+~~~~~~~~~~
+
+The routed layout is extracted once with the kit's rules, which take via cut
+resistances of 22 ohm for Cont, 20 ohm for Via1 to Via4, 4 ohm for TopVia1
+and 2.2 ohm for TopVia2, as the technology LEF does. Each corner's SPEF is
+that extraction with its capacitance unit scaled, ``*C_UNIT 1.12 PF`` for the
+slow corner and ``*C_UNIT 0.88 PF`` for the fast one, and the resistance
+unchanged. This is how the sign-off times the two corners.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC holds one mode at one corner and reads on its own. It sources no
+file, switches on no mode and has no branch of the flow. It is written from a
+session that reads the flow's constraints in its mode on the routed layout
+with that corner's SPEF. The commands are written in their order with their
+values, together with the comments that stand above them, so that every case
+analysis and exception keeps its reason.
+
+Port delays are plain numbers from the edge of their clock at its port. The
+budgets of the port timing count from the mean clock arrival at the block's
+registers, which is added to each input delay and taken from each output
+delay. The clock ports are taken with an ideal edge, so these arrivals are
+the latency inside the block.
+
+=======  =========  ==========
+corner   ``clk``    ``pclk``
+=======  =========  ==========
+slow     1.7450 ns  0.5244 ns
+fast     0.7585 ns  0.2334 ns
+=======  =========  ==========
+
+The sign-off drives the clock ports with ``sg13g2_buf_4`` and counts from
+the register nearest the mean. With that driver the mean arrival of ``clk``
+at the slow corner is 1.8601 ns, so the sign-off's budgets start 115 ps later
+than those of the hand-off.
+
+The SDC sets no driving cell. The timing models index their arcs by the slew
+that the chip's drivers give, and a driving cell in the constraints of a
+model would be counted into every arc. The clocks are propagated. The two
+resets have a bound and no input delay in the flow's constraints, so each
+gets an input delay of 0 from its own clock, which leaves its paths as the
+bound times them.
+
+``make handoff`` reads each SDC back into a fresh timing session with the
+hand-off netlist, the corner's SPEF and the kit's Liberty, and fails on any
+warning of the reads or of ``check_setup``. It also has the timer write out
+the constraints of the session that read the SDC and of the one that read
+the flow's constraints, and fails unless the two agree to 0.15 ps once the
+delays from the mean arrival are taken as plain numbers.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own with one corner loaded, under
+the SDC of its mode and corner. It is the cell ``epinal_abd`` in the library
+``epinal_abd_MODE_CORNER``. Inputs carry setup and hold against their clock,
+in tables over the clock slew and the data slew. Outputs carry their
+clock-to-output delays over the clock slew and the load, with the late times
+in one group and the early times in a group that has an ``sdf_cond``. The
+clock pins carry the minimum period and pulse width. Both clock trees are
+inside the arcs.
+
+The check arcs hold the block's 5% derates. The delay arcs hold none, so the
+chip's derates apply to them as to any cell. The clock uncertainty is in no
+port arc. In these sessions the layout tool's timer takes each input of a
+gate on its own, as the sign-off's timer does. With the tool's default, which
+times inputs that carry one signal as switching together, the hold of a few
+APB inputs read up to 40 ps above the flat figure.
+
+The models leave out exceptions that name a ``-to`` or ``-through`` point.
+In this block these are the bounds and hold exceptions of the crossings
+between ``clk`` and ``pclk``, and the comparison below finds no port that
+they change. A Liberty
+model cannot hold a bound that leaves out the clock latency, so the resets,
+which have such a bound, get a setup against their clock that counts the
+latency.
+
+Model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each mode and corner, one timing session reads the kit's Liberty, the
+hand-off netlist and the corner's SPEF, and another reads the model as one
+instance under a top with the same ports. Both read the same SDC, so the
+model's delay arcs take the block's derates as a cell's would. Each port's
+worst path gives its figure against the edge of its clock at the clock's
+port. An input's setup is the period less the latest arrival that meets its
+checks, and its hold is the earliest arrival that meets them. An output's
+clock-to-output times are its latest and earliest arrivals. A port held
+constant or reaching no check must be so in both sessions. Every other
+figure of the model must lie within 1% of the flat figure or 5 ps, whichever
+is larger.
+
+The figures below were made in ``build/handoff_dev/`` from a copy of the
+routed layout of that moment, and they change with each new layout. A
+difference is the model's figure less the flat one, and the last column gives
+the difference that came nearest its tolerance.
+
+======  ======  ===============  ===================  ==============
+mode    corner  check            differences          nearest
+======  ======  ===============  ===================  ==============
+func    slow    setup            -0.6 to +4.3 ps      +3.8 of 13.2
+func    slow    hold             -0.6 to +0.8 ps      +0.8 of 6.4
+func    slow    clock to output  -1.4 to +7.3 ps      +7.3 of 49.1
+func    fast    setup            -0.3 to +4.4 ps      +3.9 of 6.4
+func    fast    hold             -0.4 to +0.3 ps      -0.4 of 5.0
+func    fast    clock to output  -0.8 to +2.1 ps      +0.8 of 5.0
+shift   slow    setup            -0.6 to +4.3 ps      +3.8 of 13.2
+shift   slow    hold             -0.6 to +0.8 ps      +0.8 of 6.4
+shift   slow    clock to output  -1.4 to +7.3 ps      +7.3 of 49.1
+shift   fast    setup            -0.3 to +4.4 ps      +3.9 of 6.4
+shift   fast    hold             -0.4 to +0.3 ps      -0.4 of 5.0
+shift   fast    clock to output  -0.8 to +2.2 ps      +0.8 of 5.0
+======  ======  ===============  ===================  ==============
+
+Each mode and corner compared 85 inputs for setup and for hold and 109
+outputs for both clock-to-output times, and no figure missed its tolerance.
+The setup of the two resets is shown apart and not compared.
+
+======  ======  ===========  ==========  ===========
+mode    corner  port         flat        model
+======  ======  ===========  ==========  ===========
+func    slow    ``rst_n``     0.3864 ns  -1.2641 ns
+func    slow    ``presetn``  11.7251 ns  11.2242 ns
+func    fast    ``rst_n``     0.1540 ns  -0.5646 ns
+func    fast    ``presetn``  11.4758 ns  11.2547 ns
+shift   slow    ``rst_n``    36.9137 ns  35.2318 ns
+shift   slow    ``presetn``  32.6981 ns  32.1926 ns
+shift   fast    ``rst_n``    33.5016 ns  32.7696 ns
+shift   fast    ``presetn``  31.8725 ns  31.6467 ns
+======  ======  ===========  ==========  ===========
+
+The model's setup of a reset lies below the flat figure by roughly the clock
+latency, so the chip bounds the reset nets by its own rules.
+
+Abstract
+~~~~~~~~
+
+The LEF is a ``CLASS BLOCK`` macro of 2382.72 by 1701 um with its origin at
+the lower left corner. Its outline is the L of the die, drawn on the
+``OVERLAP`` layer as two rectangles that leave out the notch, which starts at
+1668 um in x and 1103.76 um in y. No layer is obstructed in the notch.
+
+The signal pins are rectangles 0.2 um wide that reach 0.72 um in from the
+edge.
+
+====================================  =======  ====  =====================================
+edge                                  layer    pins  ports
+====================================  =======  ====  =====================================
+south                                 Metal2   159   result stream, APB, clocks and resets
+lower edge of the notch (1103.76 um)  Metal2   32    ``s_axis_tdata``
+west edge of the notch (1668 um)      Metal3   7     the other sample stream ports
+west                                  Metal3   18    scan ports
+====================================  =======  ====  =====================================
+
+Each signal pin carries the antenna gate or diffusion area that it reaches
+inside the block and the area of the metal on the way. ``VDD`` and ``VSS``
+are the vertical TopMetal1 straps, 4 um wide at a pitch of 75.6 um for each
+net, the 32 of ``VSS`` from 25.68 um and the 31 of ``VDD`` from 63.48 um.
+The straps that pass below the notch stop at 1102.12 um, and the others run
+the full height.
+
+Metal1 to Metal5 are obstructed where the block has metal, with shapes grown
+until near ones merge. This covers 97.5% of the outline on Metal1, 84% on
+Metal2, 85% on Metal3, 75% on Metal4 and 55% on Metal5. The gaps hold no
+wire of the block, but the extraction saw no wire above the block, so the
+chip keeps its signals off the block. TopMetal1 is obstructed over the whole
+span of the straps, from 25.68 to 2373.28 um, with the straps as pins inside
+it. TopMetal2 is free.
+
+The pin check of ``make handoff`` holds the LEF's pins against the GDS and
+the netlist. Every pin rectangle of the LEF must be a pin shape of the GDS on
+the same layer within 5 nm, every pin shape of the GDS must be one of the
+LEF, each shape must belong to one pin, and every pin must have a label with
+its name on one of its shapes. The signal pins must be the netlist's ports,
+with the same names and directions. ``make handoff_check_broken`` runs the
+check on a copy of the LEF with ``apb_pready`` moved by 0.5 um, which it must
+fail.

@@ -1,14 +1,33 @@
 set part $::env(HANDOFF_PART)
 set handoff_dir $::env(HANDOFF_DIR)
-if {$part ne "layout"} {
-    set corners [list $part]
-}
+set work_dir $handoff_dir/work
+set script_dir [file join [file dirname [file normalize [info script]]] .. scripts]
 set ::clock_tree_built 1
 set previous finish
+if {$part eq "layout"} {
+    set corners {slow fast}
+} else {
+    set view_mode $::env(HANDOFF_MODE)
+    set view_corner $::env(HANDOFF_CORNER)
+    set corners [list $view_corner]
+    set ::SIGNOFF_MODE $view_mode
+}
+if {$part eq "constraints"} {
+    source $script_dir/handoff_sdc.tcl
+}
 source [file join [file dirname [info script]] setup.tcl]
 set_propagated_clock [all_clocks]
+if {$part ne "layout"} {
+    source $::env(HANDOFF_TIMING_HOOK)
+}
 
 if {$part eq "layout"} {
+    # parasitics
+    extract_corners $design $work_dir
+    foreach corner $corners {
+        file rename -force $work_dir/${design}_$corner.spef $handoff_dir/${design}_$corner.spef
+    }
+
     # notch corner
     set outline [$block getDieArea]
     foreach point [[$block getDieAreaPolygon] getPoints] {
@@ -36,12 +55,19 @@ if {$part eq "layout"} {
     # abstract and netlist
     write_abstract_lef $handoff_dir/$design.lef
     write_verilog -remove_cells $fill_cells $handoff_dir/$design.v
+} elseif {$part eq "constraints"} {
+    read_spef -corner $view_corner $handoff_dir/${design}_$view_corner.spef
+    write_sdc_alone $handoff_dir/${design}_${view_mode}_$view_corner.sdc \
+        "$design in $view_mode mode at the $view_corner corner"
+    set stream [open $work_dir/${view_mode}_${view_corner}_arrival.txt w]
+    dict for {clock mean} $sdc_mean_arrival {
+        puts $stream "$clock $mean"
+    }
+    close $stream
+    write_sdc -digits 6 $work_dir/${view_mode}_${view_corner}_flow.sdc
 } else {
-    # parasitics
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $handoff_dir/${design}_$part.spef
-    read_spef -corner $part $handoff_dir/${design}_$part.spef
-
-    # timing model
-    write_timing_model -corner $part -library_name ${design}_$part $handoff_dir/${design}_$part.lib
+    read_spef -corner $view_corner $handoff_dir/${design}_$view_corner.spef
+    write_timing_model -corner $view_corner -library_name ${design}_${view_mode}_$view_corner \
+        $handoff_dir/${design}_${view_mode}_$view_corner.lib
+    write_sdc -digits 6 $work_dir/${view_mode}_${view_corner}_read.sdc
 }

@@ -92,13 +92,16 @@ proc write_stage {name} {
 # The routed wires are extracted by the sign-off's own extractor from a DEF of the stage, since the layout
 # tool's extraction reads nets under 10 fF about 9% heavier and put the routed setup slack 0.1 ns under the
 # sign-off's.
-proc extract_corners {name} {
-    set def $::build_dir/${name}_extract.def
-    set spef $::build_dir/$name.spef
+proc extract_corners {name {folder ""}} {
+    if {$folder eq ""} {
+        set folder $::build_dir
+    }
+    set def $folder/${name}_extract.def
+    set spef $folder/$name.spef
     write_def $def
     exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef EXTRACT_RULES=$::env(PLATFORM_DIR)/rcx_patterns.rules \
         openroad -no_splash -exit [file join $::flow_dir .. scripts extract_parasitics.tcl] \
-        > $::build_dir/${name}_extract.log 2>@ stderr
+        > $folder/${name}_extract.log 2>@ stderr
     file delete $def
     read_corner_parasitics $spef
 }
