@@ -103,15 +103,17 @@ if {$mode eq "flow"} {
 
 # asynchronous resets
 set crossing_bound 8.695
-# Both resets assert at any time and are released through the synchronizer of their own domain, so they get a bound and no hold check.
 if {$mode eq "synthesis"} {
     # Synthesis gates no register whose reset passes an exception, so it takes the same bound as an input
     # delay of each reset's own clock.
     set_input_delay {*}$core_clock -max [expr {$clk_period - $crossing_bound}] [get_ports rst_n]
     set_input_delay {*}$apb_clock -max [expr {$pclk_period - $crossing_bound}] [get_ports presetn]
 } else {
+    # Both resets assert at any time and reach the synchronizers of their own domain, and in shift mode
+    # every reset pin through the bypass, so each of these paths is bounded by one core period.
     set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n presetn}]
 }
+# an asynchronous reset has no hold check against the clock
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # crossings between clk and pclk
