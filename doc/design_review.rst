@@ -5,8 +5,10 @@ Before design work the architecture plan was reviewed against the
 requirements. Each finding below is a fault shown with a concrete failing
 case. Findings O1 to O5 concern ordinary operation, L1 to L5 limits, errors
 and mode changes, and B1 to B4 area, timing and routing budgets. R1 to R3 came
-from a second review of the plan after the specification was written. Every
-fix is now part of the Epinal-ABD specification and interface description.
+from a second review of the plan after the specification was written, and C1
+to C10 from a review of the clock gating against the requirements and the
+specification. Every fix is now part of the Epinal-ABD specification and
+interface description.
 
 A finding is serious when it loses or corrupts results in service or breaks
 sign-off, and minor otherwise. Tests are named by the testbench run
@@ -160,3 +162,95 @@ sign-off, and minor otherwise. Tests are named by the testbench run
      - The resend sends the transfer register unchanged. That register is
        loaded only by a commit and after the APB reset.
      - ``test=resets``, ``test=config``
+   * - C1
+     - The clock-gated netlist is 9.6% under the frozen cell area, so the
+       floorplan's 1% rule stops it, and moving the rule's figure to the new
+       netlist would leave the frozen outline at a lower share unstated.
+     - minor
+     - The outline keeps the freeze figure (990,383 um2, 53.0%) and does
+       not move. The gated netlist is frozen as the netlist figure
+       (895,726 um2, 50.4% of the same core), the 1% rule holds the netlist
+       to it, and the specification's RTL freeze section gives both.
+     - flow run: the floorplan stops on the gated netlist against the
+       freeze figure (895,726 against 990,383 um2); the floorplan check
+       holds the outline at 0.5305
+   * - C2
+     - The plan named no clock gate, so the gating rules (least bits, split,
+       reach, test enable, gates in series behind the unit gates) had no
+       document to be held to, and ``scan_en`` was not said to open the
+       gates.
+     - minor
+     - The specification gains a Clock gating section with the rules, and
+       the interface description says that ``scan_en`` opens every gate.
+     - the floorplan check (gates within 100 um of their registers) and the
+       clock gate check
+   * - C3
+     - The ``scan_en`` tree was built on the places of global placement, and
+       legalization moved leaf buffers whose centre fell in a memory
+       channel up to 750 um away, so 294 leaf buffers missed the
+       capacitance limit less its margin and the tree could not be
+       repaired.
+     - serious
+     - Loads inside a channel fence get buffers of their own in that fence,
+       and the tree is sized again on the legalized places.
+     - flow run: no ``scan_en`` buffer over its margin in the router's
+       repair; the sign-off's electrical check
+   * - C4
+     - Split gate copies join the enable net of their gate, so enable and
+       gated-clock nets could pass the fanout limit of 8.
+     - minor
+     - The repairs buffer every net to the limit; the scan enable tree and
+       the gated clocks are built to it.
+     - the sign-off's electrical check (fanout 8 on every net, clocks too)
+   * - C5
+     - Splitting could leave copies that gate a single register, whose
+       clock pin load exceeds what they save, and the power of the gating
+       was not measured.
+     - minor
+     - No copy is cut below 3 registers. Power on the sustained workload
+       fell from 16.5 to 7.2 mW, the clock network from 5.5 to 4.1 mW.
+     - run records: clock gating before and after
+   * - C6
+     - Reads past the end of an array give any value in the netlist where
+       the RTL gives x; reaching a gate's enable, that value would open the
+       gate at random and make its clock unknown in a four-state run.
+     - minor
+     - None needed once shown not to occur.
+     - gate x check: the sustained workload on the layout netlist in four
+       states finds no enable or gated clock unknown after reset
+   * - C7
+     - Equivalence holds ``scan_en`` low, so a test enable left tied low
+       proves equal to one on ``scan_en``, and the count of joined test
+       enables in the log is no proof.
+     - minor
+     - A layout check traces every test enable to ``scan_en``; the scan
+       flush fails with one test enable tied low.
+     - clock gate check; scan shift check and its gate fault
+   * - C8
+     - Capture and the changes of ``test_mode`` and ``scan_en`` are timed in
+       no mode, and the gates' enable checks on their test enables are never
+       timed.
+     - minor
+     - The tester changes ``test_mode``, ``scan_en`` and the resets only
+       with both clocks stopped, and waits for them to settle (3.1 ns at the
+       slow corner on the routed layout). Capture runs the functional
+       paths at 25 MHz, which the functional mode times at 115 MHz. Capture
+       itself is not timed as a mode of its own.
+     - hand-off timing report: settling of the test inputs at both corners
+   * - C9
+     - An inferred enable read from a register of the other clock would be
+       timed as a bounded crossing, and no check would see it.
+     - minor
+     - None needed once shown not to occur; the choices that synthesis
+       warns of before clear pins are the reset bypass multiplexers, whose
+       select (``test_mode``) is static.
+     - clock gate check: every enable reads sources of its own clock only;
+       the sign-off's crossing check
+   * - C10
+     - Port registers behind a gate sit later in the tree than the mean
+       arrival that the port budgets count from.
+     - minor
+     - The tree is balanced through the gates.
+     - the sign-off's clock check (registers on port paths near the mean
+       arrival) and port skew
+

@@ -34,7 +34,7 @@ port                   dir    bits  clock      function
 ``apb_pready``         out    1     ``pclk``   high, no wait states; low while ``presetn`` is low
 ``apb_pslverr``        out    1     ``pclk``   unmapped address, or a write to a read-only register
 ``test_mode``          in     1     static     scan test: reset synchronizers bypassed, SRAMs disabled
-``scan_en``            in     1     static     scan shift enable
+``scan_en``            in     1     static     scan shift enable; opens every clock gate
 ``scan_in``            in     8     ``clk``    chain inputs (chain 7: ``pclk``)
 ``scan_out``           out    8     ``clk``    chain outputs (chain 7: ``pclk``)
 =====================  =====  ====  =========  ==========================================
