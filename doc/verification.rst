@@ -118,6 +118,156 @@ code outside the enumeration arises), the ``test_mode`` arm of the reset
 synchronizer (scan test only; the bench holds ``test_mode`` low), and a cycle
 in which overrun words wait while the result queue has no room.
 
+Mutation results
+----------------
+
+The sign-off's mutation check draws 30 mutants over all modules and 20 more in
+control logic, and the bench must catch 26 and 14 of them. A mutant that no
+run catches stays a survivor when its proof of equivalence does not finish in
+the check's time limit. Seven drawn mutants survive all runs. None of them
+changes an output of the block in any functional use, for the reasons below.
+No test can catch them, and the bench has no run for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 30 52
+
+   * - mutant
+     - draw
+     - mutation
+     - verdict
+   * - 4
+     - all
+     - ``flush`` inverted where the peak detector loads ``count`` in IDLE
+     - Equivalent. The mutant loads 1 in each IDLE cycle without a flush and
+       holds ``count`` in the cycle with it, which gives the same value unless
+       the flush comes in the first IDLE cycle after FINISH. That does not
+       happen, because the sequencer starts the next sector only after
+       ``sector_finished`` and a flush follows a whole correlation of the
+       sector.
+   * - 6
+     - all
+     - ``final_output`` stuck at 1 where the correlator array clears ``busy``
+     - Equivalent. ``busy`` then falls in the cycle after each start. It only
+       matters for a ``sector_start`` that arrives while a sector is still in
+       process, and the sequencer raises ``sector_start`` only after it has
+       seen ``sector_done``, which rises in the cycle in which ``busy`` falls
+       in the unmutated RTL.
+   * - 17
+     - all
+     - bit 0 of ``pair_best[3]`` stuck at 1 in the trellis equalizer
+     - Equivalent. All sixteen path metrics have the same parity in every
+       step, since they start even and the increments of a step are all u(n)
+       plus or minus the same four coefficients. In a step with even metrics
+       the mutant raises the better of metrics 6 and 7 to the next odd value,
+       which changes the outcome of no compare with the other metrics, and
+       moves the even ``best_zero - best_one`` to the next odd value. That
+       value crosses no multiple of 32, so the soft value (the difference
+       shifted right by 5) and the quality are unchanged. In a step with odd
+       metrics the mutant changes nothing.
+   * - 91
+     - control
+     - ``read_valid`` stuck at 1 in ``read_valid & ~write_valid`` of sample
+       memory 5
+     - Equivalent. The macro also reads its last address in each cycle
+       without a write. The sequencer takes a read word into the broadcast
+       register only three cycles after a read that it issued, and that word
+       comes from the same macro cycle in both, since a read is stalled
+       whenever the capture writes to the memories of the sector.
+   * - 96
+     - control
+     - ``data_out`` of the status request synchronizer in the APB domain loses
+       its reset
+     - Equivalent. The APB reset is released only after two ``pclk`` edges
+       with ``presetn`` high, and the first of them loads the cleared first
+       stage into ``data_out``. The registers that read it are held in reset
+       until then. In scan test, where ``presetn`` acts directly, the minimum
+       reset of four ``pclk`` cycles gives the same edge.
+   * - 100
+     - control
+     - ``result_push`` of the window sequencer loses its reset
+     - Equivalent. With the state reset to IDLE, ``result_push`` falls at
+       the first ``clk`` edge of a core reset, and the core reset lasts at
+       least two edges. The result stream, its only reader, is held
+       in reset over that time.
+   * - 101
+     - control
+     - bit 1 of ``candidate_hold`` inverted in the window sequencer
+     - Equivalent. The hold count then reaches 1 only in the cycle after the
+       candidate phase ends, and the candidate clock stops two cycles earlier
+       there and in no other cycle. By then the decoder's done pulse has been
+       taken and the registers of the estimator, equalizer and decoder hold
+       their idle values, which the two lost edges leave as they are.
+
+These verdicts rest on the reasons given, on a comparison of each mutant
+against the unmutated RTL at every output in every cycle of all twelve runs
+and of 30 more random seeds, which found no difference, and on assertions of
+the invariants behind them in the same runs, none of which failed. None of
+them is a formal proof; a proof of mutant 17 in isolation had not finished
+after 800 s.
+
+Run ``mutant_tests/signoff``, with only the bench, coverage and mutants checks,
+gave the counts below. Both draws meet their bars, and its survivors are the
+seven in the table above.
+
+=======  ======  ======  ========  =====================================
+draw     judged  caught  survived  replaced after a proof of equivalence
+=======  ======  ======  ========  =====================================
+all      30      27      3         2
+control  20      16      4         0
+=======  ======  ======  ========  =====================================
+
+Netlist checks
+--------------
+
+The checks below run on the layout netlists with the kit's cell models
+(``make checks``, ``make layout_checks``), and each is seen to fail on a
+broken copy (``make ..._broken``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - check
+     - what it shows
+     - broken copy that fails it
+   * - scan flush
+     - Patterns shift through all eight chains of the routed netlist (seven of
+       1,107 flops, one of 176), with every clock gate open through its test
+       enable.
+     - scan inputs swapped; a scan data input open; one gate's test enable
+       tied low
+   * - reset, RTL and netlist
+     - In four states with ``scan_en`` and ``test_mode`` low, the outputs and
+       STATUS are known after each reset. On the routed netlist every flop
+       whose reset pin is driven (2,324 of 7,925) is known from the
+       synchronizer release on, and the output of every clock gate is known.
+       Flops without a reset may stay unknown. It does not show behaviour
+       under traffic, gates behind a closed gate, or a reset pin tied off by
+       mistake.
+     - the reset of the result slots' valid bits removed (RTL); a gate's
+       enable tied to x; a reset pin left open
+   * - clock gate structure
+     - Every gate's test enable reaches ``scan_en`` through buffers and
+       inverters with no inversion, and the fan-in of every gate's enable
+       holds only sources of the gate's own clock, so no enable crosses a
+       clock. It does not judge the ``scan_en`` tree's drive or timing.
+     - a test enable on a tie cell; a test enable on ``test_mode``; an enable
+       read from a ``pclk`` flop
+   * - gate x check
+     - The sustained workload (``test=workload``, 415,630 ``clk`` edges) on the
+       routed netlist in four states, with zero delay, passes the testbench,
+       and no gate enable or gated clock is unknown at a rising edge after
+       reset. The netlist's scan outputs are given the RTL's constant, since
+       their last flops have no reset. It shows nothing for other stimulus,
+       for shift or test mode, or for the first five cycles after a reset.
+     - one gate's enable tied to x
+   * - proof against the RTL
+     - The placed netlist (CI) and the routed netlist (sign-off) equal the
+       RTL with ``scan_en`` held low, each library clock gate taken as the
+       enable of its flops.
+     - none kept; the proof is the equivalence tool's own
+
 Building
 --------
 
