@@ -1,9 +1,10 @@
 Epinal-ABD integration notes
 ============================
 
-``epinal_abd`` is delivered as one hard macro with its GDS, LEF, timing
-models for the slow and fast corners, netlist and SDC. This note gives what
-the chip needs to place, supply, clock and test it. Ports and registers are
+``epinal_abd`` is delivered as one hard macro with its GDS, LEF and netlist,
+and with SPEF, SDC and timing models for each mode at the slow and fast
+corners. This note gives what the chip needs to place, supply, clock and test
+it. Ports and registers are
 in the Epinal-ABD interface description.
 
 Placement
@@ -20,12 +21,43 @@ above.
 Supplies
 --------
 
-The block's supply pins are its vertical TopMetal1 straps (``VDD`` and
-``VSS``). TopMetal2 is left entirely to the chip, whose straps are expected
-to cross the block's TopMetal1 straps and connect through TopVia2 at every
-crossing. The static IR drop inside the block is held to 3% of the supply per
-rail with the supply fed at those crossings; the chip's own grid adds its drop
-on top, so the chip budget must leave the block that share.
+The block's supply pins are its vertical TopMetal1 straps, ``VDD`` and
+``VSS``, 4 um wide at a pitch of 75.6 um for each net. TopMetal2 is left to
+the chip. The chip's TopMetal2 straps are expected to run horizontally across
+the block and to connect to the block's straps through TopVia2 wherever they
+cross one of the same net. The drop analysis of the sign-off takes exactly
+these crossings as its feed points.
+
+=====  ==================================  =========  ===========
+net    chip TopMetal2 straps (y from the   pitch      feed points
+       block's lower edge)
+=====  ==================================  =========  ===========
+VDD    37.5 um, then every 150 um          150 um     336
+VSS    112.5 um, then every 150 um         150 um     312
+=====  ==================================  =========  ===========
+
+With the supply fed there, the worst static drop inside the block on the
+sustained workload is 0.38 mV (0.03% of 1.2 V, run signoff-4), against a
+limit of 3% per rail. The chip's own grid adds its drop on top. Straps at a
+larger pitch, or on one net only, give the block fewer feed points and a
+larger drop, which was not analysed.
+
+The chip's TopMetal2 over the block must keep the kit's TopMetal2 rules:
+TM2.b (at least 2.0 um of space) and the recommended TM2.bR (at least 5.0 um
+of space between two lines where one is wider than 5.0 um and they run in
+parallel for more than 50 um). The block has no shape on TopMetal2.
+
+Power
+-----
+
+On the sustained workload (the testbench run ``test=workload``: six paths at
+the GSM rate, three windows with four bursts in each sector) the block takes
+7.54 mW at the typical corner (1.2 V, 25 °C), of which 4.44 mW is in the
+clock network, 2.70 mW in the registers' own logic and 0.38 mW in
+combinational logic; leakage is 0.015 mW. The figure is the sign-off's power
+check of run signoff-4: the workload runs on the final netlist, its activity
+is read at every pin, and power is computed with the extracted parasitics at
+the SDC's period.
 
 Clocks and resets
 -----------------
@@ -40,10 +72,39 @@ clock      frequency  notes
 In scan shift both clocks run at 25 MHz. The clock trees are inside the block
 and the timing models carry their latency.
 
+The insertion delay below is the rising arrival at the clock pins from an
+ideal edge at the clock port, on the final layout with each corner's
+extracted wires and the block's 5% derates (run handoff-1, made by
+``scripts/integration_timing.tcl``). The middle figure is the mean of the
+early and late arrivals; the SRAMs are clocked ahead of their registers on
+purpose.
+
+======  =====================  =====  =========  ==========  =========  =========
+corner  clock, sinks           count  least      middle      mean late  most
+======  =====================  =====  =========  ==========  =========  =========
+slow    ``clk`` registers      7,749   1.652 ns    1.832 ns   1.923 ns   2.093 ns
+slow    ``clk`` memories           6   1.379 ns    1.488 ns   1.562 ns   1.612 ns
+slow    ``pclk`` registers       176   0.457 ns    0.496 ns   0.520 ns   0.540 ns
+fast    ``clk`` registers      7,749   0.735 ns    0.807 ns   0.848 ns   0.889 ns
+fast    ``clk`` memories           6   0.589 ns    0.632 ns   0.664 ns   0.672 ns
+fast    ``pclk`` registers       176   0.199 ns    0.217 ns   0.228 ns   0.237 ns
+======  =====================  =====  =========  ==========  =========  =========
+
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through a
-synchronizer in their own domain. Each must be held low for at least four
-cycles of the slower clock (80 ns with ``pclk`` at 50 MHz). Either may be
-asserted alone.
+synchronizer in their own domain. Either may be asserted alone.
+
+===========  =======================================  ===============================================
+reset        least length                             first legal access after release
+===========  =======================================  ===============================================
+``rst_n``    4 cycles of the slower clock (80 ns)     samples once ``s_axis_tready`` is high, within
+                                                      four ``clk`` cycles
+``presetn``  4 cycles of the slower clock (80 ns)     an APB transfer once ``apb_pready`` is high,
+                                                      within four ``pclk`` cycles
+===========  =======================================  ===============================================
+
+After a core reset the APB side sends its committed configuration to the core
+again, so software need not write it a second time; after an APB reset it
+must write and commit the configuration again.
 
 Port timing
 -----------
@@ -62,10 +123,38 @@ APB                9 ns           in ``pclk``
 Test
 ----
 
-``test_mode`` bypasses the reset synchronizers and disables the SRAMs;
-``scan_en`` shifts the eight chains. Chains 0 to 6 are clocked by ``clk`` and
-chain 7 by ``pclk``, so no chain crosses a clock and none needs a lockup
-latch. Both test inputs are static in functional operation.
+``test_mode`` bypasses the reset synchronizers, so that the tester drives the
+resets straight, and disables the SRAMs. ``scan_en`` shifts the eight chains
+and opens every clock gate, so each chain shifts on every clock. Each chain
+holds the flops of one clock, so no chain crosses a clock and none needs a
+lockup latch, and no chain ends on the first stage of a synchronizer.
+
+=====  ========  =====  ======================
+chain  clock     flops  ports
+=====  ========  =====  ======================
+0-6    ``clk``   1,107  ``scan_in[0:6]``, ``scan_out[0:6]``
+7      ``pclk``  176    ``scan_in[7]``, ``scan_out[7]``
+=====  ========  =====  ======================
+
+Shift runs both clocks at 25 MHz, with a quarter of the period for the
+tester at each end of a chain. In functional use ``test_mode`` and
+``scan_en`` are tied low. The tester changes ``test_mode``, ``scan_en`` and
+the resets only with both clocks stopped, and waits for them to settle: on
+the final layout the last pin of ``scan_en`` (9,045 pins) settles 3.091 ns
+after its port at the slow corner and 1.173 ns at the fast one, and
+``test_mode`` 2.914 ns and 1.165 ns (run handoff-1). Capture runs
+the functional paths at 25 MHz, which the functional mode times at
+115 MHz; capture is not timed as a mode of its own.
+
+Keep-outs
+---------
+
+The chip leaves a halo of 10 um free around the whole outline, the two edges
+of the notch included, so that its cells and wires keep the spacing rules to
+the block's pins and straps. The notch is free on every layer and is meant for
+the uplink channel filter. Over the block the chip routes no signal on
+Metal1 to TopMetal1; TopMetal2 carries only the chip's supply straps
+described above, under the TopMetal2 rules.
 
 Hand-off views
 --------------
@@ -126,14 +215,14 @@ the latency inside the block.
 =======  =========  ==========
 corner   ``clk``    ``pclk``
 =======  =========  ==========
-slow     1.7450 ns  0.5244 ns
-fast     0.7585 ns  0.2334 ns
+slow     1.7747 ns  0.3996 ns
+fast     0.7871 ns  0.1828 ns
 =======  =========  ==========
 
 The sign-off drives the clock ports with ``sg13g2_buf_4`` and counts from
 the register nearest the mean. With that driver the mean arrival of ``clk``
-at the slow corner is 1.8601 ns, so the sign-off's budgets start 115 ps later
-than those of the hand-off.
+at the slow corner is 1.8317 ns (run signoff-4), so the sign-off's budgets start
+57 ps later than those of the hand-off.
 
 The SDC sets no driving cell. The timing models index their arcs by the slew
 that the chip's drivers give, and a driving cell in the constraints of a
@@ -191,27 +280,31 @@ constant or reaching no check must be so in both sessions. Every other
 figure of the model must lie within 1% of the flat figure or 5 ps, whichever
 is larger.
 
-The figures below were made in ``build/handoff_dev/`` from a copy of the
-routed layout of that moment, and they change with each new layout. A
-difference is the model's figure less the flat one, and the last column gives
-the difference that came nearest its tolerance.
+The figures below come from run handoff-1, ``make handoff`` on the routed
+layout of run signoff-4. A difference is the model's figure less the flat
+one, and the last column gives the difference that came nearest its
+tolerance.
 
-======  ======  ===============  ===================  ==============
-mode    corner  check            differences          nearest
-======  ======  ===============  ===================  ==============
-func    slow    setup            -0.6 to +4.3 ps      +3.8 of 13.2
-func    slow    hold             -0.6 to +0.8 ps      +0.8 of 6.4
-func    slow    clock to output  -1.4 to +7.3 ps      +7.3 of 49.1
-func    fast    setup            -0.3 to +4.4 ps      +3.9 of 6.4
-func    fast    hold             -0.4 to +0.3 ps      -0.4 of 5.0
-func    fast    clock to output  -0.8 to +2.1 ps      +0.8 of 5.0
-shift   slow    setup            -0.6 to +4.3 ps      +3.8 of 13.2
-shift   slow    hold             -0.6 to +0.8 ps      +0.8 of 6.4
-shift   slow    clock to output  -1.4 to +7.3 ps      +7.3 of 49.1
-shift   fast    setup            -0.3 to +4.4 ps      +3.9 of 6.4
-shift   fast    hold             -0.4 to +0.3 ps      -0.4 of 5.0
-shift   fast    clock to output  -0.8 to +2.2 ps      +0.8 of 5.0
-======  ======  ===============  ===================  ==============
+======  ======  ======================  ===================  ==============
+mode    corner  check                   differences          nearest
+======  ======  ======================  ===================  ==============
+func    slow    setup                   -0.9 to +4.9 ps      +4.9 of 21.4
+func    slow    hold                    -0.5 to +1.3 ps      +1.3 of 9.3
+func    slow    clock to output, late   +0.2 to +7.5 ps      +7.2 of 47.3
+func    slow    clock to output, early  -1.1 to +0.7 ps      -1.1 of 25.5
+func    fast    setup                   -0.3 to +3.7 ps      +3.7 of 10.1
+func    fast    hold                    -0.5 to +0.4 ps      -0.5 of 5.0
+func    fast    clock to output, late   -0.6 to +1.1 ps      +0.5 of 5.0
+func    fast    clock to output, early  -1.1 to +0.1 ps      -0.8 of 10.7
+shift   slow    setup                   -0.9 to +4.9 ps      +4.9 of 21.4
+shift   slow    hold                    -0.5 to +1.3 ps      +1.3 of 9.3
+shift   slow    clock to output, late   +0.2 to +7.6 ps      +7.6 of 49.7
+shift   slow    clock to output, early  -1.0 to +0.7 ps      -1.0 of 25.5
+shift   fast    setup                   -0.3 to +3.7 ps      +3.7 of 10.1
+shift   fast    hold                    -0.5 to +0.4 ps      -0.5 of 5.0
+shift   fast    clock to output, late   -0.5 to +1.1 ps      +0.4 of 5.0
+shift   fast    clock to output, early  -1.2 to +0.1 ps      -0.8 of 10.6
+======  ======  ======================  ===================  ==============
 
 Each mode and corner compared 85 inputs for setup and for hold and 109
 outputs for both clock-to-output times, and no figure missed its tolerance.
@@ -220,14 +313,14 @@ The setup of the two resets is shown apart and not compared.
 ======  ======  ===========  ==========  ===========
 mode    corner  port         flat        model
 ======  ======  ===========  ==========  ===========
-func    slow    ``rst_n``     0.3864 ns  -1.2641 ns
-func    slow    ``presetn``  11.7251 ns  11.2242 ns
-func    fast    ``rst_n``     0.1540 ns  -0.5646 ns
-func    fast    ``presetn``  11.4758 ns  11.2547 ns
-shift   slow    ``rst_n``    36.9137 ns  35.2318 ns
-shift   slow    ``presetn``  32.6981 ns  32.1926 ns
-shift   fast    ``rst_n``    33.5016 ns  32.7696 ns
-shift   fast    ``presetn``  31.8725 ns  31.6467 ns
+func    slow    ``presetn``  11.6019 ns   11.2206 ns
+func    slow    ``rst_n``     0.3859 ns   -1.2806 ns
+func    fast    ``presetn``  11.4257 ns   11.2525 ns
+func    fast    ``rst_n``     0.1541 ns   -0.5849 ns
+shift   slow    ``presetn``  32.9549 ns   32.5737 ns
+shift   slow    ``rst_n``    37.1924 ns   35.5251 ns
+shift   fast    ``presetn``  31.9771 ns   31.8017 ns
+shift   fast    ``rst_n``    33.6502 ns   32.9119 ns
 ======  ======  ===========  ==========  ===========
 
 The model's setup of a reset lies below the flat figure by roughly the clock
