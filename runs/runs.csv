@@ -12,3 +12,13 @@ layout-density,2026-12-25,route,10,0.686,0,0.100,281,,,,"placement density 0.45,
 layout-finish,2026-12-25,finish,10,0.828,0,0.122,24,0,1075369,68320,"pocket below the stack blocked; sign-off layout checks pass"
 signoff-1,2026-12-25,signoff,10,0.828,0,0.122,24,0,1075369,68320,"whole sign-off; drop 4.65% failed; Metal5 straps over rails"
 signoff-2,2026-12-25,signoff,10,0.086,0,0.124,32,0,1074074,68088,"frozen outline; straps between rails; SIGNOFF PASS"
+gating-first,2026-12-25,synthesis,10,0.18,,,,,874676,59096,"clock gating on: 406 of 7018 enabled bits gated, all with multiplexers; see clock_gating.rst"
+gating-sweep,2026-12-25,synthesis,10,0.08,,,,,780467,46056,"synthesis mode of the constraints; least group 2 to 16 bits, 8 chosen; see clock_gating.rst"
+slack-1,2026-12-25,signoff,10,1.007,0,0.116,,,,,"gated layout with corner RC estimates; flow +0.903 against sign-off +1.007 at slow; see timing_closure.rst"
+slack-2,2026-12-25,signoff,10,1.007,0,0.114,,,,,"routed stages extract with the sign-off's extractor; flow +1.006 at slow"
+layout-split,2026-12-25,finish,10,1.030,0,0.132,22,0,,,"gates split over 100 um: 383 copies, one legalized 324 um off in a channel; rejected"
+layout-fence,2026-12-25,finish,10,0.911,0,0.128,20,0,,,"enable tree in the channel fences and sized again on legal places"
+signoff-3,2026-12-25,signoff,10,0.972,0,0.124,20,0,1006137,56765,"whole sign-off, 1,270 gates; record failed as the figures moved; power 7.21 mW"
+layout-final,2026-12-25,finish,10,0.888,0,0.126,21,0,,,"gate copies of three bits or more; 1,119 gates"
+signoff-4,2026-12-25,signoff,10,0.889,0,0.126,21,0,1004109,58012,"SIGNOFF PASS, 29 checks; power 7.54 mW; recorded"
+handoff-1,2026-12-25,handoff,10,,,,,,,,"views by mode and corner on signoff-4's layout; read-back clean; models within tolerance at every port"
