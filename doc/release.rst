@@ -1,0 +1,78 @@
+Epinal-ABD release 1.0
+======================
+
+Release 1.0 is the clock-gated ``epinal_abd`` macro at ``LANES = 10``,
+signed off in run signoff-4 (SIGNOFF PASS, 29 checks) at 115 MHz at the slow
+corner.
+
+Contents
+--------
+
+====================  ==============================================================
+item                  source
+====================  ==============================================================
+RTL                   ``rtl/``, frozen at commit ``dedeaae``
+layout                built by ``make signoff`` from commit ``3d48f6d``; later
+                      commits of the release change documents and records only
+views                 ``make handoff``: GDS, LEF, netlist, SPEF at the slow (maximum
+                      RC) and fast (minimum RC) corners, and an SDC and a timing
+                      model for ``func`` and ``shift`` at each corner
+integration notes     Epinal-ABD integration notes
+specification         Epinal-ABD specification and interface description
+records               ``runs/``, the run table ``runs/runs.csv`` and the sign-off
+                      figures ``runs/signoff.csv``
+====================  ==============================================================
+
+Figures
+-------
+
+=======================================  =====================================  ===========
+figure                                   value                                  run
+=======================================  =====================================  ===========
+setup, slow corner, ``func``             +0.889 ns                              signoff-4
+hold, fast corner, ``func``              +0.126 ns                              signoff-4
+power, sustained workload, typical       7.54 mW (clock network 4.44 mW)        signoff-4
+static IR drop                           0.38 mV (0.03%)                        signoff-4
+placed cells                             58,012 (46,056 synthesized)            signoff-4
+clock gates                              1,119, with 7,402 of 7,925 flops       signoff-4
+                                         behind a gate
+outline                                  2,382.72 x 1,701.00 um, notch          signoff-4
+                                         714.72 x 597.24 um
+worst window                             7,558 of 14,375 cycles                 workload
+timing models against flat timing        within 1% or 5 ps at every port,       handoff-1
+                                         worst +7.6 ps of 49.7 ps
+=======================================  =====================================  ===========
+
+Open items
+----------
+
+The items below are open and stand in ``signoff/pending``:
+
+* The flow's routed setup at the fast corner reads 57 ps under the
+  sign-off's (+3.061 against +3.118 ns), because the layout tool leaves out
+  the latency of the reference pin of the port budgets at that corner. The
+  slow corner and the fast corner's hold agree within 1 ps.
+* Capture (``test_mode`` high, ``scan_en`` low) is not timed as a mode of its
+  own. The tester changes the test inputs and the resets with both clocks
+  stopped; ``scan_en`` settles in 3.09 ns at the slow corner.
+
+The seven survivors of the sign-off's mutant draw are argued equivalent and
+checked by simulation, not proved (Epinal-ABD verification, Mutation
+results). A timing model cannot carry the resets' bound, which leaves out
+the clock latency, so the chip bounds the reset nets itself (Epinal-ABD
+integration notes, Hand-off views).
+
+Rebuilding
+----------
+
+From a clean checkout of the release commit, with the tools that the README
+names:
+
+1. ``make signoff`` builds every stage from the RTL to GDS, runs the whole
+   sign-off, whose record check holds the figures to ``runs/signoff.csv``
+   within 2%, and then the project's own checks on the final layout.
+2. ``make handoff`` then writes and checks the views under
+   ``build/epinal_abd/handoff/``.
+
+Every stage is redone only when the content of its inputs changes, so the
+second command reuses the layout of the first.

@@ -9,55 +9,73 @@ slow corner, with six 512x64 single-port SRAMs.
 
 ![routed layout](runs/layout.png)
 
-The picture shows the routed design of run signoff-2: the three SRAM pairs on
+The picture shows the routed design of run signoff-4: the three SRAM pairs on
 the west edge with their channels, the correlator accumulators and the
 equalizer metrics in their bit-sliced columns, and the north-east notch left
 free for the uplink channel filter.
+
+## Release 1.0
+
+This is release 1.0. Its figures come from run signoff-4 on the layout built
+from commit `3d48f6d` (RTL frozen at `dedeaae`), and the hand-off views from
+run handoff-1 on that layout; `doc/release.rst` lists the contents and how to
+rebuild them. Later commits up to the release change documents and records
+only.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, modes func and shift, three corners | signoff-2 |
-| core clock, slow corner | 8.695 ns (115 MHz) | +0.086 ns setup, +0.352 ns hold | signoff-2 |
-| hold, fast corner | 50 ps uncertainty | +0.124 ns | signoff-2 |
-| placed timing, slow corner | within 5% of the period (-0.43 ns) | +0.32 ns setup, ideal clocks, scan flops and 5% derates in | place stage of signoff-2 |
-| APB clock | 20 ns, asynchronous | met in both modes | signoff-2 |
-| port budgets | 3.5, 4.3 and 9 ns | met; port skew 0.054 ns | signoff-2 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, modes func and shift, three corners | signoff-4 |
+| core clock, slow corner | 8.695 ns (115 MHz) | +0.889 ns setup, +0.339 ns hold | signoff-4 |
+| setup margin for later changes | at least 0.2 ns at the slow corner | +0.889 ns | signoff-4 |
+| hold, fast corner | 50 ps uncertainty | +0.126 ns | signoff-4 |
+| flow against sign-off | within about 50 ps at each corner | within 1 ps at slow setup and hold and fast hold; 57 ps at fast setup (listed open) | signoff-4 |
+| APB clock | 20 ns, asynchronous | met in both modes | signoff-4 |
+| port budgets | 3.5, 4.3 and 9 ns | met; port skew 0.141 ns | signoff-4 |
 | window deadline | at most 14,375 cycles | 7,558 cycles, worst window | bench run `test=workload` |
-| static IR drop | at most 3% per rail | 0.03% (0.37 mV) | signoff-2 |
-| utilization of the notched core | 53% at RTL freeze | 53.05% frozen netlist; 55.4% placed | signoff-2 |
-| outline | 1.4:1, notch 30% x 35% | 2,382.72 x 1,701.00 um, notch 714.72 x 597.24 um | signoff-2 |
-| size | about 32,000 placed cells | 68,088 placed, 59,190 synthesized at LANES = 10 | signoff-2 |
-| slice registers in place | every one | 1,696 of 1,696 after routing | signoff-2 |
-| power, sustained workload | | 16.5 mW at the typical corner | signoff-2 |
+| static IR drop | at most 3% per rail | 0.03% (0.38 mV) | signoff-4 |
+| clock gating | throughout | 1,119 gates; 7,402 of 7,925 flops behind a gate | signoff-4 |
+| power, sustained workload | | 7.54 mW at the typical corner, 4.44 mW of it in the clock network (16.5 and 5.5 mW before gating) | signoff-4 |
+| utilization of the notched core | 53% at RTL freeze | outline 53.05% with the frozen netlist; gated netlist 50.4%; 53.4% placed | signoff-4 |
+| outline | 1.4:1, notch 30% x 35% | 2,382.72 x 1,701.00 um, notch 714.72 x 597.24 um, bounding box 4,053,007 um2 | signoff-4 |
+| size | about 32,000 placed cells first estimated; corrected to about 68,000 at LANES = 10 by the trial synthesis | 58,012 placed, 46,056 synthesized | signoff-4 |
+| slice registers in place | every one | 1,696 of 1,696 after routing | signoff-4 |
+| hand-off views | by mode and corner, each read back | 4 SDCs read back clean; 4 models within 1% or 5 ps of flat timing at every port; LEF pins match GDS and netlist | handoff-1 |
 
 The block is signed off by the sign-off command, and the project's own checks
-(floorplan and layout, scan flush through the routed netlist, four-state reset
-simulation, proof of the routed netlist against the RTL) pass on the same
-layout. One target of the plan is missed: the design has about twice the
-planned cell count at every value of `LANES`, because every unit came out
-larger than the plan's estimate (`runs/trial_synthesis.rst`); `LANES` is set
-to 10, the nearest, and no function was added or removed to move the count.
-Global routing leaves 20 to 32 tracks over the adjusted capacity at the
-memory corners, and detailed routing was run on that and finished clean
-(`runs/signoff_pass.rst`).
+(floorplan, layout and clock gate checks, scan flush through the routed
+netlist, four-state reset checks of the RTL and the routed netlist, a
+four-state run of the sustained workload on the routed netlist, proof of the
+routed netlist against the RTL) pass on the same layout. The first size
+estimate of about 32,000 placed cells was corrected to the trial synthesis,
+since every unit came out about twice its estimate in a kit without a
+full-adder cell (`runs/trial_synthesis.rst`); `LANES` is 10, the nearest
+setting, and no function was added or removed to move the count.
 
-The RTL is frozen at commit `dedeaae`; the outline follows from its measured
-area (see the specification's RTL freeze section).
+Open, and listed in `signoff/pending`: the flow's routed setup at the fast
+corner reads 57 ps under the sign-off's, because the layout tool leaves out
+the reference pin's latency of the port budgets at that corner; and capture
+(`test_mode` high, `scan_en` low) is not timed as a mode of its own, since the
+tester changes the test inputs and resets with the clocks stopped. The seven
+surviving mutants of the sign-off's draw are equivalent by the reasons in
+`doc/verification.rst`, which are argued and simulated, not proved.
+
+The records of the closure are `runs/clock_gating.rst` and
+`runs/timing_closure.rst`; the run table is `runs/runs.csv`.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| `doc/` | specification, interface, floorplan, verification plan, design review |
+| `doc/` | specification, interface, floorplan, verification plan, design review, integration notes, release note |
 | `rtl/` | SystemVerilog, one module per file; top `epinal_abd` |
 | `model/` | bit-exact reference model used by the testbench |
 | `tb/` | self-checking top-level testbench, twelve runs |
 | `tests/` | reset and scan checks of the project's own |
 | `constraints/` | SDC for the flow and the sign-off modes `func` and `shift` |
 | `flow/` | one Tcl script per layout stage, and their settings |
-| `scripts/` | floorplan and layout checks, GDS merge, layout picture |
+| `scripts/` | floorplan, layout and clock gate checks, extraction, hand-off checks, GDS merge, layout picture |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `tools/` | everything that names a particular tool: see `tools/README.rst` |
 | `runs/` | run table and records of the runs that decided something |
@@ -66,13 +84,18 @@ area (see the specification's RTL freeze section).
 
 The test command is `make ci` (the CI entry `.ci/run` calls it). It runs the
 sign-off's lock, design, bench, coverage and mutant checks, the flow through
-detailed placement, the floorplan check, the proof of the placed netlist
-against the RTL, and the sign-off's early check on the placed layout.
+detailed placement, the floorplan and clock gate checks, the proof of the
+placed netlist against the RTL, and the sign-off's early check on the placed
+layout.
 
 `make signoff` rebuilds every stage to GDS from a clean checkout, runs the
 whole sign-off, then the project's own checks on the final layout. `make
-handoff` writes the hand-off views (LEF, slow and fast Liberty, SPEF, netlist,
-SDC, GDS) under `build/epinal_abd/handoff/`.
+handoff` writes the hand-off views under `build/epinal_abd/handoff/` (LEF,
+GDS, netlist, SPEF at the slow and fast corners, and an SDC and a timing
+model for each mode at each of them), reads each SDC back, compares each
+model with flat timing, checks the LEF's pins against the GDS and the
+netlist, and measures the clock insertion delay; `doc/integration.rst`
+describes them.
 
 Stages are made with `make synth`, `make floorplan`, `make global_place`,
 `make place`, `make cts`, `make route` and `make finish`; each stage saves its
