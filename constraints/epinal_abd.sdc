@@ -1,5 +1,5 @@
-# sign-off names its mode (func or shift), synthesis names its own (SDC_MODE=synthesis), and the layout
-# runs with neither
+# sign-off names its mode (func or shift), synthesis names its own (SDC_MODE=synthesis) and builds the
+# functional logic, and the layout runs with neither
 set mode flow
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
@@ -27,9 +27,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # test mode
-# The flow leaves both test inputs free so that shift paths are timed and get hold repair.
 if {$mode in {func synthesis}} {
-    # functional mode runs with scan and the reset bypass off; synthesis builds the functional logic
+    # functional mode runs with scan and the reset bypass off
     set_case_analysis 0 [get_ports test_mode]
     # functional mode never shifts the chains
     set_case_analysis 0 [get_ports scan_en]
@@ -89,9 +88,10 @@ set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_clock -max [expr {0.25 * $clk_period}] $test_inputs
 set_input_delay {*}$core_clock -min 0.0 $test_inputs
+# Synthesis takes these inputs on clk alone, since it gates no register whose reset the test mode reaches
+# from two clocks, and holds both at 0 in any case.
 if {$mode ne "synthesis"} {
-    # Synthesis gates no register whose reset the test mode reaches from two clocks; it holds both test
-    # inputs at 0 in any case.
+    # the test inputs reach the pclk registers as well
     set_input_delay {*}$apb_clock -max [expr {0.25 * $pclk_period}] -add_delay $test_inputs
     set_input_delay {*}$apb_clock -min 0.0 -add_delay $test_inputs
 }
