@@ -12,8 +12,11 @@ Contents
 item                  source
 ====================  ==============================================================
 RTL                   ``rtl/``, frozen at commit ``dedeaae``
-layout                built by ``make signoff`` from commit ``3d48f6d``; later
-                      commits of the release change documents and records only
+layout                built by ``make signoff`` from commit ``3d48f6d`` (run
+                      signoff-4) and again from a clean checkout of ``010429b``,
+                      whose constraints differ only in comments (run rebuild-1,
+                      the same figures); later commits change documents and
+                      records only
 views                 ``make handoff``: GDS, LEF, netlist, SPEF at the slow (maximum
                       RC) and fast (minimum RC) corners, and an SDC and a timing
                       model for ``func`` and ``shift`` at each corner

@@ -22,3 +22,5 @@ signoff-3,2026-12-25,signoff,10,0.972,0,0.124,20,0,1006137,56765,"whole sign-off
 layout-final,2026-12-25,finish,10,0.888,0,0.126,21,0,,,"gate copies of three bits or more; 1,119 gates"
 signoff-4,2026-12-25,signoff,10,0.889,0,0.126,21,0,1004109,58012,"SIGNOFF PASS, 29 checks; power 7.54 mW; recorded"
 handoff-1,2026-12-25,handoff,10,,,,,,,,"views by mode and corner on signoff-4's layout; read-back clean; models within tolerance at every port"
+rebuild-1,2026-12-25,signoff,10,0.889,0,0.126,21,0,1004109,58012,"make signoff and make handoff on a clean checkout of 010429b: SIGNOFF PASS, record 17 of 17, every own check; 46 min 37 s"
+ci-1,2026-12-25,ci,10,,,,,,,,".ci/run on a clean checkout of 010429b with an empty HOME: passed in 13 min 28 s"

@@ -18,9 +18,11 @@ free for the uplink channel filter.
 
 This is release 1.0. Its figures come from run signoff-4 on the layout built
 from commit `3d48f6d` (RTL frozen at `dedeaae`), and the hand-off views from
-run handoff-1 on that layout; `doc/release.rst` lists the contents and how to
-rebuild them. Later commits up to the release change documents and records
-only.
+run handoff-1 on that layout. Run rebuild-1, `make signoff` and `make
+handoff` on a clean checkout of commit `010429b`, whose constraints differ
+only in comments, reproduced every figure (`runs/release_rebuild.rst`).
+Later commits change documents and records only. `doc/release.rst` lists the
+contents and how to rebuild them.
 
 ## Targets and results
 
