@@ -73,7 +73,7 @@ bits     field       content
 53       TRUNCATED   candidates were dropped to avoid overwriting the window
 52       OVERRUN     the window was not processed, since the previous one was in process
 51:48    REPORTED    candidate words sent for this window
-47:44    FOUND       candidates that passed the threshold, 0 to 12
+47:44    FOUND       candidates of the unlocked sectors that passed the threshold, 0 to 12
 43:16    reserved    0
 15:0     WINDOW      window number
 =======  ==========  ===============================================================
@@ -82,7 +82,7 @@ Registers
 ---------
 
 All registers are 32 bits wide at word addresses, and all 12 address bits
-are decoded. Reserved bits read as 0 and ignore writes. A write takes effect
+are decoded. Reserved bits read as 0, ignore writes and must be written 0. A write takes effect
 per byte lane where ``apb_pstrb`` is set. A transfer to an address not listed,
 unaligned ones included, reads 0 and completes with ``apb_pslverr`` high; so
 does a write to ``STATUS``, ``WINDOWS`` or ``ID``, which changes nothing.
@@ -92,24 +92,39 @@ through the access phase.
 =======  ===========  ===========  ===============================================
 address  name         reset        fields
 =======  ===========  ===========  ===============================================
-0x000    CONTROL      0x00000000   0: ENABLE (shadow); 8: COMMIT, write 1 to commit, reads 0
+0x000    CONTROL      0x00000000   0: ENABLE (shadow); 8: COMMIT, write 1 to commit, reads 0;
+                                   18:16 LOCK, one bit a sector, bit 16 is sector 0 (shadow)
 0x004    COLOR        0x00000000   5:0 sector 0, 13:8 sector 1, 21:16 sector 2 (shadow)
 0x008    THRESHOLD    0x00000000   7:0 factor ``T``, four fraction bits (shadow)
 0x00C    LIMIT        0x00000000   3:0 candidate limit, above 12 acts as 12 (shadow)
 0x010    STATUS       0x00000000   0: COMMIT_PENDING; 1: CORE_RUNNING; 2: BAD_PATH;
                                    3: ACTIVE_ENABLE; 15:8 OVERRUNS; 23:16 TRUNCATIONS
 0x014    WINDOWS      0x00000000   15:0 windows closed since the core reset
-0x018    ID           0x41424401   constant
+0x018    ID           0x41424402   constant (0x41424401 in release 1.0)
 =======  ===========  ===========  ===============================================
 
 The shadow registers read back what was written. A write with ``COMMIT`` set
 (bit 8, byte lane 1 strobed) first applies the write's ``ENABLE`` if byte
-lane 0 is strobed, then copies the whole shadow set for sending.
+lane 0 is strobed and its ``LOCK`` if byte lane 2 is strobed, then copies
+the whole shadow set for sending. A commit with byte lane 2 strobed therefore
+replaces ``LOCK``; software that commits other fields and keeps the lock
+writes ``CONTROL`` with ``apb_pstrb`` = 0011, or writes back the ``LOCK`` that
+it read. ``LOCK`` (release 1.1) takes a sector out of service from the first
+window that closes after the core has received it: a locked sector
+gives no candidate words and counts in neither ``FOUND`` nor ``REPORTED``,
+while its paths are still captured and its ``MISSING`` bits still reported
+(Epinal-ABD specification, Sector lock). Release 1.0 has no ``LOCK`` field:
+there bits 18:16 of ``CONTROL`` read 0 and ignore writes.
 ``COMMIT_PENDING`` is high from a commit until the core has acknowledged the
-transfer. A commit while one is pending is remembered and sent once the
-transfer in flight completes, with the shadow set as it stood at the commit;
-of several such commits only the latest is sent. The set sent after the APB
-reset does not raise ``COMMIT_PENDING``.
+transfer. The core receives a committed set one ``pclk`` cycle and four to
+five ``clk`` cycles after the commit's access phase when no transfer is in
+flight (about 60 ns), and after one more whole handshake when one is (about
+160 ns). A window that closes within that time uses the set before the commit
+or the committed one, whole; every window that closes after ``COMMIT_PENDING``
+reads 0 uses the committed set or a later one. A commit while one is pending
+is remembered and sent once the transfer in flight completes, with the shadow
+set as it stood at the commit; of several such commits only the latest is
+sent. The set sent after the APB reset does not raise ``COMMIT_PENDING``.
 
 ``STATUS`` bits 2 and above and ``WINDOWS`` are the last snapshot sent by the
 core. ``BAD_PATH`` is sticky in the core until the core reset. ``OVERRUNS``
@@ -131,6 +146,14 @@ Requests that meet
      - the close uses the active set; the write takes effect after a commit and the following close
    * - commit at a window close
      - the close uses the set active before it; the committed set applies from the next close
+   * - commit of ``LOCK`` at a window close
+     - as any commit at a close: that window runs with the sectors locked before it; the new lock applies from the next close
+   * - commit of ``LOCK`` while a window is in process
+     - the window in process keeps the lock that it started with, for all three sectors; the new lock applies from the next close that is not an overrun
+   * - commit of ``LOCK`` within the transfer time before a close
+     - the close uses the lock before the commit or the new one, never a mix; every close after ``COMMIT_PENDING`` reads 0 uses the new one
+   * - commit that changes ``ENABLE`` and ``LOCK`` while a window is in process
+     - the enable takes effect at once; the window in process is finished with its own lock, and the new lock applies from the first close after the enable rises again
    * - window close while a window is in process
      - overrun: not processed, its end-of-window word follows the window in process
    * - result backpressure

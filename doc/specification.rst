@@ -216,6 +216,30 @@ hypothesis (lower first). The first ``min(LIMIT, 12)`` are processed, one at
 a time, in that order. ``LIMIT`` is the 4-bit candidate limit; values above
 12 act as 12.
 
+Sector lock
+~~~~~~~~~~~
+
+From release 1.1 the active configuration holds a lock bit for each sector
+(``LOCK``, bit ``s`` for sector ``s``). A base station takes one sector out of
+service with it while the other two keep running. A locked sector gives no
+candidates: none of its local peaks enters its sorted list, so none of its
+entries passes the threshold, it gets no ratio and no slot in the ranking, it
+sends no candidate word, and it counts in neither ``FOUND`` nor ``REPORTED``.
+Its paths are still captured and correlated, its floor is still found, and its
+missing paths are still flagged in ``MISSING``. The lock of a window is fixed
+at its close with the rest of its set, so a sector is locked for a whole
+window. The 480-word truncation test still covers every present path of the
+window, those of a locked sector included.
+
+The ranking and the candidate limit act on the candidates of the unlocked
+sectors alone, as if the locked sector had found none: the first
+``min(LIMIT, 12, N)`` of the ``N`` candidates of the unlocked sectors are
+processed, in the order of the ranking above. While ``LOCK`` has been written
+with 0 only since the APB reset, the block behaves, at every port and in
+every cycle, as release 1.0 did; the only difference is the value of ``ID``.
+A locked sector can end its detection earlier, since its list stays empty,
+so a window with a lock can finish sooner than the same window unlocked.
+
 Candidate processing
 --------------------
 
@@ -368,20 +392,22 @@ Configuration
 -------------
 
 The core uses an active configuration: enable, three 6-bit color codes, the
-threshold factor ``T`` and the candidate limit. Software writes shadow
+threshold factor ``T``, the candidate limit and, from release 1.1, the three
+sector lock bits. Software writes shadow
 registers in the APB domain; a commit sends the whole set to the core in one
 transfer. The core adopts the set it last received at the next window close,
 so a window always uses one consistent configuration. A set received in the
 cycle of a close waits for the next close.
 
 The enable is the exception, since no window closes while the core is
-disabled. A received set whose enable differs from the active one is adopted
-whole at once. While disabled, the core accepts and stores samples, every
+disabled. A received enable that differs from the active one takes effect at
+once. The rest of that set waits for the next accepted close like any other
+set, and a window in process keeps its whole set. While disabled, the core accepts and stores samples, every
 path hunts and no window closes; a window already closed is finished and
 reported. After the enable rises, pairing starts at the next marked slot.
 
 The core reset clears the active and received configurations to zero
-(disabled, color codes 0, threshold 0, limit 0). After the core leaves reset,
+(disabled, color codes 0, threshold 0, limit 0, no sector locked). After the core leaves reset,
 the APB side sends its transfer register again, unchanged, so that the core
 receives the last committed set. The transfer register is loaded from the
 shadow registers only by a commit and after the APB reset, never by a resend,
@@ -517,6 +543,15 @@ The RTL is frozen at commit ``dedeaae`` (energy unit on four squarers), with
 ``LANES = 10``. The outline is fixed from the synthesized netlist of that
 commit and does not move. Later RTL changes need a reason from a report, a
 review or a failing test.
+
+Release 1.1 adds the sector lock (see Sector lock) without a change of the
+frozen RTL: the change is a patch on it, and the layout is changed by an ECO
+on the routed database of release 1.0, which is still rebuilt unchanged
+beside it. The patch touches apb_registers (the ``LOCK`` shadow field, three
+more bits in the configuration transfer, ``ID``), window_sequencer (the
+received and active lock), peak_detector (the lock of the sector in process,
+which keeps its peaks out of the sorted list) and the top level, which joins
+them.
 
 Clock gating (see Clock gating) took out the hold multiplexers of the enabled
 registers without a change of the RTL, and its netlist was frozen as the
