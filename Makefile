@@ -99,16 +99,20 @@ ci:
 	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_clock_gates.tcl
 	$(MAKE) equivalence
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def
+	$(MAKE) eco_sources
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench
 
 # feed points of the drop analysis, from the routed layout
 signoff/$(DESIGN).power.toml: $(BUILD_DIR)/finish.def scripts/power_sources.tcl
 	LAYOUT_DEF=$(BUILD_DIR)/finish.def SOURCES_TOML=$@ openroad -no_splash -exit scripts/power_sources.tcl
 
 # layout checks of the project's own
-layout_checks: $(BUILD_DIR)/finish.def
-	CHECK_DEF=$(BUILD_DIR)/finish.def openroad -no_splash -exit scripts/check_floorplan.tcl
-	CHECK_DEF=$(BUILD_DIR)/finish.def openroad -no_splash -exit scripts/check_layout.tcl
-	CHECK_DEF=$(BUILD_DIR)/finish.def openroad -no_splash -exit scripts/check_clock_gates.tcl
+LAYOUT_CHECK_DEF ?= $(BUILD_DIR)/finish.def
+
+layout_checks: $(LAYOUT_CHECK_DEF)
+	CHECK_DEF=$(LAYOUT_CHECK_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$(LAYOUT_CHECK_DEF) openroad -no_splash -exit scripts/check_layout.tcl
+	CHECK_DEF=$(LAYOUT_CHECK_DEF) openroad -no_splash -exit scripts/check_clock_gates.tcl
 
 # the whole sign-off, from a clean checkout: every stage to GDS, the sign-off command, then the project's
 # own checks on the final layout
@@ -118,12 +122,15 @@ signoff: $(BUILD_DIR)/finish.odb signoff/$(DESIGN).power.toml
 	$(MAKE) layout_checks
 	$(MAKE) checks SCAN_NETLIST=$(BUILD_DIR)/finish.v
 	$(MAKE) equivalence NETLIST=$(BUILD_DIR)/finish.v
+	$(MAKE) eco_signoff
 
 .PHONY: ci signoff layout_checks
 
 # hand-off views
 # the routed design is read as it stands and never remade; each timing model gets a session of its own
-HANDOFF_DIR = $(BUILD_DIR)/handoff
+# the final layout that the views are made from, and where they go
+HANDOFF_SOURCE ?= $(BUILD_DIR)
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_TIMING_HOOK = tools/handoff_timing_hook.tcl
 HANDOFF_VIEWS = func_slow func_fast shift_slow shift_fast
@@ -138,7 +145,7 @@ $(HANDOFF_DIR)/work:
 
 $(HANDOFF_DIR)/work/handoff.key: $(SDC) flow/handoff.tcl flow/setup.tcl flow/settings.tcl scripts/handoff_sdc.tcl \
     scripts/extract_parasitics.tcl $(HANDOFF_TIMING_HOOK) FORCE | $(HANDOFF_DIR)/work
-	@{ echo 'handoff $(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_VERSION)'; sha256sum $(BUILD_DIR)/finish.odb $(filter-out FORCE,$^); } > $@.new
+	@{ echo 'handoff $(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_VERSION)'; sha256sum $(HANDOFF_SOURCE)/finish.odb $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Views of earlier runs go first, so that none is left that this run did not write.
@@ -153,7 +160,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_LAYOUT_VIEWS)
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.sdc
 	$(call run_handoff,model,$(call view_mode,$*),$(call view_corner,$*),$<)
 
-$(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD_DIR)/$(DESIGN).gds | $(HANDOFF_DIR)/work
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_SOURCE)/$(DESIGN).gds | $(HANDOFF_DIR)/work
 	cp $< $@
 
 # checks of the views
@@ -184,7 +191,7 @@ $(HANDOFF_DIR)/model_check.txt: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/w
 # clock insertion delay and the settling of the test inputs on the final layout, at each corner
 $(HANDOFF_DIR)/timing_%.txt: $(HANDOFF_LAYOUT_VIEWS) scripts/integration_timing.tcl
 	for part in clocks inputs; do \
-	    LAYOUT_DEF=$(BUILD_DIR)/finish.def LAYOUT_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef CORNER_LIBS="$(HANDOFF_LIBS_$*)" \
+	    LAYOUT_DEF=$(HANDOFF_SOURCE)/finish.def LAYOUT_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef CORNER_LIBS="$(HANDOFF_LIBS_$*)" \
 	    SDC=$(SDC) INTEGRATION_PART=$$part INSERTION_FILE=$(HANDOFF_DIR)/work/timing_$*_$$part.txt \
 	    openroad -no_splash -exit scripts/integration_timing.tcl > $(HANDOFF_DIR)/work/timing_$*_$$part.log 2>&1 \
 	    || { tail -5 $(HANDOFF_DIR)/work/timing_$*_$$part.log; exit 1; }; \
@@ -192,7 +199,8 @@ $(HANDOFF_DIR)/timing_%.txt: $(HANDOFF_LAYOUT_VIEWS) scripts/integration_timing.
 	cat $(HANDOFF_DIR)/work/timing_$*_clocks.txt $(HANDOFF_DIR)/work/timing_$*_inputs.txt | tee $@
 
 HANDOFF_PIN_CHECK = python3 scripts/check_abstract_pins.py --lef $(HANDOFF_DIR)/$(DESIGN).lef \
-    --gds $(HANDOFF_DIR)/$(DESIGN).gds --netlist $(HANDOFF_DIR)/$(DESIGN).v --top $(DESIGN) --map $(PLATFORM_DIR)/sg13g2.map
+    --gds $(HANDOFF_DIR)/$(DESIGN).gds --netlist $(HANDOFF_DIR)/$(DESIGN).v --top $(DESIGN) --map $(PLATFORM_DIR)/sg13g2.map \
+    $(if $(HANDOFF_PIN_SAME_AS),--same-as $(HANDOFF_PIN_SAME_AS))
 
 $(HANDOFF_DIR)/pin_check.txt: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(DESIGN).gds scripts/check_abstract_pins.py
 	$(HANDOFF_PIN_CHECK) | tee $@
@@ -208,5 +216,8 @@ handoff: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(DESIGN).gds $(foreach view,$(H
 
 .PHONY: handoff handoff_check_broken
 
+# release 1.1
+include eco/eco.mk
+
 clean:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(ECO_DIR)

@@ -140,6 +140,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.005, help="um")
     parser.add_argument("--move-pin", metavar="PIN", help="check a copy of the LEF with this pin moved 0.5 um along x")
     parser.add_argument("--moved-lef", help="where the moved copy goes")
+    parser.add_argument("--same-as", metavar="LEF", help="an earlier release's abstract, whose size and pins this one "
+                        "must equal")
     args = parser.parse_args()
 
     failures = []
@@ -233,6 +235,20 @@ def main():
     for name in sorted(set(pins) - labelled):
         failures.append(f"{name}: no label on its shapes in the GDS")
 
+    # the earlier release's pins, shape for shape
+    if args.same_as:
+        earlier_size, earlier = read_lef(args.same_as, args.top)
+        if earlier_size != size:
+            failures.append(f"size {size} differs from {earlier_size} of {args.same_as}")
+        for name in sorted(set(pins) ^ set(earlier)):
+            failures.append(f"{name}: a pin of only one of {lef_path} and {args.same_as}")
+        for name in sorted(set(pins) & set(earlier)):
+            for key in ("direction", "use"):
+                if pins[name][key] != earlier[name][key]:
+                    failures.append(f"{name}: {key} {pins[name][key]}, {earlier[name][key]} in {args.same_as}")
+            if sorted(pins[name]["shapes"]) != sorted(earlier[name]["shapes"]):
+                failures.append(f"{name}: shapes differ from those in {args.same_as}")
+
     for failure in failures:
         print(f"FAIL {failure}")
     width, height = size
@@ -241,6 +257,8 @@ def main():
         return 1
     print(f"pin check passed: {len(pins)} pins of {lef_path} ({width:g} x {height:g} um) match the GDS and "
           f"the {len(ports)} ports of the netlist, on {', '.join(used)}")
+    if args.same_as:
+        print(f"pin check passed: size and every pin shape equal those of {args.same_as}")
     return 0
 
 

@@ -108,6 +108,7 @@ def main():
     parser.add_argument("--test", default="workload", help="run of the testbench (+test=NAME)")
     parser.add_argument("--fault", choices=["gate"], help="check a broken copy of the netlist")
     parser.add_argument("--timeout", type=int, default=900, help="seconds the simulation may take")
+    parser.add_argument("--design", default="design.json", help="design description that names the testbench")
     args = parser.parse_args()
 
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -116,14 +117,14 @@ def main():
         fail("no simulator command in CHECK_SIMULATE")
     if not os.path.isfile(args.netlist):
         fail(f"no netlist at {args.netlist}")
-    with open("design.json") as handle:
+    with open(args.design) as handle:
         description = json.load(handle)
     design = description["top"]
     bench = description["bench"]
     runs = [words.split() for words in bench["plusargs"]]
     plusargs = next((words for words in runs if words[0] == f"+test={args.test}"), None)
     if plusargs is None:
-        fail(f"design.json lists no run +test={args.test}")
+        fail(f"{args.design} lists no run +test={args.test}")
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     models = [
         f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",

@@ -66,16 +66,17 @@ clock_gate_check_broken:
 # clock gates of the layout netlist in four states, under the design's own bench
 GATE_NETLIST ?= $(SCAN_NETLIST)
 GATE_TEST ?= workload
+GATE_DESIGN ?= design.json
 
 gate_xcheck: tests/gate_xcheck_tb.sv tests/gate_xcheck_dut.sv
 	CHECK_SIMULATE='$(CHECK_GATE_SIMULATE)' \
-	    python3 scripts/run_gate_xcheck.py --netlist $(GATE_NETLIST) --test $(GATE_TEST) \
+	    python3 scripts/run_gate_xcheck.py --netlist $(GATE_NETLIST) --test $(GATE_TEST) --design $(GATE_DESIGN) \
 	    --build $(CHECKS_DIR)/gate_xcheck
 
 # must fail: the enable of one clock gate tied to x; the target passes only when the check reports that pin
 gate_xcheck_broken: tests/gate_xcheck_tb.sv tests/gate_xcheck_dut.sv
 	CHECK_SIMULATE='$(CHECK_GATE_SIMULATE)' \
-	    python3 scripts/run_gate_xcheck.py --netlist $(GATE_NETLIST) --test $(GATE_TEST) --fault gate \
+	    python3 scripts/run_gate_xcheck.py --netlist $(GATE_NETLIST) --test $(GATE_TEST) --design $(GATE_DESIGN) --fault gate \
 	    --build $(CHECKS_DIR)/gate_xcheck_gate
 
 .DEFAULT_GOAL := $(checks_default_goal)
