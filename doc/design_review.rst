@@ -5,10 +5,11 @@ Before design work the architecture plan was reviewed against the
 requirements. Each finding below is a fault shown with a concrete failing
 case. Findings O1 to O5 concern ordinary operation, L1 to L5 limits, errors
 and mode changes, and B1 to B4 area, timing and routing budgets. R1 to R3 came
-from a second review of the plan after the specification was written, and C1
+from a second review of the plan after the specification was written, C1
 to C10 from a review of the clock gating against the requirements and the
-specification. Every fix is now part of the Epinal-ABD specification and
-interface description.
+specification, and K1 to K8 from a review of release 1.1's sector lock
+against the requirements, the specification and the RTL patch alone. Every
+fix is now part of the Epinal-ABD specification and interface description.
 
 A finding is serious when it loses or corrupts results in service or breaks
 sign-off, and minor otherwise. Tests are named by the testbench run
@@ -253,4 +254,74 @@ sign-off, and minor otherwise. Tests are named by the testbench run
      - The tree is balanced through the gates.
      - the sign-off's clock check (registers on port paths near the mean
        arrival) and port skew
-
+   * - K1
+     - The interface applied a commit of ``LOCK`` "from the next window close
+       after the commit", but the set reaches the core about 60 ns after the
+       commit, or 160 ns behind a transfer in flight, so a window that closes
+       in between cannot be told from the ports.
+     - serious
+     - The interface gives the transfer time, lets a close within it use the
+       old or the new set whole, and promises the new set for every close
+       after ``COMMIT_PENDING`` reads 0.
+     - ``test=lock_close``
+   * - K2
+     - "A received set whose enable differs from the active one is adopted
+       whole at once" lets the unstarted sectors of a window in process take a
+       new lock, which the RTL and the interface's table do not do.
+     - minor
+     - Only the enable takes effect at once; the rest of the set waits for the
+       next accepted close, and a window keeps its whole set. A row for a
+       commit of ``ENABLE`` and ``LOCK`` together was added.
+     - ``test=lock_in_process``; the case of ``ENABLE`` and ``LOCK`` together
+       has no run (Epinal-ABD verification, Release 1.1)
+   * - K3
+     - Whether the 480-word truncation test watches a locked sector's paths,
+       whose words are never read, was not stated.
+     - minor
+     - Stated: it does, as in release 1.0, so the RTL is unchanged.
+     - ``test=lock_backpressure`` against the model
+   * - K4
+     - ``FOUND`` was defined as the candidates that passed the threshold, which
+       counts a locked sector's.
+     - minor
+     - ``FOUND`` counts the candidates of the unlocked sectors. The
+       requirements' list of the APB fields predates the lock and stands as
+       it is.
+     - ``test=lock_sectors``
+   * - K5
+     - Bits 18:16 of ``CONTROL`` were reserved in release 1.0 with no rule to
+       write them 0, so software that fills them, as release 1.0's own
+       testbench does, locks sectors; a commit with lane 2 strobed clears a
+       lock that it did not mean to touch.
+     - serious
+     - Reserved bits must be written 0, and the interface says how to commit
+       other fields and keep the lock (``apb_pstrb`` = 0011, or write back the
+       ``LOCK`` that was read).
+     - ``test=lock_sectors`` (three routes of ``LOCK`` into a commit);
+       lockstep check, which clears those bits for release 1.1
+   * - K6
+     - "With every lock bit at 0" named no copy of the lock, though the shadow
+       can read back nonzero while the active lock is 0.
+     - minor
+     - Stated as ``LOCK`` written with 0 only since the APB reset.
+     - lockstep check (``make eco_lockstep``)
+   * - K7
+     - The 19 new registers need a scan chain of their own clock, the clock
+       gate of their bank, the configuration crossing and a proof of the ECO
+       netlist; the lock must survive a core reset and not an APB reset.
+     - serious
+     - Done in the ECO: each new register joins its bank's gate and leaf and
+       the chain ahead of its leaf partner; the crossing entry names
+       ``config_lock``.
+     - ``test=lock_resets``; scan flush, four-state reset and clock gate
+       checks on the ECO netlist; the sign-off's crossing and equivalence
+       checks; ``make eco_equivalence``
+   * - K8
+     - The lock in effect can be read nowhere, so a locked sector looks like a
+       sector that found nothing.
+     - minor
+     - None in release 1.1: a field in ``STATUS`` or in the end-of-window
+       word would change more RTL than the lock itself. Software
+       knows the lock in effect from its own commit and ``COMMIT_PENDING``
+       (K1).
+     - open

@@ -161,7 +161,15 @@ Hand-off views
 
 ``make handoff`` writes the views from the routed layout as it stands and
 never remakes the layout. They go to ``handoff/`` in the build folder, which
-is ``build/epinal_abd/`` unless ``BUILD_DIR`` names another.
+is ``build/epinal_abd/`` unless ``BUILD_DIR`` names another. ``make
+eco_handoff`` writes the same views of release 1.1 to
+``build/epinal_abd_eco/handoff/`` and checks them the same way. Its abstract
+has the same size, pins and pin shapes as release 1.0's, which the pin check
+compares shape for shape, so a chip can take release 1.1 in place of release
+1.0 with no change of its floorplan or routing. Release 1.1 adds only the
+sector lock, whose register field is set by software (Epinal-ABD interface,
+Registers); the clock insertion delays below are those of release 1.0, and
+release 1.1's are in its ``timing_slow.txt`` and ``timing_fast.txt``.
 
 =============================  ============  ======  ======  ==============================
 file                           view          mode    corner  RC

@@ -268,6 +268,101 @@ broken copy (``make ..._broken``).
        enable of its flops.
      - none kept; the proof is the equivalence tool's own
 
+Release 1.1
+-----------
+
+Release 1.1 adds the sector lock (Epinal-ABD specification, Sector lock) as a
+patch on the frozen RTL, model and testbench. The patched testbench checks
+``ID`` as 0x41424402 and ``LOCK``'s read-back, writes ``LOCK`` with every
+commit (0 in the runs of release 1.0), and checks in every processed window
+that no candidate word comes from a locked sector and that ``FOUND`` counts no
+more than the lists of the unlocked, present sectors. The sign-off judges at
+most twelve runs, so each new run follows a run of release 1.0 in one
+simulation (``+test=ranking,lock_sectors``), with both resets between them,
+and each keeps its own seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 66 16
+
+   * - run
+     - stimulus and checks
+     - findings
+   * - ``lock_sectors``
+     - The same samples under locks 000, 001, 010, 100, 111 and 000 with
+       limits 12, 3, 12, 5, 15 and 2. The candidate words must be those of
+       the unlocked reference without the locked sectors, in the same order,
+       cut to the limit, with ``FOUND``, ``REPORTED`` and ``MISSING`` checked.
+       A second round has a silent path in the locked sector 1, which
+       ``MISSING`` must still show. ``LOCK`` goes in with the commit write,
+       from the shadow with lane 2 not strobed, and with lane 2 over a
+       different shadow.
+     - K4, K5
+   * - ``lock_close``
+     - The last sample of a window follows the commit of a new lock by a set
+       number of ``clk`` cycles, with the commit at a fixed phase of both
+       clocks. Halving finds the boundary (the old lock at 11 cycles, the new
+       one at 12), both sides are tried again, and the next window must take
+       the new lock. The model accepts either lock for a window and is told
+       which one it ran with.
+     - K1
+   * - ``lock_in_process``
+     - A commit during sector 0's correlation leaves sectors 1 and 2 of that
+       window unlocked. A commit while a window waits on the result stream
+       gives exactly one overrun, and the next accepted close takes the lock.
+     - K2
+   * - ``lock_backpressure``
+     - Eight windows, each with a random lock and limit committed early, under
+       random ``m_axis_tready``, with at least one truncation.
+     - K3
+   * - ``lock_resets``
+     - ``rst_n`` or ``presetn`` 0, 9, 27 or 400 ``clk`` cycles after a commit of
+       a lock (at 400 the lock waits in the core). After ``rst_n`` the set sent
+       again brings the lock back from window 0; after ``presetn`` ``CONTROL``
+       reads 0 and no sector is locked until the next commit.
+     - K7
+   * - lockstep
+     - ``make eco_lockstep``: each of the twelve runs of release 1.0 drives
+       release 1.0 as the testbench's DUT with the patched RTL beside it, and
+       every output is compared halfway through every cycle of both clocks.
+       ``apb_prdata`` after a setup phase at ``ID`` is the one allowed
+       difference. Release 1.0's testbench writes noise into the reserved
+       bits of ``CONTROL``, so bits 18:16 of those writes are cleared on
+       their way to the patched copy; without that, the workload run gives
+       13,031 mismatches, ``m_axis_tdata`` among them. It fails in all twelve
+       runs on a copy whose ``LOCK`` resets to 001, or when ``ID`` is compared
+       (``make eco_lockstep_broken``).
+     - K5, K6
+
+On the patched RTL the runs reach 99.86% of the lines (1,418 of 1,420) and
+99.50% of the branches (592 of 595), the same misses as release 1.0. The
+sign-off's mutant draw caught 27 of 30 and 16 of 20, and its survivors are
+the seven equivalent mutants above, whose logic the patch leaves as it is. The
+draw held no mutant in the lock's logic. Before the sign-off, nine mutants of
+the lock made by hand (byte strobe, read-back, commit source, shadow, sector
+index, transfer, a lost reset of the shadow) were each caught by at least two
+of the new runs, and the lock gate removed from the peak detector by all
+five.
+
+Weaknesses found and not closed:
+
+* A lost reset of a core-side copy of the lock (``config_lock``,
+  ``received_lock``, the sequencer's ``lock``, the peak detector's
+  ``locked``) is seen by no run, since each is loaded before it is used.
+  The four-state reset check of the patched RTL and of the ECO netlist shows
+  them known after reset.
+* ``lock_backpressure`` never gives an overrun; an overrun with a lock waiting
+  is run only in ``lock_in_process``.
+* No run commits ``ENABLE`` low and a new ``LOCK`` together while a window is
+  in process (the case of K2 that the interface's table now states).
+
+The netlist checks above run on the ECO's netlist and layout too (``make
+eco_checks``), the gate x check under the patched testbench, and the proof is
+made in two steps (``make eco_equivalence``): the patched RTL against its
+synthesized netlist, then that netlist against the ECO netlist. The second
+step fails, naming the cell, on a copy with one copied NAND made a NOR
+(``make eco_equivalence_broken``).
+
 Building
 --------
 
