@@ -106,9 +106,10 @@ eco_handoff: $(ECO_DIR)/finish.odb | $(HANDOFF_DIR)/$(DESIGN).lef
 
 # the sign-off of release 1.1 and the project's own checks on it
 ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco
+ECO_SIGNOFF_ARGS ?=
 
 eco_signoff: $(ECO_DIR)/finish.odb
-	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS)
 	$(MAKE) eco_frozen_list eco_frozen_list_broken eco_lockstep eco_lockstep_broken eco_checks eco_equivalence
 
 .PHONY: eco_signoff
