@@ -272,8 +272,8 @@ sign-off, and minor otherwise. Tests are named by the testbench run
      - Only the enable takes effect at once; the rest of the set waits for the
        next accepted close, and a window keeps its whole set. A row for a
        commit of ``ENABLE`` and ``LOCK`` together was added.
-     - ``test=lock_in_process``; the case of ``ENABLE`` and ``LOCK`` together
-       has no run (Epinal-ABD verification, Release 1.1)
+     - ``test=lock_in_process``, which also commits ``ENABLE`` low and
+       ``LOCK`` together within a window
    * - K3
      - Whether the 480-word truncation test watches a locked sector's paths,
        whose words are never read, was not stated.

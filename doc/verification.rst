@@ -310,6 +310,12 @@ and each keeps its own seed.
      - A commit during sector 0's correlation leaves sectors 1 and 2 of that
        window unlocked. A commit while a window waits on the result stream
        gives exactly one overrun, and the next accepted close takes the lock.
+       Then ``ENABLE`` low with ``LOCK`` = 110 is committed at a close, within
+       sector 0's correlation: ``ACTIVE_ENABLE`` falls before that window's
+       end-of-window word, the window reports all three sectors, no window
+       closes while disabled, and the first window after ``ENABLE`` rises
+       with ``LOCK`` = 110 reports sector 0 alone. A copy of the RTL whose
+       window lock follows an enable change at once fails this part.
      - K2
    * - ``lock_backpressure``
      - Eight windows, each with a random lock and limit committed early, under
@@ -348,13 +354,12 @@ Weaknesses found and not closed:
 
 * A lost reset of a core-side copy of the lock (``config_lock``,
   ``received_lock``, the sequencer's ``lock``, the peak detector's
-  ``locked``) is seen by no run, since each is loaded before it is used.
-  The four-state reset check of the patched RTL and of the ECO netlist shows
-  them known after reset.
+  ``locked``) is seen by no run, and cannot be seen at the ports: each is
+  loaded by the configuration that the APB side sends after every reset
+  before a window can close. The four-state reset check of the patched RTL
+  and of the ECO netlist shows them known after reset.
 * ``lock_backpressure`` never gives an overrun; an overrun with a lock waiting
   is run only in ``lock_in_process``.
-* No run commits ``ENABLE`` low and a new ``LOCK`` together while a window is
-  in process (the case of K2 that the interface's table now states).
 
 The netlist checks above run on the ECO's netlist and layout too (``make
 eco_checks``), the gate x check under the patched testbench, and the proof is

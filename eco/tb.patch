@@ -1,6 +1,6 @@
 diff -ru a/tb/epinal_abd_tb.sv b/tb/epinal_abd_tb.sv
---- a/tb/epinal_abd_tb.sv	2026-12-25 11:07:18.881438463 +0000
-+++ b/tb/epinal_abd_tb.sv	2026-12-25 12:51:29.485772054 +0000
+--- a/tb/epinal_abd_tb.sv	2026-12-25 13:37:01.369266272 +0000
++++ b/tb/epinal_abd_tb.sv	2026-12-25 13:37:13.679154787 +0000
 @@ -13,7 +13,7 @@
    localparam logic [11:0] STATUS = 12'h010;
    localparam logic [11:0] WINDOWS = 12'h014;
@@ -212,7 +212,7 @@ diff -ru a/tb/epinal_abd_tb.sv b/tb/epinal_abd_tb.sv
      apb_expect(STATUS, 32'h2);
  
      // byte strobes
-@@ -1942,14 +1993,443 @@
+@@ -1942,14 +1993,501 @@
      drain();
    endtask
  
@@ -441,12 +441,17 @@ diff -ru a/tb/epinal_abd_tb.sv b/tb/epinal_abd_tb.sv
 +                     set.lock));
 +  endtask
 +
++  // sector 0 correlates for ceil(220 / LANES) * (LANES + 40) cycles, at least 260 at any LANES
++  localparam int SECTOR_CORRELATION_CYCLES = 260;
++
 +  task automatic run_lock_in_process();
 +    config_t set = random_set(48, 48, 12, 12);
 +    window_plan plan;
 +    int closed;
 +    int ends;
 +    int overruns;
++    result_t reference [$];
++    result_t reference_end;
 +    commit(set);
 +    gap_low = 0;
 +    gap_high = 2;
@@ -509,6 +514,59 @@ diff -ru a/tb/epinal_abd_tb.sv b/tb/epinal_abd_tb.sv
 +      fail($sformatf("%0d overruns behind the held window, expected 1", overruns_seen - overruns));
 +    if (last_window_lock !== 3'b100)
 +      fail($sformatf("the window after the overrun ran with lock %03b, expected 100", last_window_lock));
++
++    // ENABLE 0 and lock 110 in one commit during correlation of sector 0: the enable falls at once, the window
++    // in process keeps its lock and reports sectors 1 and 2, and no window closes while disabled
++    allow_overrun = 0;
++    allow_truncation = 0;
++    set.lock = 3'b000;
++    commit(set);
++    send_lead();
++    plan = clean_plan(set, 2);
++    closed = windows_closed;
++    fork
++      send_plan(plan);
++      begin
++        wait (windows_closed > closed);
++        ends = end_words;
++        set.enable = 0;
++        set.lock = 3'b110;
++        commit(set);
++        if (cycle > last_close_cycle + SECTOR_CORRELATION_CYCLES)
++          fail($sformatf("the commit of ENABLE 0 completed %0d cycles after the close, sector 0 may be done",
++                         cycle - last_close_cycle));
++        wait_status(3, 0, "ACTIVE_ENABLE low while a window is in process");
++        if (end_words != ends)
++          fail("the window in process sent its end-of-window word before ACTIVE_ENABLE read 0");
++      end
++    join
++    send_plan(random_plan(set));
++    send_tail();
++    drain();
++    reference = last_candidates;
++    reference_end = last_end_word;
++    if (last_window_lock !== 3'b000)
++      fail($sformatf("the window in process when ENABLE fell ran with lock %03b, expected 000", last_window_lock));
++    for (int sector = 1; sector < 3; sector++)
++      if (sector_words(reference, sector) == 0)
++        fail($sformatf("sector %0d of the window in process gave no candidate after ENABLE 0 with lock 110", sector));
++    // a close would reach WINDOWS within a status transfer
++    repeat (50) @(posedge pclk);
++    if (windows_closed != closed + 1)
++      fail($sformatf("%0d windows closed while disabled", windows_closed - closed - 1));
++    apb_expect(WINDOWS, 32'(16'(windows_closed)));
++
++    // ENABLE 1 with lock 110: the first window after it, the same samples again, against the window in process
++    set.enable = 1;
++    commit(set);
++    send_window(plan, 0);
++    if (windows_closed != closed + 2)
++      fail($sformatf("%0d windows closed after the enable rose, expected 1", windows_closed - closed - 1));
++    if (last_window_lock !== 3'b110)
++      fail($sformatf("the first window after the enable rose ran with lock %03b, expected 110", last_window_lock));
++    if (sector_words(last_candidates, 0) == 0)
++      fail("sector 0 gave no candidate in the first window after the enable rose");
++    check_against_reference(reference, reference_end, set);
 +  endtask
 +
 +  // locks under result backpressure
@@ -664,7 +722,7 @@ diff -ru a/tb/epinal_abd_tb.sv b/tb/epinal_abd_tb.sv
      rng = new(seed);
      event_rng = new(seed ^ 32'h3C3C9876);
      apb_rng = new(seed ^ 32'h6B6B4321);
-@@ -1957,25 +2437,48 @@
+@@ -1957,25 +2495,48 @@
      ready_rng = new(seed ^ 32'h0F0F7777);
      model = new();
      model_alternative = new();
