@@ -14,6 +14,7 @@ CORE = (236, 236, 236)
 CELL = (120, 150, 200)
 MEMORY = (214, 178, 120)
 REGION = (40, 80, 190)
+MARKED = (210, 30, 30)
 
 
 def write_png(path, image):
@@ -47,6 +48,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF file with the cells; default CELL_LEF and SRAM_LEF")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--mark", help="cells whose instance names match this pattern are drawn in red, "
+                        "three pixels wide")
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef or [os.environ[name] for name in ("CELL_LEF", "SRAM_LEF")])
@@ -78,9 +81,11 @@ def main():
 
     # cells, memories last so that they stay on top
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    placed = re.findall(r"-\s+\S+\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", components)
+    placed = re.findall(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                        components)
     memories = []
-    for master, x, y, orient in placed:
+    marked = []
+    for name, master, x, y, orient in placed:
         if master not in sizes or master.startswith(("sg13g2_fill", "sg13g2_decap")):
             continue
         width, length = (size * units for size in sizes[master])
@@ -91,8 +96,13 @@ def main():
             memories.append(box)
         else:
             image[span(*box)] = CELL
+        if args.mark and re.search(args.mark, name):
+            marked.append(box)
     for box in memories:
         image[span(*box)] = MEMORY
+    for x0, y0, x1, y1 in marked:
+        rows, columns = span(x0, y0, x1, y1)
+        image[max(0, rows.start - 1):rows.stop + 1, max(0, columns.start - 1):columns.stop + 1] = MARKED
 
     # slice regions as frames
     if "\nREGIONS" in text:
