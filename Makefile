@@ -92,13 +92,19 @@ equivalence: $(NETLIST) $(SYNTH_NETLIST)
 	$(prove_equivalence)
 
 # continuous integration
+# Release 1.1's bench builds for longer than all of release 1.0's checks, so the two releases run side by side.
 ci:
+	$(MAKE) -j 2 ci_release ci_eco
+
+ci_release:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_clock_gates.tcl
 	$(MAKE) equivalence
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def
+
+ci_eco:
 	$(MAKE) eco_sources
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench
 
@@ -124,7 +130,7 @@ signoff: $(BUILD_DIR)/finish.odb signoff/$(DESIGN).power.toml
 	$(MAKE) equivalence NETLIST=$(BUILD_DIR)/finish.v
 	$(MAKE) eco_signoff
 
-.PHONY: ci signoff layout_checks
+.PHONY: ci ci_release ci_eco signoff layout_checks
 
 # hand-off views
 # the routed design is read as it stands and never remade; each timing model gets a session of its own

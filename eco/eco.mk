@@ -1,6 +1,5 @@
-# Release 1.1: the sector lock, made as a functional ECO on the routed database of release 1.0
-# Included by the top Makefile. The patches in eco/ are applied to a copy of the frozen RTL, model and
-# bench; the frozen files themselves are never changed.
+# release 1.1
+# The patches in eco/ are applied to a copy of the frozen RTL, model and testbench, which stay as they are.
 ECO_DIR = build/$(DESIGN)_eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch)
