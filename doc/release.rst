@@ -1,12 +1,70 @@
-Epinal-ABD release 1.0
-======================
+Epinal-ABD releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with a lock for each sector (``LOCK`` in
+``CONTROL``, Epinal-ABD specification, Sector lock), made by a scripted ECO
+on release 1.0's routed database. With ``LOCK`` at 0 it behaves as release
+1.0 at every port in every cycle, apart from ``ID``, which reads
+0x41424402. Its abstract has release 1.0's size, pins and pin shapes. It
+was built and signed off in run rebuild-2, ``make signoff`` on a clean
+checkout of commit ``2b40b2d``; later commits change the order of the CI
+steps, documents and records only.
+
+====================  ==============================================================
+item                  source
+====================  ==============================================================
+RTL                   ``rtl/`` (release 1.0, frozen) with ``eco/rtl.patch``
+model and testbench   ``model/`` and ``tb/`` with ``eco/model.patch`` and
+                      ``eco/tb.patch``
+layout                ``make eco``: ``eco/eco_cones.py`` plans the patch from the
+                      two synthesized netlists, and ``eco/eco_layout.tcl`` takes
+                      it into release 1.0's ``finish.odb``
+sign-off              ``signoff/epinal_abd_eco.toml``: the locked limits, the
+                      frozen layout of release 1.0, and goals of at most 184
+                      added cells and no moved cell
+views                 ``make eco_handoff``, under ``build/epinal_abd_eco/handoff/``
+record                ``runs/eco.rst``
+====================  ==============================================================
+
+==================================  =========================================  ==============
+figure                              value                                      run
+==================================  =========================================  ==============
+sign-off                            SIGNOFF PASS, 29 checks, figures recorded  rebuild-2
+setup, slow corner, ``func``        +0.889 ns                                  rebuild-2
+hold, slow corner, ``func``         +0.339 ns                                  rebuild-2
+hold, fast corner, ``func``         +0.126 ns                                  rebuild-2
+cells added, removed, moved         112, 24, 0                                 rebuild-2
+nets routed again                   274                                        rebuild-2
+power, sustained workload, typical  7.57 mW (clock network 4.45 mW)            rebuild-2
+lock at 0 against release 1.0       every output equal in every cycle          lockstep check
+CI, both releases side by side      34 min 9 s, on a loaded machine            ci-3
+==================================  =========================================  ==============
+
+Open in release 1.1, beside release 1.0's items below: the lock in effect
+can be read nowhere (design review K8), and a lost reset of a core-side copy
+of the lock is seen by no run, nor at any port (Epinal-ABD verification,
+Release 1.1). CI took 34 min against an aim of 20 on a machine that was
+running a full rebuild beside it, since release 1.1's bench takes long to
+build. The project's proof of the ECO netlist is made in two steps through
+the patch's synthesized netlist, since one step against the RTL found no
+answer within an hour.
+
+From a clean checkout, ``make signoff`` builds and signs off release 1.0 and
+then release 1.1, each with the project's own checks, and ``make handoff``
+and ``make eco_handoff`` write the views of each.
+
+Release 1.0
+-----------
 
 Release 1.0 is the clock-gated ``epinal_abd`` macro at ``LANES = 10``,
 signed off in run signoff-4 (SIGNOFF PASS, 29 checks) at 115 MHz at the slow
 corner.
 
-Contents
---------
+Contents of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ====================  ==============================================================
 item                  source
@@ -15,8 +73,9 @@ RTL                   ``rtl/``, frozen at commit ``dedeaae``
 layout                built by ``make signoff`` from commit ``3d48f6d`` (run
                       signoff-4) and again from a clean checkout of ``010429b``,
                       whose constraints differ only in comments (run rebuild-1,
-                      the same figures); later commits change documents and
-                      records only
+                      the same figures); release 1.1 leaves its RTL,
+                      constraints and layout scripts as they were, and run
+                      rebuild-2 built it again
 views                 ``make handoff``: GDS, LEF, netlist, SPEF at the slow (maximum
                       RC) and fast (minimum RC) corners, and an SDC and a timing
                       model for ``func`` and ``shift`` at each corner
@@ -26,8 +85,8 @@ records               ``runs/``, the run table ``runs/runs.csv`` and the sign-of
                       figures ``runs/signoff.csv``
 ====================  ==============================================================
 
-Figures
--------
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 =======================================  =====================================  ===========
 figure                                   value                                  run
@@ -46,8 +105,8 @@ timing models against flat timing        within 1% or 5 ps at every port,       
                                          worst +7.6 ps of 49.7 ps
 =======================================  =====================================  ===========
 
-Open items
-----------
+Open items of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The items below are open and stand in ``signoff/pending``:
 
@@ -65,8 +124,8 @@ results). A timing model cannot carry the resets' bound, which leaves out
 the clock latency, so the chip bounds the reset nets itself (Epinal-ABD
 integration notes, Hand-off views).
 
-Rebuilding
-----------
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 From a clean checkout of the release commit, with the tools that the README
 names:

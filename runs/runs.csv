@@ -24,3 +24,9 @@ signoff-4,2026-12-25,signoff,10,0.889,0,0.126,21,0,1004109,58012,"SIGNOFF PASS, 
 handoff-1,2026-12-25,handoff,10,,,,,,,,"views by mode and corner on signoff-4's layout; read-back clean; models within tolerance at every port"
 rebuild-1,2026-12-25,signoff,10,0.889,0,0.126,21,0,1004109,58012,"make signoff and make handoff on a clean checkout of 010429b: SIGNOFF PASS, record 17 of 17, every own check; 46 min 37 s"
 ci-1,2026-12-25,ci,10,,,,,,,,".ci/run on a clean checkout of 010429b with an empty HOME: passed in 13 min 28 s"
+eco-signoff-1,2026-12-25,signoff,10,,,,,0,,,"release 1.1, first ECO layout (92 cells added): electrical failed on fanout (13 of 8 at u_registers._0772_/Y, 11 at a clock leaf) and 7 inputs read without port buffers; frozen failed on 24 removed cells and 19 new registers not excepted; DRC, LVS and equivalence passed"
+eco-proof-1,2026-12-25,equivalence,10,,,,,,,,"ECO netlist against the patched RTL in one step with release 1.0's synthesis stages as hints: no answer at 2368 s, 34724 points undecided; replaced by two proofs of 15 and 14 s"
+eco-signoff-2,2026-12-25,signoff,10,,,,,,,,"release 1.1, final ECO layout (112 cells added): frozen failed on the 5 new clock leaf drivers, now excepted; electrical, slack, LVS, equivalence, bench, coverage and mutants passed; stopped before DRC"
+ci-2,2026-12-25,ci,10,,,,,,,,".ci/run on a clean checkout of 2b40b2d with an empty HOME, release 1.1's bench after release 1.0's checks: passed in 50 min 27 s beside the rebuild; release 1.1's bench alone 2222 s, most of it in building the bench"
+ci-3,2026-12-25,ci,10,,,,,,,,".ci/run on a clean checkout of 36368b6, both releases side by side: passed in 34 min 9 s beside the rebuild (release 1.0's part 20 min, release 1.1's bench 2048 s)"
+rebuild-2,2026-12-25,signoff,10,0.889,0,0.126,,0,1005954,58100,"make signoff on a clean checkout of 2b40b2d: release 1.0 SIGNOFF PASS (29, record 17 of 17, the figures of signoff-4) and every own check, then release 1.1 SIGNOFF PASS (29 checks; 112 cells added, 24 removed, 0 moved; figures recorded) and every own check; 2 h 1 min beside the CI runs"

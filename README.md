@@ -14,15 +14,40 @@ the west edge with their channels, the correlator accumulators and the
 equalizer metrics in their bit-sliced columns, and the north-east notch left
 free for the uplink channel filter.
 
+## Release 1.1
+
+Release 1.1 adds a lock for each sector: a base station can take one sector
+out of service while the other two keep running (`LOCK`, bits 18:16 of
+`CONTROL`; `ID` reads `0x41424402`). It is made the way a change is made
+after the layout is released, as a scripted ECO on the routed database of
+release 1.0 (`make eco`), and release 1.0 is rebuilt unchanged beside it.
+The frozen RTL, model and testbench stay as they are; the change is the
+patches in `eco/`, applied to a copy. Its figures come from run rebuild-2,
+`make signoff` on a clean checkout of commit `2b40b2d`, which built release
+1.0 to the figures of signoff-4 and then release 1.1; later commits change
+the order of the CI steps, documents and records only. `runs/eco.rst` is the
+ECO's record and `doc/release.rst` the release note.
+
+| target | specification | release 1.1 | run |
+|---|---|---|---|
+| sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded | rebuild-2 |
+| cells added | at most twice the patch's 92 synthesized cells (184) | 112 added (19 registers, 73 logic, 15 fanout buffers, 5 clock leaf drivers), 24 removed | rebuild-2 |
+| cells of release 1.0 moved | none | none; pins, pin order, outline, placement and clock tree frozen against release 1.0 | rebuild-2 |
+| core clock, slow corner | 8.695 ns | +0.889 ns setup, +0.339 ns hold | rebuild-2 |
+| hold, fast corner | 50 ps uncertainty | +0.126 ns | rebuild-2 |
+| lock at 0 | bit-identical to release 1.0 at every port, apart from `ID` | every output equal in every cycle of the twelve release 1.0 runs | lockstep check |
+| hand-off views | as release 1.0's, same pins | views read back and checked; LEF size and pin shapes equal to release 1.0's | rebuild-2 |
+
 ## Release 1.0
 
-This is release 1.0. Its figures come from run signoff-4 on the layout built
-from commit `3d48f6d` (RTL frozen at `dedeaae`), and the hand-off views from
-run handoff-1 on that layout. Run rebuild-1, `make signoff` and `make
-handoff` on a clean checkout of commit `010429b`, whose constraints differ
-only in comments, reproduced every figure (`runs/release_rebuild.rst`).
-Later commits change documents and records only. `doc/release.rst` lists the
-contents and how to rebuild them.
+Release 1.0's figures come from run signoff-4 on the layout built from
+commit `3d48f6d` (RTL frozen at `dedeaae`), and the hand-off views from run
+handoff-1 on that layout. Run rebuild-1, `make signoff` and `make handoff` on
+a clean checkout of commit `010429b`, whose constraints differ only in
+comments, reproduced every figure (`runs/release_rebuild.rst`). Release 1.1
+leaves its layout scripts, RTL and constraints as they were, and run
+rebuild-2 built it again to the same figures. `doc/release.rst` lists the
+contents and how to rebuild them. The table below is release 1.0's.
 
 ## Targets and results
 
@@ -74,7 +99,8 @@ The records of the closure are `runs/clock_gating.rst` and
 | `rtl/` | SystemVerilog, one module per file; top `epinal_abd` |
 | `model/` | bit-exact reference model used by the testbench |
 | `tb/` | self-checking top-level testbench, twelve runs |
-| `tests/` | reset and scan checks of the project's own |
+| `tests/` | reset, scan and lockstep checks of the project's own |
+| `eco/` | release 1.1: the patches of the RTL, model and testbench, the ECO's plan and layout scripts |
 | `constraints/` | SDC for the flow and the sign-off modes `func` and `shift` |
 | `flow/` | one Tcl script per layout stage, and their settings |
 | `scripts/` | floorplan, layout and clock gate checks, extraction, hand-off checks, GDS merge, layout picture |
@@ -88,11 +114,17 @@ The test command is `make ci` (the CI entry `.ci/run` calls it). It runs the
 sign-off's lock, design, bench, coverage and mutant checks, the flow through
 detailed placement, the floorplan and clock gate checks, the proof of the
 placed netlist against the RTL, and the sign-off's early check on the placed
-layout.
+layout, then release 1.1's lock, design and bench checks on the patched copy.
 
 `make signoff` rebuilds every stage to GDS from a clean checkout, runs the
-whole sign-off, then the project's own checks on the final layout. `make
-handoff` writes the hand-off views under `build/epinal_abd/handoff/` (LEF,
+whole sign-off, then the project's own checks on the final layout; it then
+makes release 1.1 by the ECO (`make eco`), runs its sign-off
+(`signoff/epinal_abd_eco.toml`) and its own checks: the frozen exceptions
+against the ECO's changes, the lockstep check of release 1.0 against the
+patched RTL, the reset, scan and clock gate checks on the ECO's netlist and
+layout, and the proof of the ECO netlist against the patched RTL. `make
+eco_handoff` writes release 1.1's views under `build/epinal_abd_eco/handoff/`.
+`make handoff` writes the hand-off views under `build/epinal_abd/handoff/` (LEF,
 GDS, netlist, SPEF at the slow and fast corners, and an SDC and a timing
 model for each mode at each of them), reads each SDC back, compares each
 model with flat timing, checks the LEF's pins against the GDS and the
