@@ -83,6 +83,10 @@ The sign-off of run rebuild-2 read release 1.1 as follows (SIGNOFF PASS, 29
 checks)::
 
     PASS  frozen       7 of 7 items passed, 176 s
+    PASS  antenna      1 of 1 items passed, 74 s
+    PASS  routing      6 of 6 items passed, 2464 s
+    PASS  lvs          10 of 10 items passed, 2339 s
+    PASS  drc          3 of 3 items passed, 3688 s
     PASS  goals        4 of 4 items passed, 0 s
     SIGNOFF PASS epinal_abd_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
