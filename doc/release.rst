@@ -40,15 +40,14 @@ cells added, removed, moved         112, 24, 0                                 r
 nets routed again                   274                                        rebuild-2
 power, sustained workload, typical  7.57 mW (clock network 4.45 mW)            rebuild-2
 lock at 0 against release 1.0       every output equal in every cycle          lockstep check
-CI, both releases side by side      34 min 9 s, on a loaded machine            ci-3
+CI, both releases side by side      32 min 12 s, on an idle machine            ci-4
 ==================================  =========================================  ==============
 
 Open in release 1.1, beside release 1.0's items below: the lock in effect
 can be read nowhere (design review K8), and a lost reset of a core-side copy
 of the lock is seen by no run, nor at any port (Epinal-ABD verification,
-Release 1.1). CI took 34 min against an aim of 20 on a machine that was
-running a full rebuild beside it, since release 1.1's bench takes long to
-build. The project's proof of the ECO netlist is made in two steps through
+Release 1.1). CI took 32 min against an aim of 20 on an idle machine, since
+release 1.1's bench takes long to build. The project's proof of the ECO netlist is made in two steps through
 the patch's synthesized netlist, since one step against the RTL found no
 answer within an hour.
 

@@ -30,3 +30,4 @@ eco-signoff-2,2026-12-25,signoff,10,,,,,,,,"release 1.1, final ECO layout (112 c
 ci-2,2026-12-25,ci,10,,,,,,,,".ci/run on a clean checkout of 2b40b2d with an empty HOME, release 1.1's bench after release 1.0's checks: passed in 50 min 27 s beside the rebuild; release 1.1's bench alone 2222 s, most of it in building the bench"
 ci-3,2026-12-25,ci,10,,,,,,,,".ci/run on a clean checkout of 36368b6, both releases side by side: passed in 34 min 9 s beside the rebuild (release 1.0's part 20 min, release 1.1's bench 2048 s)"
 rebuild-2,2026-12-25,signoff,10,0.889,0,0.126,,0,1005954,58100,"make signoff on a clean checkout of 2b40b2d: release 1.0 SIGNOFF PASS (29, record 17 of 17, the figures of signoff-4) and every own check, then release 1.1 SIGNOFF PASS (29 checks; 112 cells added, 24 removed, 0 moved; figures recorded) and every own check; 2 h 1 min beside the CI runs"
+ci-4,2026-12-25,ci,10,,,,,,,,".ci/run on a clean checkout of 3c63ac8 with an empty HOME on an otherwise idle machine: passed in 32 min 12 s (release 1.0's part 15 min, release 1.1's bench 1932 s beside it)"
