@@ -57,15 +57,15 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=backpressure",
-   "+test=hold",
+   "+test=backpressure,lock_backpressure",
+   "+test=hold,lock_in_process",
    "+test=delays",
-   "+test=ranking",
+   "+test=ranking,lock_sectors",
    "+test=threshold",
    "+test=malformed",
-   "+test=resets",
+   "+test=resets,lock_resets",
    "+test=reset_lengths",
-   "+test=config",
+   "+test=config,lock_close",
    "+test=stall",
    "+test=random +seed=1"
   ],

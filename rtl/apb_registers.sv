@@ -21,6 +21,7 @@ module apb_registers (
     output logic [17:0] config_color,
     output logic [7:0]  config_threshold,
     output logic [3:0]  config_limit,
+    output logic [2:0]  config_lock,
 
     input  logic        status_bad_path,
     input  logic        status_active_enable,
@@ -36,10 +37,11 @@ module apb_registers (
     localparam logic [11:0] ADDRESS_STATUS    = 12'h010;
     localparam logic [11:0] ADDRESS_WINDOWS   = 12'h014;
     localparam logic [11:0] ADDRESS_ID        = 12'h018;
-    localparam logic [31:0] ID_VALUE          = 32'h41424401;
+    localparam logic [31:0] ID_VALUE          = 32'h41424402;
 
-    // configuration word: enable, color codes, threshold, limit
-    localparam int CONFIG_WIDTH = 31;
+    // configuration word: sector lock (release 1.1, above the bits of release 1.0), enable, color codes,
+    // threshold, limit
+    localparam int CONFIG_WIDTH = 34;
 
     // status word: bad path, active enable, overruns, truncations, windows
     localparam int STATUS_WIDTH = 34;
@@ -123,12 +125,15 @@ module apb_registers (
     logic [17:0] shadow_color;
     logic [7:0] shadow_threshold;
     logic [3:0] shadow_limit;
+    logic [2:0] shadow_lock;
     logic control_write;
     logic enable_next;
+    logic [2:0] lock_next;
     logic commit;
 
     assign control_write = write_access && (paddr == ADDRESS_CONTROL);
     assign enable_next = pstrb[0] ? pwdata[0] : shadow_enable;
+    assign lock_next = pstrb[2] ? pwdata[18:16] : shadow_lock;
     assign commit = control_write && pstrb[1] && pwdata[8];
 
     always_ff @(posedge pclk or negedge apb_reset_n) begin
@@ -137,9 +142,11 @@ module apb_registers (
             shadow_color <= '0;
             shadow_threshold <= '0;
             shadow_limit <= '0;
+            shadow_lock <= '0;
         end else if (write_access) begin
             if (paddr == ADDRESS_CONTROL) begin
                 shadow_enable <= enable_next;
+                shadow_lock <= lock_next;
             end
             if (paddr == ADDRESS_COLOR && pstrb[0]) begin
                 shadow_color[5:0] <= pwdata[5:0];
@@ -166,7 +173,7 @@ module apb_registers (
         if (!apb_reset_n) begin
             committed_word <= '0;
         end else if (commit) begin
-            committed_word <= {enable_next, shadow_color, shadow_threshold, shadow_limit};
+            committed_word <= {lock_next, enable_next, shadow_color, shadow_threshold, shadow_limit};
         end
     end
 
@@ -254,10 +261,11 @@ module apb_registers (
             config_color <= '0;
             config_threshold <= '0;
             config_limit <= '0;
+            config_lock <= '0;
         end else begin
             config_valid <= config_copy;
             if (config_copy) begin
-                {config_enable, config_color, config_threshold, config_limit} <= transfer_word;
+                {config_lock, config_enable, config_color, config_threshold, config_limit} <= transfer_word;
             end
         end
     end
@@ -341,7 +349,10 @@ module apb_registers (
     always_comb begin
         read_value = '0;
         case (paddr)
-            ADDRESS_CONTROL: read_value[0] = shadow_enable;
+            ADDRESS_CONTROL: begin
+                read_value[0] = shadow_enable;
+                read_value[18:16] = shadow_lock;
+            end
             ADDRESS_COLOR: read_value = {10'd0, shadow_color[17:12], 2'd0, shadow_color[11:6], 2'd0, shadow_color[5:0]};
             ADDRESS_THRESHOLD: read_value[7:0] = shadow_threshold;
             ADDRESS_LIMIT: read_value[3:0] = shadow_limit;

@@ -83,6 +83,7 @@ module epinal_abd #(
     logic [17:0] config_color;
     logic [7:0]  config_threshold;
     logic [3:0]  config_limit;
+    logic [2:0]  config_lock;
     logic        bad_path;
     logic        active_enable;
     logic        status_active_enable;
@@ -111,6 +112,7 @@ module epinal_abd #(
         .config_color         (config_color),
         .config_threshold     (config_threshold),
         .config_limit         (config_limit),
+        .config_lock          (config_lock),
         .status_bad_path      (bad_path),
         .status_active_enable (status_active_enable),
         .status_overruns      (status_overruns),
@@ -243,6 +245,7 @@ module epinal_abd #(
     logic        sector_begin;
     logic [1:0]  sector_index;
     logic [7:0]  threshold;
+    logic [2:0]  lock;
     logic        sector_finished;
     logic        rank_start;
     logic        rank_done;
@@ -295,6 +298,7 @@ module epinal_abd #(
         .config_color             (config_color),
         .config_threshold         (config_threshold),
         .config_limit             (config_limit),
+        .config_lock              (config_lock),
         .active_enable            (active_enable),
         .correlator_read_request  (correlator_read_request),
         .correlator_read_offset   (correlator_read_offset),
@@ -311,6 +315,7 @@ module epinal_abd #(
         .sector_begin             (sector_begin),
         .sector_index             (sector_index),
         .threshold                (threshold),
+        .lock                     (lock),
         .sector_finished          (sector_finished),
         .rank_start               (rank_start),
         .rank_done                (rank_done),
@@ -398,6 +403,7 @@ module epinal_abd #(
         .sector_begin         (sector_begin),
         .sector_index         (sector_index),
         .threshold            (threshold),
+        .lock                 (lock),
         .energy_valid         (energy_valid),
         .energy_delay         (energy_delay),
         .energy_even          (energy_even),

@@ -6,6 +6,7 @@ module peak_detector (
     input  logic        sector_begin,
     input  logic [1:0]  sector_index,
     input  logic [7:0]  threshold,
+    input  logic [2:0]  lock,
 
     input  logic        energy_valid,
     input  logic [7:0]  energy_delay,
@@ -29,14 +30,17 @@ module peak_detector (
     // sector settings
     logic [1:0] sector;
     logic [7:0] factor;
+    logic       locked;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             sector <= '0;
             factor <= '0;
+            locked <= 1'b0;
         end else if (sector_begin) begin
             sector <= sector_index;
             factor <= threshold;
+            locked <= lock[sector_index];
         end
     end
 
@@ -138,7 +142,8 @@ module peak_detector (
         if (!reset_n) begin
             peak_valid <= 1'b0;
         end else begin
-            peak_valid <= evaluate && (even_peak || odd_peak);
+            // a locked sector's peaks never enter its sorted list
+            peak_valid <= evaluate && (even_peak || odd_peak) && !locked;
         end
     end
 

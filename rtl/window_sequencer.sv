@@ -22,6 +22,7 @@ module window_sequencer
     input  logic [17:0]  config_color,
     input  logic [7:0]   config_threshold,
     input  logic [3:0]   config_limit,
+    input  logic [2:0]   config_lock,
     output logic         active_enable,
 
     input  logic         correlator_read_request,
@@ -40,6 +41,7 @@ module window_sequencer
     output logic         sector_begin,
     output logic [1:0]   sector_index,
     output logic [7:0]   threshold,
+    output logic [2:0]   lock,
     input  logic         sector_finished,
     output logic         rank_start,
     input  logic         rank_done,
@@ -101,6 +103,7 @@ module window_sequencer
     logic [17:0] received_color;
     logic [7:0]  received_threshold;
     logic [3:0]  received_limit;
+    logic [2:0]  received_lock;
 
     // a set that changes the enable is taken at once, any other at the next close
     always_ff @(posedge clk or negedge reset_n) begin
@@ -108,12 +111,14 @@ module window_sequencer
             received_color <= '0;
             received_threshold <= '0;
             received_limit <= '0;
+            received_lock <= '0;
             active_enable <= 1'b0;
         end else begin
             if (config_valid) begin
                 received_color <= config_color;
                 received_threshold <= config_threshold;
                 received_limit <= config_limit;
+                received_lock <= config_lock;
             end
             if (config_valid && config_enable != active_enable) begin
                 active_enable <= config_enable;
@@ -145,6 +150,7 @@ module window_sequencer
             color <= '0;
             threshold <= '0;
             limit <= '0;
+            lock <= '0;
             window_number <= '0;
             window_count <= '0;
         end else begin
@@ -159,6 +165,7 @@ module window_sequencer
                 color <= received_color;
                 threshold <= received_threshold;
                 limit <= received_limit;
+                lock <= received_lock;
                 window_number <= window_count;
             end
         end

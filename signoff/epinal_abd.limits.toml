@@ -61,3 +61,8 @@ max = 14375
 [[goal]]
 figure = "die_area_um2"
 max = 4053010
+
+# release 2.0: power of the sustained workload at the typical corner, about 60% of release 1.1's 7.57 mW
+[[goal]]
+figure = "power_mw"
+max = 4.5
