@@ -50,6 +50,7 @@ module channel_estimator (
   logic [1:0]         sample_rotation [5];
   logic [4:0]         sample_enable;
   logic [2:0]         sample_tap;
+  logic [2:0]         sample_tap_read;
   logic               sample_first;
   logic               sample_last;
   logic [1:0]         sample_symbol;
@@ -63,6 +64,7 @@ module channel_estimator (
   logic [3:0]         job;
   logic [2:0]         job_first_tap;
   logic [2:0]         job_second_tap;
+  logic [2:0]         second_tap_read;
   logic               job_imag;
   logic               job_negate;
   logic               job_first;
@@ -307,6 +309,10 @@ module channel_estimator (
   end
 
   // operands of Re or Im of conj(a) b
+  // tap numbers never pass 4, and the clamps only keep the reads in range
+  assign second_tap_read = (job_second_tap < 3'd5) ? job_second_tap : 3'd4;
+  assign sample_tap_read = (sample_tap < 3'd5) ? sample_tap : 3'd4;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
       operand_stage <= 1'b0;
@@ -324,8 +330,8 @@ module channel_estimator (
       for (int b = 0; b < 2; b++) begin
         operand_tap_real[b] <= tap_real[b][job_first_tap][7:0];
         operand_tap_imag[b] <= tap_imag[b][job_first_tap][7:0];
-        operand_direct[b] <= 12'(signed'(job_imag ? tap_imag[b][job_second_tap][7:0] : tap_real[b][job_second_tap][7:0]));
-        operand_cross[b] <= 12'(signed'(job_imag ? tap_real[b][job_second_tap][7:0] : tap_imag[b][job_second_tap][7:0]));
+        operand_direct[b] <= 12'(signed'(job_imag ? tap_imag[b][second_tap_read][7:0] : tap_real[b][second_tap_read][7:0]));
+        operand_cross[b] <= 12'(signed'(job_imag ? tap_real[b][second_tap_read][7:0] : tap_imag[b][second_tap_read][7:0]));
       end
     end else begin
       operand_first <= sample_first;
@@ -334,8 +340,8 @@ module channel_estimator (
       operand_negate <= sample_symbol[1];
       operand_filter <= 1'b1;
       for (int b = 0; b < 2; b++) begin
-        operand_tap_real[b] <= tap_real[b][sample_tap][7:0];
-        operand_tap_imag[b] <= tap_imag[b][sample_tap][7:0];
+        operand_tap_real[b] <= tap_real[b][sample_tap_read][7:0];
+        operand_tap_imag[b] <= tap_imag[b][sample_tap_read][7:0];
         operand_direct[b] <= sample_symbol[0] ? sample_imag[b] : sample_real[b];
         operand_cross[b] <= sample_symbol[0] ? sample_real[b] : sample_imag[b];
       end

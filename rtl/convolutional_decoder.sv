@@ -118,7 +118,7 @@ module convolutional_decoder (
         end
       end
       if (trace_active) begin
-        trace_state <= {decision[trace_stage][trace_state], trace_state[3:1]};
+        trace_state <= {decision[(trace_stage < 5'(STAGES)) ? trace_stage : 5'(STAGES - 1)][trace_state], trace_state[3:1]};
         if (trace_stage == 5'd0) begin
           trace_active <= 1'b0;
           finish <= 1'b1;

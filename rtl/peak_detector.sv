@@ -40,7 +40,7 @@ module peak_detector (
         end else if (sector_begin) begin
             sector <= sector_index;
             factor <= threshold;
-            locked <= lock[sector_index];
+            locked <= lock[(sector_index < 2'd3) ? sector_index : 2'd2];
         end
     end
 
@@ -367,6 +367,8 @@ module peak_detector (
     logic [3:0]  order [SLOTS];
     logic [3:0]  read_slot;
     logic [3:0]  selected_slot;
+    logic [3:0]  selected_read;
+    logic [3:0]  compare_read;
     logic [34:0] selected_key;
     logic [34:0] compare_key;
     logic        ahead;
@@ -383,9 +385,12 @@ module peak_detector (
 
     assign read_slot = (candidate_index < 4'(SLOTS)) ? order[candidate_index] : 4'd0;
     assign selected_slot = ranking ? rank_slot : read_slot;
-    assign selected_key = rank_key(selected_slot[3:2], result_ratio[selected_slot], result_hypothesis[selected_slot]);
-    assign compare_key = rank_key(compare_slot[3:2], result_ratio[compare_slot], result_hypothesis[compare_slot]);
-    assign ahead = result_valid[compare_slot] && (compare_key > selected_key);
+    // slots past 11 never occur, and the clamps only keep the reads in range
+    assign selected_read = (selected_slot < 4'(SLOTS)) ? selected_slot : 4'(SLOTS - 1);
+    assign compare_read = (compare_slot < 4'(SLOTS)) ? compare_slot : 4'(SLOTS - 1);
+    assign selected_key = rank_key(selected_slot[3:2], result_ratio[selected_read], result_hypothesis[selected_read]);
+    assign compare_key = rank_key(compare_slot[3:2], result_ratio[compare_read], result_hypothesis[compare_read]);
+    assign ahead = result_valid[compare_read] && (compare_key > selected_key);
     assign position = rank_position + 4'(ahead);
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -413,7 +418,7 @@ module peak_detector (
                 if (compare_slot == 4'(SLOTS - 1)) begin
                     compare_slot <= '0;
                     rank_position <= '0;
-                    if (result_valid[rank_slot]) begin
+                    if (rank_slot < 4'(SLOTS) && result_valid[rank_slot]) begin
                         order[position] <= rank_slot;
                         candidate_count <= candidate_count + 4'd1;
                     end
@@ -432,7 +437,7 @@ module peak_detector (
     end
 
     assign candidate_sector = selected_slot[3:2];
-    assign candidate_hypothesis = result_hypothesis[selected_slot];
-    assign candidate_ratio = result_ratio[selected_slot];
+    assign candidate_hypothesis = result_hypothesis[selected_read];
+    assign candidate_ratio = result_ratio[selected_read];
 
 endmodule

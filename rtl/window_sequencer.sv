@@ -295,7 +295,8 @@ module window_sequencer
     logic [1:0] detect_hold;
     logic [1:0] candidate_hold;
 
-    assign sector_present = !missing[2*sector] && !missing[2*sector+1];
+    // sector 3 never occurs, and the clamps only keep the reads in range
+    assign sector_present = !missing[2*sector < PATHS ? 2*sector : PATHS - 2] && !missing[2*sector+1 < PATHS ? 2*sector+1 : PATHS - 1];
     assign limit_cap = (limit > 4'(MAX_CANDIDATES)) ? 4'(MAX_CANDIDATES) : limit;
     assign sector_index = sector;
 
@@ -422,8 +423,8 @@ module window_sequencer
 
                 SECTOR_SELECT: begin
                     if (sector_present) begin
-                        read_base0 <= base[2*sector];
-                        read_base1 <= base[2*sector+1];
+                        read_base0 <= base[2*sector < PATHS ? 2*sector : PATHS - 2];
+                        read_base1 <= base[2*sector+1 < PATHS ? 2*sector+1 : PATHS - 1];
                         sector_begin <= 1'b1;
                         sector_start <= 1'b1;
                         correlation_finished <= 1'b0;
@@ -480,8 +481,8 @@ module window_sequencer
                         state <= END_WORD;
                     end else if (result_room) begin
                         sector <= candidate_sector;
-                        read_base0 <= base[2*candidate_sector];
-                        read_base1 <= base[2*candidate_sector+1];
+                        read_base0 <= base[2*candidate_sector < PATHS ? 2*candidate_sector : PATHS - 2];
+                        read_base1 <= base[2*candidate_sector+1 < PATHS ? 2*candidate_sector+1 : PATHS - 1];
                         candidate_hypothesis_out <= candidate_hypothesis;
                         candidate_color_code <= sector_color;
                         result_sector <= candidate_sector;
