@@ -57,11 +57,85 @@ module epinal_abd #(
         .reset_n_out (apb_reset_n)
     );
 
-    // clock gates
+    // unit clock gates
+    // Each unit's clock runs only while the unit has work, on requests computed from registers of the core
+    // clock, and the capture's also from tvalid. Registers that load on an enable of their own sit behind a
+    // second, inferred gate.
+    logic capture_clock_request;
+    logic sequencer_clock_request;
+    logic results_clock_request;
+    logic [5:0] memory_clock_request;
     logic detect_clock_enable;
     logic candidate_clock_enable;
+    logic capture_clock;
+    logic sequencer_clock;
+    logic results_clock;
+    logic [5:0] memory_clock;
     logic detect_clock;
     logic candidate_clock;
+
+    clock_gate u_gate_capture (
+        .clk         (clk),
+        .enable      (capture_clock_request),
+        .test_enable (scan_en),
+        .gated_clock (capture_clock)
+    );
+
+    clock_gate u_gate_sequencer (
+        .clk         (clk),
+        .enable      (sequencer_clock_request),
+        .test_enable (scan_en),
+        .gated_clock (sequencer_clock)
+    );
+
+    clock_gate u_gate_results (
+        .clk         (clk),
+        .enable      (results_clock_request),
+        .test_enable (scan_en),
+        .gated_clock (results_clock)
+    );
+
+    clock_gate u_gate_memory_0 (
+        .clk         (clk),
+        .enable      (memory_clock_request[0]),
+        .test_enable (scan_en),
+        .gated_clock (memory_clock[0])
+    );
+
+    clock_gate u_gate_memory_1 (
+        .clk         (clk),
+        .enable      (memory_clock_request[1]),
+        .test_enable (scan_en),
+        .gated_clock (memory_clock[1])
+    );
+
+    clock_gate u_gate_memory_2 (
+        .clk         (clk),
+        .enable      (memory_clock_request[2]),
+        .test_enable (scan_en),
+        .gated_clock (memory_clock[2])
+    );
+
+    clock_gate u_gate_memory_3 (
+        .clk         (clk),
+        .enable      (memory_clock_request[3]),
+        .test_enable (scan_en),
+        .gated_clock (memory_clock[3])
+    );
+
+    clock_gate u_gate_memory_4 (
+        .clk         (clk),
+        .enable      (memory_clock_request[4]),
+        .test_enable (scan_en),
+        .gated_clock (memory_clock[4])
+    );
+
+    clock_gate u_gate_memory_5 (
+        .clk         (clk),
+        .enable      (memory_clock_request[5]),
+        .test_enable (scan_en),
+        .gated_clock (memory_clock[5])
+    );
 
     clock_gate u_gate_detect (
         .clk         (clk),
@@ -131,7 +205,7 @@ module epinal_abd #(
     logic [53:0] path_address;
 
     sample_capture u_capture (
-        .clk            (clk),
+        .clk            (capture_clock),
         .reset_n        (core_reset_n),
         .enable         (active_enable),
         .s_tdata        (s_axis_tdata),
@@ -147,7 +221,8 @@ module epinal_abd #(
         .window_base    (window_base),
         .window_missing (window_missing),
         .path_address   (path_address),
-        .bad_path       (bad_path)
+        .bad_path       (bad_path),
+        .clock_request  (capture_clock_request)
     );
 
     // memories
@@ -156,75 +231,87 @@ module epinal_abd #(
     logic [287:0] memory_read_data;
 
     sample_memory u_memory_0 (
-        .clk           (clk),
-        .reset_n       (core_reset_n),
-        .test_mode     (test_mode),
-        .write_valid   (write_valid && write_path == 3'd0),
-        .write_address (write_address),
-        .write_data    (write_data),
-        .read_valid    (memory_read_valid[0]),
-        .read_address  (memory_read_address[8:0]),
-        .read_data     (memory_read_data[47:0])
+        .clk            (clk),
+        .register_clock (memory_clock[0]),
+        .reset_n        (core_reset_n),
+        .test_mode      (test_mode),
+        .clock_request  (memory_clock_request[0]),
+        .write_valid    (write_valid && write_path == 3'd0),
+        .write_address  (write_address),
+        .write_data     (write_data),
+        .read_valid     (memory_read_valid[0]),
+        .read_address   (memory_read_address[8:0]),
+        .read_data      (memory_read_data[47:0])
     );
 
     sample_memory u_memory_1 (
-        .clk           (clk),
-        .reset_n       (core_reset_n),
-        .test_mode     (test_mode),
-        .write_valid   (write_valid && write_path == 3'd1),
-        .write_address (write_address),
-        .write_data    (write_data),
-        .read_valid    (memory_read_valid[1]),
-        .read_address  (memory_read_address[17:9]),
-        .read_data     (memory_read_data[95:48])
+        .clk            (clk),
+        .register_clock (memory_clock[1]),
+        .reset_n        (core_reset_n),
+        .test_mode      (test_mode),
+        .clock_request  (memory_clock_request[1]),
+        .write_valid    (write_valid && write_path == 3'd1),
+        .write_address  (write_address),
+        .write_data     (write_data),
+        .read_valid     (memory_read_valid[1]),
+        .read_address   (memory_read_address[17:9]),
+        .read_data      (memory_read_data[95:48])
     );
 
     sample_memory u_memory_2 (
-        .clk           (clk),
-        .reset_n       (core_reset_n),
-        .test_mode     (test_mode),
-        .write_valid   (write_valid && write_path == 3'd2),
-        .write_address (write_address),
-        .write_data    (write_data),
-        .read_valid    (memory_read_valid[2]),
-        .read_address  (memory_read_address[26:18]),
-        .read_data     (memory_read_data[143:96])
+        .clk            (clk),
+        .register_clock (memory_clock[2]),
+        .reset_n        (core_reset_n),
+        .test_mode      (test_mode),
+        .clock_request  (memory_clock_request[2]),
+        .write_valid    (write_valid && write_path == 3'd2),
+        .write_address  (write_address),
+        .write_data     (write_data),
+        .read_valid     (memory_read_valid[2]),
+        .read_address   (memory_read_address[26:18]),
+        .read_data      (memory_read_data[143:96])
     );
 
     sample_memory u_memory_3 (
-        .clk           (clk),
-        .reset_n       (core_reset_n),
-        .test_mode     (test_mode),
-        .write_valid   (write_valid && write_path == 3'd3),
-        .write_address (write_address),
-        .write_data    (write_data),
-        .read_valid    (memory_read_valid[3]),
-        .read_address  (memory_read_address[35:27]),
-        .read_data     (memory_read_data[191:144])
+        .clk            (clk),
+        .register_clock (memory_clock[3]),
+        .reset_n        (core_reset_n),
+        .test_mode      (test_mode),
+        .clock_request  (memory_clock_request[3]),
+        .write_valid    (write_valid && write_path == 3'd3),
+        .write_address  (write_address),
+        .write_data     (write_data),
+        .read_valid     (memory_read_valid[3]),
+        .read_address   (memory_read_address[35:27]),
+        .read_data      (memory_read_data[191:144])
     );
 
     sample_memory u_memory_4 (
-        .clk           (clk),
-        .reset_n       (core_reset_n),
-        .test_mode     (test_mode),
-        .write_valid   (write_valid && write_path == 3'd4),
-        .write_address (write_address),
-        .write_data    (write_data),
-        .read_valid    (memory_read_valid[4]),
-        .read_address  (memory_read_address[44:36]),
-        .read_data     (memory_read_data[239:192])
+        .clk            (clk),
+        .register_clock (memory_clock[4]),
+        .reset_n        (core_reset_n),
+        .test_mode      (test_mode),
+        .clock_request  (memory_clock_request[4]),
+        .write_valid    (write_valid && write_path == 3'd4),
+        .write_address  (write_address),
+        .write_data     (write_data),
+        .read_valid     (memory_read_valid[4]),
+        .read_address   (memory_read_address[44:36]),
+        .read_data      (memory_read_data[239:192])
     );
 
     sample_memory u_memory_5 (
-        .clk           (clk),
-        .reset_n       (core_reset_n),
-        .test_mode     (test_mode),
-        .write_valid   (write_valid && write_path == 3'd5),
-        .write_address (write_address),
-        .write_data    (write_data),
-        .read_valid    (memory_read_valid[5]),
-        .read_address  (memory_read_address[53:45]),
-        .read_data     (memory_read_data[287:240])
+        .clk            (clk),
+        .register_clock (memory_clock[5]),
+        .reset_n        (core_reset_n),
+        .test_mode      (test_mode),
+        .clock_request  (memory_clock_request[5]),
+        .write_valid    (write_valid && write_path == 3'd5),
+        .write_address  (write_address),
+        .write_data     (write_data),
+        .read_valid     (memory_read_valid[5]),
+        .read_address   (memory_read_address[53:45]),
+        .read_data      (memory_read_data[287:240])
     );
 
     // read path and broadcast
@@ -282,7 +369,7 @@ module epinal_abd #(
     logic        result_room;
 
     window_sequencer u_sequencer (
-        .clk                      (clk),
+        .clk                      (sequencer_clock),
         .reset_n                  (core_reset_n),
         .window_close             (window_close),
         .window_base              (window_base),
@@ -333,6 +420,7 @@ module epinal_abd #(
         .candidate_quality        (candidate_quality),
         .detect_clock_enable      (detect_clock_enable),
         .candidate_clock_enable   (candidate_clock_enable),
+        .clock_request            (sequencer_clock_request),
         .result_push              (result_push),
         .result_end               (result_end),
         .result_sector            (result_sector),
@@ -477,7 +565,7 @@ module epinal_abd #(
 
     // result stream
     result_stream u_results (
-        .clk               (clk),
+        .clk               (results_clock),
         .reset_n           (core_reset_n),
         .result_push       (result_push),
         .result_end        (result_end),
@@ -494,6 +582,7 @@ module epinal_abd #(
         .result_found      (result_found),
         .result_window     (result_window),
         .result_room       (result_room),
+        .clock_request     (results_clock_request),
         .m_axis_tdata      (m_axis_tdata),
         .m_axis_tlast      (m_axis_tlast),
         .m_axis_tvalid     (m_axis_tvalid),

@@ -19,6 +19,7 @@ module result_stream #(
     input  logic [3:0]  result_found,
     input  logic [15:0] result_window,
     output logic        result_room,
+    output logic        clock_request,
 
     output logic [63:0] m_axis_tdata,
     output logic        m_axis_tlast,
@@ -85,6 +86,9 @@ module result_stream #(
     assign m_axis_tlast = slot[show_select][64];
     assign m_axis_tdata = slot[show_select][63:0];
     assign accept = m_axis_tvalid && m_axis_tready;
+
+    // the queue and the slots change only on a push, a pop or a word taken
+    assign clock_request = result_push || count != '0 || slot_valid != 2'b00;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin

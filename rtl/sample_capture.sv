@@ -20,7 +20,8 @@ module sample_capture
     output logic [53:0] window_base,
     output logic [5:0]  window_missing,
     output logic [53:0] path_address,
-    output logic        bad_path
+    output logic        bad_path,
+    output logic        clock_request
 );
 
     typedef enum logic [1:0] {
@@ -224,6 +225,20 @@ module sample_capture
             end
         end
     end
+
+    // clock request
+    // Pairing and writes move only on a transfer offered, a write in flight, a close, or the clear of a pairing
+    // when the core is disabled; tvalid is taken before tready so that the first sample after reset is seen.
+    logic pairing;
+
+    always_comb begin
+        pairing = 1'b0;
+        for (int p = 0; p < PATHS; p++) begin
+            pairing = pairing | complete[p] | (pair_state[p] != HUNT);
+        end
+    end
+
+    assign clock_request = s_tvalid || write_valid || !s_tready || window_close || (!enable && pairing);
 
     // ready and bad path
     always_ff @(posedge clk or negedge reset_n) begin

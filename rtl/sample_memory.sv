@@ -1,7 +1,9 @@
 module sample_memory (
     input  logic        clk,
+    input  logic        register_clock,
     input  logic        reset_n,
     input  logic        test_mode,
+    output logic        clock_request,
 
     input  logic        write_valid,
     input  logic [8:0]  write_address,
@@ -15,20 +17,26 @@ module sample_memory (
     // staging registers
     logic        staged_write;
     logic        staged_read;
+    logic        read_done;
     logic [8:0]  staged_address;
     logic [63:0] staged_data;
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge register_clock or negedge reset_n) begin
         if (!reset_n) begin
             staged_write <= 1'b0;
             staged_read <= 1'b0;
+            read_done <= 1'b0;
         end else begin
             staged_write <= write_valid;
             staged_read <= read_valid & ~write_valid;
+            read_done <= staged_read;
         end
     end
 
-    always_ff @(posedge clk) begin
+    // the channel's registers change only around an access
+    assign clock_request = write_valid | read_valid | staged_write | staged_read | read_done;
+
+    always_ff @(posedge register_clock) begin
         if (write_valid) begin
             staged_address <= write_address;
             staged_data <= write_data;
@@ -66,11 +74,13 @@ module sample_memory (
     );
 
     // read registers under the pins, twelve upper bits of each component
-    always_ff @(posedge clk) begin
-        read_data[11:0] <= macro_data[15:4];
-        read_data[23:12] <= macro_data[31:20];
-        read_data[35:24] <= macro_data[47:36];
-        read_data[47:36] <= macro_data[63:52];
+    always_ff @(posedge register_clock) begin
+        if (read_done) begin
+            read_data[11:0] <= macro_data[15:4];
+            read_data[23:12] <= macro_data[31:20];
+            read_data[35:24] <= macro_data[47:36];
+            read_data[47:36] <= macro_data[63:52];
+        end
     end
 
 endmodule

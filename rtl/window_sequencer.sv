@@ -61,6 +61,7 @@ module window_sequencer
 
     output logic         detect_clock_enable,
     output logic         candidate_clock_enable,
+    output logic         clock_request,
 
     output logic         result_push,
     output logic         result_end,
@@ -338,6 +339,13 @@ module window_sequencer
             end
         end
     end
+
+    // clock request
+    // Between windows the sequencer changes only on a close, a new configuration, a read still in flight, the
+    // last result pulse, the overrun flag's clear or the unit enables' hold count.
+    assign clock_request = state != IDLE || window_close || config_valid || read_fire || fire_delay != '0 ||
+                           sample_valid || overrun_dropping || result_push || detect_hold != '0 ||
+                           candidate_hold != '0;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
