@@ -33,6 +33,7 @@ NETLIST ?= $(BUILD_DIR)/place.v
 include tools/tools.mk
 include tools/checks_tools.mk
 include tests/checks.mk
+include tests/lockstep.mk
 
 SHELL = bash
 .SHELLFLAGS = -o pipefail -c
@@ -92,21 +93,14 @@ equivalence: $(NETLIST) $(SYNTH_NETLIST)
 	$(prove_equivalence)
 
 # continuous integration
-# Release 1.1's bench builds for longer than all of release 1.0's checks, so the two releases run side by side.
 ci:
-	$(MAKE) -j 2 ci_release ci_eco
-
-ci_release:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) lockstep
 	$(MAKE) place
 	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_clock_gates.tcl
 	$(MAKE) equivalence
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def
-
-ci_eco:
-	$(MAKE) eco_sources
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench
 
 # feed points of the drop analysis, from the routed layout
 signoff/$(DESIGN).power.toml: $(BUILD_DIR)/finish.def scripts/power_sources.tcl
@@ -127,10 +121,10 @@ signoff: $(BUILD_DIR)/finish.odb signoff/$(DESIGN).power.toml
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
 	$(MAKE) layout_checks
 	$(MAKE) checks SCAN_NETLIST=$(BUILD_DIR)/finish.v
+	$(MAKE) lockstep
 	$(MAKE) equivalence NETLIST=$(BUILD_DIR)/finish.v
-	$(MAKE) eco_signoff
 
-.PHONY: ci ci_release ci_eco signoff layout_checks
+.PHONY: ci signoff layout_checks
 
 # hand-off views
 # the routed design is read as it stands and never remade; each timing model gets a session of its own
@@ -222,7 +216,7 @@ handoff: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(DESIGN).gds $(foreach view,$(H
 
 .PHONY: handoff handoff_check_broken
 
-# release 1.1
+# ECO stage for a functional change after the layout is released
 include eco/eco.mk
 
 clean:

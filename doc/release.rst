@@ -10,8 +10,10 @@ on release 1.0's routed database. With ``LOCK`` at 0 it behaves as release
 1.0 at every port in every cycle, apart from ``ID``, which reads
 0x41424402. Its abstract has release 1.0's size, pins and pin shapes. It
 was built and signed off in run rebuild-2, ``make signoff`` on a clean
-checkout of commit ``2b40b2d``; later commits change the order of the CI
-steps, documents and records only.
+checkout of commit ``2b40b2d``; later commits up to its release commit
+``b5dee27`` change the order of the CI steps, documents and records only. The
+sources below are those of ``b5dee27``. Later commits take the change into
+``rtl/``, ``model/`` and ``tb/`` and no longer hold the patches.
 
 ====================  ==============================================================
 item                  source
@@ -50,10 +52,6 @@ Release 1.1). CI took 32 min against an aim of 20 on an idle machine, since
 release 1.1's bench takes long to build. The project's proof of the ECO netlist is made in two steps through
 the patch's synthesized netlist, since one step against the RTL found no
 answer within an hour.
-
-From a clean checkout, ``make signoff`` builds and signs off release 1.0 and
-then release 1.1, each with the project's own checks, and ``make handoff``
-and ``make eco_handoff`` write the views of each.
 
 Release 1.0
 -----------
@@ -123,17 +121,47 @@ results). A timing model cannot carry the resets' bound, which leaves out
 the clock latency, so the chip bounds the reset nets itself (Epinal-ABD
 integration notes, Hand-off views).
 
-Rebuilding release 1.0
-~~~~~~~~~~~~~~~~~~~~~~
+Rebuilding a release
+--------------------
 
-From a clean checkout of the release commit, with the tools that the README
-names:
+Each release is rebuilt from a clean checkout of its release commit, with the
+tools that the README names:
 
-1. ``make signoff`` builds every stage from the RTL to GDS, runs the whole
-   sign-off, whose record check holds the figures to ``runs/signoff.csv``
-   within 2%, and then the project's own checks on the final layout.
-2. ``make handoff`` then writes and checks the views under
-   ``build/epinal_abd/handoff/``.
+=======  ===========  ==========================================
+release  commit       command
+=======  ===========  ==========================================
+1.0      ``010429b``  ``git checkout 010429b && make signoff``
+1.1      ``b5dee27``  ``git checkout b5dee27 && make signoff``
+=======  ===========  ==========================================
 
-Every stage is redone only when the content of its inputs changes, so the
-second command reuses the layout of the first.
+``make signoff`` builds every stage from the RTL to GDS, runs the whole
+sign-off, whose record check holds the figures to ``runs/signoff.csv`` within
+2%, and then the project's own checks on the final layout. At release 1.1's
+commit it builds and signs off release 1.0 first and then makes release 1.1
+by the ECO on release 1.0's routed database, with its own sign-off and
+checks. ``make handoff``, and at release 1.1's commit also ``make
+eco_handoff``, then write and check the views. Every stage is redone only
+when the content of its inputs changes, so the views reuse the layout of the
+sign-off.
+
+ECO stage
+---------
+
+A functional change after the layout is released can be made, as release 1.1
+was, by an ECO on the routed database of the current build. The changed RTL
+is placed in a folder that holds every RTL file of ``design.json`` under its
+name in ``rtl/``, and the folder is given as ``ECO_RTL_DIR`` (for example
+``make eco ECO_RTL_DIR=build/change/rtl``). The changed RTL is synthesized
+with the flow's settings, ``eco/eco_cones.py`` plans the cones that differ
+from the current synthesized netlist, and ``eco/eco_layout.tcl`` copies them
+into the current ``finish.odb`` with every existing cell locked. The results
+are written to ``build/epinal_abd_eco/``.
+
+The change is signed off with a configuration of its own
+(``ECO_SIGNOFF_CONFIG``, by default ``signoff/epinal_abd_eco.toml``), which
+reads ``build/epinal_abd_eco/design.json`` and the ECO's layout and lists
+in its frozen check every cell that the ECO removed or added. ``make
+eco_signoff`` runs that sign-off, the check of the frozen list, the project's
+own checks on the ECO's netlist and layout, and the proof of the ECO netlist
+against the changed RTL in two steps. ``make eco_handoff`` writes the views.
+Neither ``make signoff`` nor ``make ci`` runs the stage.

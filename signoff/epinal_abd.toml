@@ -66,7 +66,7 @@ reason = "a level that rises one cycle after the core reset ends; the register s
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.transfer_word"]
-to = ["u_registers.config_color", "u_registers.config_enable", "u_registers.config_limit", "u_registers.config_threshold"]
+to = ["u_registers.config_color", "u_registers.config_enable", "u_registers.config_limit", "u_registers.config_lock", "u_registers.config_threshold"]
 reason = "configuration word held stable by the register side while the synchronized request is high; the core copies it only then"
 
 [[crossing]]
@@ -89,3 +89,8 @@ from = ["presetn"]
 to = ["u_apb_reset.released", "u_apb_reset.stage"]
 modes = ["func"]
 reason = "APB reset, asserted at any time, released through its own two-stage synchronizer"
+
+# a unit clock gate that opens one cycle late must fail the bench
+[[fault]]
+patch = "tests/faults/unit_gate_late.patch"
+fails = "bench"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Release 1.0 against the patched RTL of release 1.1, in lockstep under the release 1.0 bench.
+"""The RTL against a reference release, in lockstep under the design's bench.
 
 CHECK_SIMULATE holds the simulator command, with @FILES@ for the file list and @TOP@ for the top.
 """
@@ -14,15 +14,14 @@ import subprocess
 import sys
 import time
 
-TOP = "eco_lockstep_tb"
-HARNESS = "tests/eco_lockstep_tb.sv"
-PREFIX = "patched_"
+TOP = "lockstep_tb"
+HARNESS = "tests/lockstep_tb.sv"
+PREFIX = "reference_"
 DECLARATION = re.compile(r"^\s*(module|package)\s+(\w+)", re.M)
-LOCK_RESET = "shadow_lock <= '0;"
 
 
 def fail(message):
-    print(f"eco lockstep: FAIL ({message})")
+    print(f"lockstep: FAIL ({message})")
     sys.exit(1)
 
 
@@ -30,16 +29,16 @@ def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs)
 
 
-def patched_copy(sources, folder, fault):
-    """Copies the patched RTL with every module and package name prefixed, and plants the fault."""
+def reference_copy(sources, top, folder):
+    """Copies the reference RTL with every module and package name prefixed, so that it can sit beside the RTL."""
     texts = {}
     names = set()
     for source in sources:
         with open(source) as handle:
             texts[source] = handle.read()
         names.update(name for kind, name in DECLARATION.findall(texts[source]))
-    if "epinal_abd" not in names:
-        fail("the patched RTL declares no module epinal_abd")
+    if top not in names:
+        fail(f"the reference declares no module {top}")
     pattern = re.compile(r"\b(" + "|".join(sorted(names)) + r")\b")
     os.makedirs(folder)
     copies = []
@@ -48,17 +47,22 @@ def patched_copy(sources, folder, fault):
         left = [name for kind, name in DECLARATION.findall(text) if not name.startswith(PREFIX)]
         if left:
             fail(f"{source} still declares {', '.join(left)} after the renaming")
-        if fault == "lock" and os.path.basename(source) == "apb_registers.sv":
-            text, count = re.subn(re.escape(LOCK_RESET), "shadow_lock <= 3'b001;", text)
-            if count != 1:
-                fail(f"{count} resets of shadow_lock found in {source}, expected 1")
-            print(f"fault: LOCK resets to 001 in the patched copy of {source}")
         copy = os.path.join(folder, os.path.basename(source))
         with open(copy, "w") as handle:
             handle.write(text)
         copies.append(copy)
-    print(f"patched copy: {len(sources)} files, {len(names)} modules and packages renamed {PREFIX}*")
+    print(f"reference copy: {len(sources)} files, {len(names)} modules and packages renamed {PREFIX}*")
     return copies
+
+
+def top_outputs(sources, top):
+    for source in sources:
+        with open(source) as handle:
+            text = handle.read()
+        header = re.search(r"^\s*module\s+" + top + r"\b(.*?)\);", text, re.M | re.S)
+        if header:
+            return re.findall(r"\boutput\s+(?:logic|wire|reg)?\s*(?:\[[^\]]*\]\s*)?(\w+)", header.group(1))
+    fail(f"no module {top} in the RTL")
 
 
 def simulate(command, files, log_path, timeout):
@@ -75,23 +79,25 @@ def simulate(command, files, log_path, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="release 1.0 and the patched RTL in lockstep")
-    parser.add_argument("--build", default="build/eco_bench/lockstep", help="build folder of the check")
-    parser.add_argument("--fault", choices=["lock", "id"],
-                        help="check a broken copy: LOCK reset to 001 (lock), or no exception for ID (id)")
+    parser = argparse.ArgumentParser(description="the RTL and a reference release in lockstep")
+    parser.add_argument("--reference", required=True, help="file naming the reference's sources, one a line")
+    parser.add_argument("--rtl", nargs="+", help="sources of the RTL under test (default: design.json's)")
+    parser.add_argument("--broken", action="store_true",
+                        help="the RTL carries a fault: pass only when a run reports a mismatch")
+    parser.add_argument("--build", default="build/lockstep", help="build folder of the check")
     parser.add_argument("--runs", nargs="*", help="only these runs of the bench, by +test name")
-    parser.add_argument("--timeout", type=int, default=600, help="seconds each simulation may take")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds each simulation may take")
     args = parser.parse_args()
 
-    os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     command = os.environ.get("CHECK_SIMULATE", "")
     if not command:
         fail("no simulator command in CHECK_SIMULATE")
     with open("design.json") as handle:
-        release = json.load(handle)
-    with open("eco/design.json") as handle:
-        patched = json.load(handle)
-    runs = [words.split() for words in release["bench"]["plusargs"]]
+        design = json.load(handle)
+    with open(args.reference) as handle:
+        reference = [line.strip() for line in handle if line.strip()]
+    rtl = args.rtl or design["files"]
+    runs = [words.split() for words in design["bench"]["plusargs"]]
     if args.runs:
         runs = [words for words in runs if words[0].split("=", 1)[-1] in args.runs]
         if len(runs) != len(args.runs):
@@ -105,16 +111,21 @@ def main():
         f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v",
         f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
     ]
-    for source in release["files"] + patched["files"] + release["bench"]["files"] + models + [HARNESS]:
+    for source in rtl + reference + design["bench"]["files"] + models + [HARNESS]:
         if not os.path.isfile(source):
             fail(f"missing {source}")
 
+    # A port that the harness leaves out would pass unseen.
+    with open(HARNESS) as handle:
+        compared = set(re.findall(r'compare\(clock_name, "(\w+)"', handle.read()))
+    outputs = top_outputs(rtl, design["top"])
+    missing = [port for port in outputs if port not in compared]
+    if missing:
+        fail(f"{HARNESS} compares no {', '.join(missing)}")
+
     shutil.rmtree(args.build, ignore_errors=True)
     os.makedirs(args.build)
-    copies = patched_copy(patched["files"], os.path.join(args.build, "patched"), args.fault)
-    extra = ["+no_id_exception"] if args.fault == "id" else []
-    if args.fault == "id":
-        print("fault: apb_prdata compared in reads of ID as well")
+    copies = reference_copy(reference, design["top"], os.path.join(args.build, "reference"))
 
     # one simulation a run
     results = []
@@ -122,8 +133,8 @@ def main():
         name = run_name(plusargs)
         files = os.path.join(args.build, f"{name}.f")
         with open(files, "w") as handle:
-            words = plusargs + extra + ["+define+FUNCTIONAL"] + release["files"] + copies + models
-            handle.write("\n".join(words + release["bench"]["files"] + [HARNESS]) + "\n")
+            words = plusargs + ["+define+FUNCTIONAL"] + rtl + copies + models
+            handle.write("\n".join(words + design["bench"]["files"] + [HARNESS]) + "\n")
         log_path = os.path.join(args.build, f"{name}.log")
         status, seconds = simulate(command, files, log_path, args.timeout)
         with open(log_path) as log:
@@ -141,31 +152,26 @@ def main():
         elif verdict[-1] != "lockstep: PASS":
             problems.append(verdict[-1][len("lockstep: "):])
         if "BENCH PASS" not in lines:
-            problems.append("the release 1.0 bench did not pass")
+            problems.append("the bench did not pass")
         print(f"run {name}: {seconds:.0f} s, {summary[-1][len('lockstep: '):] if summary else 'nothing compared'}"
               f"{'; ' + '; '.join(problems) if problems else ''}")
         for line in mismatches[:3]:
             print(f"  {line}")
         results.append((name, problems, mismatches))
 
-    # A broken copy passes only when every run reports the mismatch that the fault makes.
-    if args.fault:
-        if args.fault == "lock":
-            expected = re.compile(r"apb_prdata is 0 in release 1\.0 and 10000 patched")
-        else:
-            expected = re.compile(r"apb_prdata is 41424401 in release 1\.0 and 41424402 patched")
-        missed = [name for name, problems, mismatches in results
-                  if not problems or not any(expected.search(line) for line in mismatches)]
-        if missed:
-            print(f"eco lockstep on the broken copy did not fail as it must in {', '.join(missed)}")
+    # A broken RTL passes when at least one run shows it at a port.
+    if args.broken:
+        caught = [name for name, problems, mismatches in results if mismatches and problems]
+        if not caught:
+            print(f"lockstep on the broken RTL: no mismatch in any of {len(results)} runs, though it must show one")
             return 1
-        print(f"eco lockstep on the broken copy: FAIL in all {len(results)} runs, as it must")
+        print(f"lockstep on the broken RTL: mismatch in {len(caught)} of {len(results)} runs, as it must")
         return 0
     failed = [name for name, problems, mismatches in results if problems]
     if failed:
-        print(f"eco lockstep: FAIL ({len(failed)} of {len(results)} runs: {', '.join(failed)})")
+        print(f"lockstep: FAIL ({len(failed)} of {len(results)} runs: {', '.join(failed)})")
         return 1
-    print(f"eco lockstep: PASS ({len(results)} runs)")
+    print(f"lockstep: PASS ({len(results)} runs)")
     return 0
 
 

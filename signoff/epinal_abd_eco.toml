@@ -1,129 +1,0 @@
-include = ["signoff/epinal_abd.limits.toml", "signoff/epinal_abd.power.toml"]
-design = "eco/design.json"
-
-name = "epinal_abd_eco"
-
-# release 1.1: the sector lock, an ECO on the routed database of release 1.0
-[files]
-synth = "build/epinal_abd_eco/synth.v"
-def = "build/epinal_abd_eco/finish.def"
-gds = "build/epinal_abd_eco/epinal_abd.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# one SDC, switched by SIGNOFF_MODE
-[[mode]]
-name = "func"
-sdc = ["constraints/epinal_abd.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/epinal_abd.sdc"]
-
-# scan ports are idle in the functional mode and get a quarter period of budget
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 3.5]
-output_ns = [0.0, 3.5]
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched by location after the first global placement"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_pprot"]
-reason = "the register file grants every access whatever its protection type"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_pstrb[3]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "reserved bits of the register map: no register has a writable bit in byte lane 3 or in bits 15:14 and 23:22"
-
-# crossings between clk and pclk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_registers.config_acknowledge", "u_registers.config_request", "u_registers.status_acknowledge", "u_registers.status_request"]
-reason = "four-phase request and acknowledge levels of the configuration and status handshakes, each through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_registers.core_running"]
-reason = "a level that rises one cycle after the core reset ends; the register side sees it through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_registers.transfer_word"]
-to = ["u_registers.config_color", "u_registers.config_enable", "u_registers.config_limit", "u_registers.config_lock", "u_registers.config_threshold"]
-reason = "configuration word held stable by the register side while the synchronized request is high; the core copies it only then"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_registers.status_word"]
-to = ["u_registers.status_snapshot"]
-reason = "status word held stable by the core while the synchronized status request is high; the register side copies it only then"
-
-# asynchronous resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.released", "u_core_reset.stage"]
-modes = ["func"]
-reason = "core reset, asserted at any time, released through its own two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_apb_reset.released", "u_apb_reset.stage"]
-modes = ["func"]
-reason = "APB reset, asserted at any time, released through its own two-stage synchronizer"
-
-# the ECO against release 1.0's routed layout
-[frozen]
-start = "build/epinal_abd/finish.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# the cells of release 1.0 that the patch left without a load, then the registers that the patch adds and the
-# drivers of the new leaves that clock some of them
-except = [
-    "u_detector._5085_", "u_detector._5145_", "u_detector._5152_", "u_registers._0783_", "u_registers._0784_",
-    "u_registers._0785_", "u_registers._0786_", "u_registers._0787_", "u_registers._0788_",
-    "u_registers._0789_", "u_registers._0790_", "u_registers._0791_", "u_registers._0794_",
-    "u_registers._0795_", "u_registers._0796_", "u_registers._0854_", "u_registers._0855_",
-    "u_registers._0856_", "u_registers._0857_", "u_registers._0858_", "u_registers._0859_",
-    "u_registers._0860_", "u_registers._0861_", "u_registers._0862_",
-    "u_detector.locked$_DFFE_PP0P_", "u_registers.committed_word[31]$_DFFE_PP0P_",
-    "u_registers.committed_word[32]$_DFFE_PP0P_", "u_registers.committed_word[33]$_DFFE_PP0P_",
-    "u_registers.config_lock[0]$_DFFE_PP0P_", "u_registers.config_lock[1]$_DFFE_PP0P_",
-    "u_registers.config_lock[2]$_DFFE_PP0P_", "u_registers.shadow_lock[0]$_DFFE_PP0P_",
-    "u_registers.shadow_lock[1]$_DFFE_PP0P_", "u_registers.shadow_lock[2]$_DFFE_PP0P_",
-    "u_registers.transfer_word[31]$_DFFE_PP_", "u_registers.transfer_word[32]$_DFFE_PP_",
-    "u_registers.transfer_word[33]$_DFFE_PP_", "u_sequencer.lock[0]$_DFFE_PP0P_",
-    "u_sequencer.lock[1]$_DFFE_PP0P_", "u_sequencer.lock[2]$_DFFE_PP0P_",
-    "u_sequencer.received_lock[0]$_DFFE_PP0P_", "u_sequencer.received_lock[1]$_DFFE_PP0P_",
-    "u_sequencer.received_lock[2]$_DFFE_PP0P_",
-    "clkbuf_leaf_eco_93", "clkbuf_leaf_eco_94", "clkbuf_leaf_eco_95", "clkbuf_leaf_eco_96", "clkbuf_leaf_eco_97",
-]
-reason = "release 1.1 is an ECO on the routed layout of release 1.0: new cells go into free sites and no cell of release 1.0 moves; the excepted cells are those that the patch removed as dead logic, and the new registers and leaf drivers, which join the clock tree"
-
-[[goal]]
-figure = "cells_added"
-max = 184
-
-[[goal]]
-figure = "cells_moved"
-max = 0
