@@ -74,12 +74,12 @@ define prove_netlist_equivalence
 	cd $$(cd $(3) && pwd -P) && $(EQUIV_TOOL) --config job.yaml
 endef
 
-# the layout netlist against the RTL of release 1.0
+# the layout netlist against the RTL
 define prove_equivalence
 $(call prove_equivalence_files,$(RTL_FILES),$(NETLIST),$(BUILD_DIR)/synth_stages,$(BUILD_DIR)/equivalence)
 endef
 
-# the ECO of release 1.1, on release 1.0's routed database
+# the ECO stage, on the current build's routed database
 define run_eco_layout
 	BUILD_DIR=$(BUILD_DIR) ECO_DIR=$(ECO_DIR) ECO_PLAN=$(ECO_DIR)/eco_plan.tcl START_SPEF=$(BUILD_DIR)/finish.spef \
 	SDC=$(SDC) THREADS=$(LAYOUT_THREADS) \
