@@ -7,8 +7,11 @@ case. Findings O1 to O5 concern ordinary operation, L1 to L5 limits, errors
 and mode changes, and B1 to B4 area, timing and routing budgets. R1 to R3 came
 from a second review of the plan after the specification was written, C1
 to C10 from a review of the clock gating against the requirements and the
-specification, and K1 to K8 from a review of release 1.1's sector lock
-against the requirements, the specification and the RTL patch alone. Every
+specification, K1 to K8 from a review of release 1.1's sector lock
+against the requirements, the specification and the RTL patch alone, P1 to
+P5 from a review of the plan of release 2.0, and G1 onwards from a review of
+release 2.0's power change against the requirements, the specification and
+the change alone. Every
 fix is now part of the Epinal-ABD specification and interface description.
 
 A finding is serious when it loses or corrupts results in service or breaks
@@ -304,7 +307,7 @@ sign-off, and minor otherwise. Tests are named by the testbench run
        can read back nonzero while the active lock is 0.
      - minor
      - Stated as ``LOCK`` written with 0 only since the APB reset.
-     - lockstep check (``make eco_lockstep``)
+     - lockstep check of release 1.1 against release 1.0 (commit ``b5dee27``)
    * - K7
      - The 19 new registers need a scan chain of their own clock, the clock
        gate of their bank, the configuration crossing and a proof of the ECO
@@ -315,7 +318,7 @@ sign-off, and minor otherwise. Tests are named by the testbench run
        ``config_lock``.
      - ``test=lock_resets``; scan flush, four-state reset and clock gate
        checks on the ECO netlist; the sign-off's crossing and equivalence
-       checks; ``make eco_equivalence``
+       checks; the ECO equivalence proof (commit ``b5dee27``)
    * - K8
      - The lock in effect can be read nowhere, so a locked sector looks like a
        sector that found nothing.
@@ -325,3 +328,115 @@ sign-off, and minor otherwise. Tests are named by the testbench run
        knows the lock in effect from its own commit and ``COMMIT_PENDING``
        (K1).
      - open
+   * - P1
+     - A lockstep against release 1.1's RTL taken from its release commit
+       alone gets release 1.0, whose ``ID`` and lock runs differ, and a
+       shallow clone has no such commit. The pin comparison of the abstract
+       has no committed release 1.1 abstract to compare with.
+     - serious
+     - The reference RTL is the ``rtl/`` of ``b5dee27`` with that commit's
+       ECO patch applied, built by a make rule that stops with a plain
+       message without the history; CI fetches the history of a shallow
+       clone. A pin table of release 1.1's abstract is kept in
+       ``tests/cases/``.
+     - ``make lockstep`` (12 runs), ``make lockstep_broken`` (capture gate
+       opened a cycle late: mismatch in 12 of 12); the hand-off pin check
+   * - P2
+     - The bench check of release 1.1 took 1,932 s in CI, mostly in building
+       the bench, which is now the locked bench, so a 20-minute CI may be
+       out of reach.
+     - serious
+     - CI time stays an aim. The bench's build is timed with both RTLs, and
+       a floor set by the locked bench stays in the ``ci_time`` row with its
+       figure.
+     - CI run time in the run table
+   * - P3
+     - Spare scan flops held with ``dont_touch`` stop the clock tree builder,
+       and the floorplan check fails on flops that are on no chain.
+     - serious
+     - Spare flops are kept off the tree, with their clock pins tied low, and
+       are not held with ``dont_touch``. The floorplan check and the scan
+       flush count spares apart by name, so a functional flop off a chain
+       still fails.
+     - floorplan check, scan flush, and each one's broken variant
+   * - P4
+     - The sign-off's mutant items are scores, so a pending row for one
+       survivor either fails as a row under which nothing fails or keeps the
+       run open.
+     - minor
+     - Survivors are listed in the verification document and under a
+       project key without a colon in ``tb/pending``.
+     - mutant score in the sign-off
+   * - P5
+     - A new RTL freeze that recorded release 2.0's own netlist would fail
+       the floorplan check's frozen utilization figure by about 2 points,
+       since gating shrank the netlist.
+     - minor
+     - Release 2.0 keeps release 1.0's outline and frozen figure; its fill
+       of the outline is reported as a figure.
+     - floorplan check
+   * - G1
+     - The clock gating text of the specification lost a sentence (a line held
+       only a stray character).
+     - minor
+     - Sentence restored.
+     - reading of the specification
+   * - G2
+     - The gate's cycle rule was stated as an enable held through the low
+       phase, while the latch is open in the low phase and holds in the high
+       phase, so an assertion written from it could check the request in the
+       wrong cycle.
+     - minor
+     - The specification states that a register behind a gate takes the edge at
+       the end of cycle t only if the enable is high in cycle t.
+     - lockstep check (every port in every cycle against release 1.1)
+   * - G3
+     - The list of registers on the ungated clock left out the status sender
+       and ``core_running``; a status sender behind the sequencer gate would
+       leave ``WINDOWS`` stale while the sequencer is idle.
+     - minor
+     - The list names the register file's whole part on ``clk``, which stays on
+       the free clock in the RTL.
+     - lockstep check (``apb_prdata`` compared in every cycle)
+   * - G4
+     - The table of the sequencer gate left out the overrun drop flag, which
+       clears in the first idle cycle.
+     - minor
+     - Added to the table; the RTL had the term.
+     - lockstep check; the drop itself is not reached by a bench run
+   * - G5
+     - The read register's cycle was not given, nor that it holds across
+       writes.
+     - minor
+     - The specification gives the cycles from the read request and states that
+       the word is held.
+     - lockstep check; ``test=stall`` (writes and reads meeting on one SRAM)
+   * - G6
+     - The read request now also ends at each memory gate's enable, which sees
+       its clock earlier than the staging register of release 1.1 did, with no
+       budget stated.
+     - minor
+     - Timed rather than changed: every unit gate's enable slack is reported in
+       both modes at both corners.
+     - ``make unit_gate_timing`` (memory gates: at least 2.05 ns of setup slack
+       at the slow corner in the first layout)
+   * - G7
+     - The nine clamps can never act, so their false arms cannot be covered and
+       a mutant of a clamp constant survives.
+     - minor
+     - Not adopted: the clamps are what keeps simulation and netlist equal on
+       those reads. A surviving mutant of a clamp is listed with its reason.
+     - coverage and mutant scores of the sign-off
+   * - G8
+     - The RTL freeze section had no entry for release 2.0: reason, unchanged
+       ``ID`` and ports, how the layout is built.
+     - minor
+     - Release 2.0 paragraph added to RTL freeze.
+     - lockstep check, ``ID`` read in ``test=config``
+   * - G9
+     - The split and distance rules of the gate table did not say whether they
+       apply to the unit gates.
+     - minor
+     - They apply to the inferred gates; each unit gate drives a tree of its
+       own, and the flow never splits a unit gate.
+     - clock gate and floorplan checks

@@ -441,16 +441,44 @@ A reset of one domain clears only that domain:
 Clock gating
 ~~~~~~~~~~~~
 
-Every register bank that loads only on an enable is clock gated with the
-kit's gate with a test enable (``sg13g2_slgcp_1``), a latch-based gate that
-passes the clock while its enable, held through the low phase, is high. Two
-unit gates are instantiated behind the ``clock_gate`` wrapper: the detection
-clock of the correlator array, energy unit and peak detector, and the
-candidate clock of the channel estimator, equalizer and decoder. The window
-sequencer opens each while its units have work and stops it while they are
-idle. Synthesis gates every enable that at
-least 8 register bits share, also behind the unit gates, so a register behind
-a unit gate can pass two gates in series.
+The core clock is gated in two levels with the kit's gate with a test enable
+(``sg13g2_slgcp_1``). Its latch is open while the clock is low and holds
+while it is high, so a register behind a gate takes the edge at the end of
+cycle t only if the gate's enable is high in cycle t. A unit gate, instantiated behind
+the ``clock_gate`` wrapper, stands at the root of each unit's part of the
+tree, and synthesis gates every enable that at least 8 register bits share
+below it, so a register can pass two gates in series. Only the unit gates,
+the SRAM clocks and a few registers hang from ``clk`` itself.
+
+====================  ==============================  =============================================
+unit gate             clocks                          open while
+====================  ==============================  =============================================
+``u_gate_capture``    sample capture                  ``s_axis_tvalid`` is high, a write is in
+                                                      flight, a window closes, ``s_axis_tready``
+                                                      is still low after reset, or pairing is
+                                                      cleared after the core is disabled
+``u_gate_memory_N``   staging and read registers of   the channel is written or read, and for the
+                      memory channel N                two cycles until the read data is registered
+``u_gate_sequencer``  window sequencer                a window is in process, a window closes, a
+                                                      configuration arrives, a read is in flight,
+                                                      and until its last pulses, its hold counts and
+                                                      its overrun drop flag end
+``u_gate_detect``     correlator array, energy unit,  from the window's acceptance until three
+                      peak detector                   cycles after ranking ends
+``u_gate_candidate``  channel estimator, equalizer,   from ranking's end until three cycles after
+                      decoder                         the last candidate
+``u_gate_results``    result stream                   a word is pushed, queued or offered
+====================  ==============================  =============================================
+
+Each unit's request is computed from registers of the core clock, and the
+capture's also from ``s_axis_tvalid``, whose port budget leaves it time to
+reach the gate. A request is high in every cycle in which a register behind
+the gate would change, so the gates change no port in any cycle. The
+detection and candidate gates open at least a cycle ahead of their units'
+first work. A read requested in cycle t is staged at the end of t, taken by
+the SRAM at the end of t+1 and loaded into the read register at the end of
+t+2, and the read register holds its word in every other cycle, across
+writes to its SRAM too.
 
 =============================================  =======================
 rule                                           value
@@ -462,11 +490,13 @@ gate to the centre of its registers            at most 100 um
 test enable of every gate                      ``scan_en``
 =============================================  =======================
 
-Registers that load on every cycle (the synchronizers, the reset
-synchronizers, the SRAM read registers) and the SRAM clocks are never gated.
-In scan shift ``scan_en`` opens every gate, so each chain shifts on every
-clock; in functional mode and in capture the functional enables decide. An
-enable is computed from registers of the gate's own clock only.
+The register file's part on ``clk`` (the synchronizers, the configuration's
+receive side, the status sender and the ``core_running`` level), the reset
+synchronizers and the SRAM clocks are never behind a unit gate. The split
+and distance rules of the table apply to the inferred gates, and each unit
+gate drives a tree of its own. In scan
+shift ``scan_en`` opens every gate, so each chain shifts on every clock; in
+functional mode and in capture the functional enables decide.
 
 Crossings
 ~~~~~~~~~
@@ -552,6 +582,14 @@ more bits in the configuration transfer, ``ID``), window_sequencer (the
 received and active lock), peak_detector (the lock of the sector in process,
 which keeps its peaks out of the sorted list) and the top level, which joins
 them.
+
+Release 2.0 takes the sector lock into the RTL and adds the unit clock gates
+and the gated SRAM read registers (see Clock gating), to cut the power of the
+clock network. Its function, its register map and ``ID`` (0x41424402) are
+release 1.1's, and every port in every cycle equals release 1.1's. Its
+layout is built anew, with spare cells, in release 1.0's outline. The RTL is
+frozen again for release 2.0 with the outline and the netlist figure below
+unchanged. Release 2.0's netlist lies within 1% of the netlist figure.
 
 Clock gating (see Clock gating) took out the hold multiplexers of the enabled
 registers without a change of the RTL, and its netlist was frozen as the
