@@ -113,6 +113,22 @@ layout_checks: $(LAYOUT_CHECK_DEF)
 	CHECK_DEF=$(LAYOUT_CHECK_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_DEF=$(LAYOUT_CHECK_DEF) openroad -no_splash -exit scripts/check_layout.tcl
 	CHECK_DEF=$(LAYOUT_CHECK_DEF) openroad -no_splash -exit scripts/check_clock_gates.tcl
+	$(MAKE) unit_gate_timing
+
+# unit clock gates: clock arrival and enable slack in both modes at both corners, with each corner's wires
+UNIT_GATE_TIMING_DIR = $(BUILD_DIR)/unit_gate_timing
+
+unit_gate_timing: $(BUILD_DIR)/finish.def scripts/unit_gate_timing.tcl
+	mkdir -p $(UNIT_GATE_TIMING_DIR)
+	for mode in func shift; do for corner in slow fast; do \
+	    libs="$(SLOW_LIBS)"; if [ $$corner = fast ]; then libs="$(FAST_LIBS)"; fi; \
+	    GATE_TIMING_MODE=$$mode GATE_TIMING_CORNER=$$corner SDC=$(SDC) LAYOUT_DEF=$(BUILD_DIR)/finish.def \
+	    LAYOUT_SPEF=$(BUILD_DIR)/finish_$$corner.spef CORNER_LIBS="$$libs" \
+	    GATE_TIMING_FILE=$(UNIT_GATE_TIMING_DIR)/$${mode}_$$corner.txt \
+	    openroad -no_splash -exit scripts/unit_gate_timing.tcl > $(UNIT_GATE_TIMING_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { grep FAIL $(UNIT_GATE_TIMING_DIR)/$${mode}_$$corner.log; tail -3 $(UNIT_GATE_TIMING_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(UNIT_GATE_TIMING_DIR)/{func,shift}_{slow,fast}.txt | awk 'NR == 1 || $$1 != "mode"' | tee $(UNIT_GATE_TIMING_DIR)/summary.txt
 
 # the whole sign-off, from a clean checkout: every stage to GDS, the sign-off command, then the project's
 # own checks on the final layout
@@ -124,7 +140,7 @@ signoff: $(BUILD_DIR)/finish.odb signoff/$(DESIGN).power.toml
 	$(MAKE) lockstep
 	$(MAKE) equivalence NETLIST=$(BUILD_DIR)/finish.v
 
-.PHONY: ci signoff layout_checks
+.PHONY: ci signoff layout_checks unit_gate_timing
 
 # hand-off views
 # the routed design is read as it stands and never remade; each timing model gets a session of its own
