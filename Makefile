@@ -106,6 +106,8 @@ ci:
 signoff/$(DESIGN).power.toml: $(BUILD_DIR)/finish.def scripts/power_sources.tcl
 	LAYOUT_DEF=$(BUILD_DIR)/finish.def SOURCES_TOML=$@ openroad -no_splash -exit scripts/power_sources.tcl
 
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
 # layout checks of the project's own
 LAYOUT_CHECK_DEF ?= $(BUILD_DIR)/finish.def
 
@@ -115,32 +117,57 @@ layout_checks: $(LAYOUT_CHECK_DEF)
 	CHECK_DEF=$(LAYOUT_CHECK_DEF) openroad -no_splash -exit scripts/check_clock_gates.tcl
 	$(MAKE) unit_gate_timing
 
+# power by clock tree level and by unit, from the sign-off's per-instance table of the final netlist
+POWER_TABLE = $(SIGNOFF_OUT)/power/instances.tsv
+POWER_NETLIST = $(SIGNOFF_OUT)/layout/final.v
+
+power_breakdown: scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py --netlist $(POWER_NETLIST) --power $(POWER_TABLE) --clock clk --clock pclk \
+	    --units $(BUILD_DIR)/power_units.tsv | tee $(BUILD_DIR)/power_breakdown.rst
+
+# must fail: the table with one line cut short
+power_breakdown_broken: scripts/power_breakdown.py
+	head -100 $(POWER_TABLE) | sed '$$s/\t[^\t]*$$//' > $(BUILD_DIR)/power_cut.tsv
+	! python3 scripts/power_breakdown.py --netlist $(POWER_NETLIST) --power $(BUILD_DIR)/power_cut.tsv
+
 # unit clock gates: clock arrival and enable slack in both modes at both corners, with each corner's wires
 UNIT_GATE_TIMING_DIR = $(BUILD_DIR)/unit_gate_timing
 
+UNIT_GATE_TIMING_SDC ?= $(SDC)
+UNIT_GATE_TIMING_MODES ?= func shift
+
 unit_gate_timing: $(BUILD_DIR)/finish.def scripts/unit_gate_timing.tcl
 	mkdir -p $(UNIT_GATE_TIMING_DIR)
-	for mode in func shift; do for corner in slow fast; do \
+	for mode in $(UNIT_GATE_TIMING_MODES); do for corner in slow fast; do \
 	    libs="$(SLOW_LIBS)"; if [ $$corner = fast ]; then libs="$(FAST_LIBS)"; fi; \
-	    GATE_TIMING_MODE=$$mode GATE_TIMING_CORNER=$$corner SDC=$(SDC) LAYOUT_DEF=$(BUILD_DIR)/finish.def \
+	    GATE_TIMING_MODE=$$mode GATE_TIMING_CORNER=$$corner SDC=$(UNIT_GATE_TIMING_SDC) LAYOUT_DEF=$(BUILD_DIR)/finish.def \
 	    LAYOUT_SPEF=$(BUILD_DIR)/finish_$$corner.spef CORNER_LIBS="$$libs" \
 	    GATE_TIMING_FILE=$(UNIT_GATE_TIMING_DIR)/$${mode}_$$corner.txt \
 	    openroad -no_splash -exit scripts/unit_gate_timing.tcl > $(UNIT_GATE_TIMING_DIR)/$${mode}_$$corner.log 2>&1 \
 	    || { grep FAIL $(UNIT_GATE_TIMING_DIR)/$${mode}_$$corner.log; tail -3 $(UNIT_GATE_TIMING_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	cat $(UNIT_GATE_TIMING_DIR)/{func,shift}_{slow,fast}.txt | awk 'NR == 1 || $$1 != "mode"' | tee $(UNIT_GATE_TIMING_DIR)/summary.txt
+	cat $(foreach mode,$(UNIT_GATE_TIMING_MODES),$(UNIT_GATE_TIMING_DIR)/$(mode)_{slow,fast}.txt) \
+	    | awk 'NR == 1 || $$1 != "mode"' | tee $(UNIT_GATE_TIMING_DIR)/summary.txt
+
+# must fail: tvalid arriving 8.5 ns after the clock leaves the capture gate's enable no time
+unit_gate_timing_broken: $(BUILD_DIR)/finish.def scripts/unit_gate_timing.tcl
+	mkdir -p $(BUILD_DIR)/unit_gate_timing_broken
+	{ cat $(SDC); echo 'set_input_delay -clock clk -max 8.5 [get_ports s_axis_tvalid]'; } \
+	    > $(BUILD_DIR)/unit_gate_timing_broken/late_tvalid.sdc
+	! $(MAKE) unit_gate_timing UNIT_GATE_TIMING_MODES=func UNIT_GATE_TIMING_DIR=$(BUILD_DIR)/unit_gate_timing_broken \
+	    UNIT_GATE_TIMING_SDC=$(BUILD_DIR)/unit_gate_timing_broken/late_tvalid.sdc
 
 # the whole sign-off, from a clean checkout: every stage to GDS, the sign-off command, then the project's
 # own checks on the final layout
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 signoff: $(BUILD_DIR)/finish.odb signoff/$(DESIGN).power.toml
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+	$(MAKE) power_breakdown
 	$(MAKE) layout_checks
 	$(MAKE) checks SCAN_NETLIST=$(BUILD_DIR)/finish.v
 	$(MAKE) lockstep
 	$(MAKE) equivalence NETLIST=$(BUILD_DIR)/finish.v
 
-.PHONY: ci signoff layout_checks unit_gate_timing
+.PHONY: ci signoff layout_checks unit_gate_timing unit_gate_timing_broken power_breakdown power_breakdown_broken
 
 # hand-off views
 # the routed design is read as it stands and never remade; each timing model gets a session of its own
