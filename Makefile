@@ -241,11 +241,14 @@ $(HANDOFF_DIR)/timing_%.txt: $(HANDOFF_LAYOUT_VIEWS) scripts/integration_timing.
 	done
 	cat $(HANDOFF_DIR)/work/timing_$*_clocks.txt $(HANDOFF_DIR)/work/timing_$*_inputs.txt | tee $@
 
+# release 2.0 keeps the size and pins of release 1.1's abstract
+HANDOFF_PIN_SAME_AS ?= tests/cases/abstract_pins_release_1_1.tsv
 HANDOFF_PIN_CHECK = python3 scripts/check_abstract_pins.py --lef $(HANDOFF_DIR)/$(DESIGN).lef \
     --gds $(HANDOFF_DIR)/$(DESIGN).gds --netlist $(HANDOFF_DIR)/$(DESIGN).v --top $(DESIGN) --map $(PLATFORM_DIR)/sg13g2.map \
     $(if $(HANDOFF_PIN_SAME_AS),--same-as $(HANDOFF_PIN_SAME_AS))
 
-$(HANDOFF_DIR)/pin_check.txt: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(DESIGN).gds scripts/check_abstract_pins.py
+$(HANDOFF_DIR)/pin_check.txt: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(DESIGN).gds scripts/check_abstract_pins.py \
+    $(HANDOFF_PIN_SAME_AS)
 	$(HANDOFF_PIN_CHECK) | tee $@
 
 # must fail: the pin check on a copy of the LEF with apb_pready moved, on the views as they stand
