@@ -220,6 +220,90 @@ at its centre, and the buffers are grouped the same way, level by level. The
 tree has 1,133 buffers in four levels. Its cells and nets are dont-touch,
 because the repairs otherwise chain its leaves (33 levels were seen).
 
+Spare cells
+-----------
+
+The layout carries spare cells, so that a later functional change can be
+made in the metal layers alone. Release 1.0 had none, and the ECO of release
+1.1 changed the base layers wherever its cells went. The spares stand in
+groups among the registers of the units that such changes are likeliest to
+touch, with the most groups at the APB registers and the sequencer, where
+that ECO went:
+
+================  ======  ================  ======
+unit              groups  unit              groups
+================  ======  ================  ======
+``u_registers``   6       ``u_decoder``     3
+``u_sequencer``   6       ``u_results``     3
+``u_detector``    4       ``u_energy``      2
+``u_estimator``   3       ``u_equalizer``   2
+``u_capture``     3       ``u_correlator``  1
+================  ======  ================  ======
+
+Each group holds ten spare cells in two rows:
+
+======================  =====  ==================================  =====
+cell                    count  inputs                              row
+======================  =====  ==================================  =====
+``sg13g2_sdfrbpq_1``    2      ``RESET_B`` high, all others low    lower
+``sg13g2_inv_4``        1      high                                lower
+``sg13g2_a22oi_1``      2      low                                 upper
+``sg13g2_nand2_1``      2      low                                 upper
+``sg13g2_nor2_1``       1      low                                 upper
+``sg13g2_inv_1``        1      low                                 upper
+``sg13g2_buf_2``        1      low                                 upper
+======================  =====  ==================================  =====
+
+Four tie cells of the group hold the inputs, since none may drive more than
+eight, the fanout limit of the Liberty files: an ``sg13g2_tielo`` for the
+flops, one for the two ``a22oi_1`` and one for the other gates, and an
+``sg13g2_tiehi`` for the flops' resets and the ``inv_4``. Every output is
+left open. The 33 groups hold 330 spare cells and 132 tie cells. A cell is
+named after its group and kind, such as ``spare_g12_flop_0`` or
+``spare_g12_tie_lo_0``, and a tie net after its tie cell
+(``spare_g12_tie_lo_0_net``).
+
+The ``inv_4`` is a spare leaf driver for the two flops. The tree builder
+fills its leaves up to the fanout limit, so the leaf beside a group is often
+full: in the first routed layout with spares, 424 of 1,763 leaves drove eight
+sinks and 216 more had room for a single register. An ``inv_4`` drove 769
+of the leaves, more than any other cell, and three of the five leaf drivers
+that the ECO of release 1.1 added were ``inv_4``.
+
+The groups are placed at the place stage, after the scan chains are stitched
+and before legalization. Each unit's registers, as global placement left
+them, are cut into as many parts as the unit has groups, each time across
+the longer side of their spread, and a group goes to the free place nearest
+the centre of its part. Free means on whole rows, overlapping no fixed cell,
+and 10 um clear of the channel fences, the slice blocks, the blockages and
+the memories. In that layout every group but one stood within 60 um of the
+centre of its part. The correlator's registers lie mostly inside its slice
+block, so its group stood about 190 um away, outside the block.
+
+The spares are fixed (FIRM, ``FIXED`` in the DEF) from the start, and the
+gates, the tie cells and the tie nets are dont-touch, which keeps them from
+the repairs. The flops are not, because the tree builder stops with an
+error on a dont-touch flop. Their clock pins are tied low instead, so they
+are no sinks of the tree and add no load to it. Every stage from the place
+stage on counts the spare cells when it writes its database and stops if
+one was removed, moved or resized, or is no longer fixed.
+
+A flop named ``spare_*`` whose clock pin is on a tie cell is on no scan
+chain. The floorplan check and the scan shift check count these flops apart;
+any other flop off the chains fails them, a spare flop on a clock included.
+
+When an ECO takes a spare, the dont-touch of the spare and of its tie net is
+cleared first.
+The inputs of a gate move from the tie net to the nets of the change and its
+output is joined to its loads. For a flop, ``CLK`` moves from the tie net to
+the leaf net of the nearest register that shares its clock. Where that leaf
+is full and driven by an inverter, the group's ``inv_4`` is joined to the
+leaf's branch net and takes the flop, as a copy of the leaf driver would.
+The flop then enters the scan chain next to its place, just ahead of that
+register: it takes the register's ``SCD`` and ``SCE`` nets and drives its
+``SCD``. ``D`` and ``RESET_B`` are joined to the change, and a tie cell whose
+last input has gone is removed.
+
 Floorplan check
 ---------------
 
@@ -235,7 +319,8 @@ with the LEF files and the settings in OpenROAD and fails on any of these:
   a read register whose outline lies more than 10 um from its pin,
 * a pin off its edge or on a layer above Metal5,
 * other than eight complete chains, a chain that mixes clocks or ends on a
-  synchronizer's first stage, or a scan flop on no chain,
+  synchronizer's first stage, or a scan flop on no chain other than a spare
+  flop with its clock pin tied,
 * signal layers beyond Metal1 to Metal5, or grid shapes off Metal1, Metal5 and
   TopMetal1,
 * a slice register outside its region, or a slice pattern that matches nothing.
@@ -245,7 +330,11 @@ long as none of its shapes enters it. Chains are traced through the port
 buffers and through the buffers, delay cells and inverter pairs of the
 repairs. A DEF in which one memory is rotated or moved off the west edge fails
 it, and so do one with a read register moved 200 um from its pin and one with
-a wire drawn into the notch.
+a wire drawn into the notch. ``make floorplan_check_broken`` runs it on a
+copy of the layout with a scan flop cut out of its chain
+(``FLOORPLAN_FAULT=unchained``) or with a spare flop's clock pin moved onto a
+clock net (``clocked_spare``), and passes only when the check fails on that
+one finding.
 
 The utilization counts every placed cell, so it includes the buffers and
 resizing of placement and repair, which added 1.3 points to the floorplan's

@@ -7,6 +7,7 @@ set_propagated_clock [all_clocks]
 # final views
 # The netlist leaves out the fill, which has no function and no ports.
 check_placement
+check_spare_cells finish
 write_db $build_dir/finish.odb
 write_def $build_dir/finish.def
 write_verilog -remove_cells $fill_cells $build_dir/finish.v

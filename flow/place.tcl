@@ -18,6 +18,10 @@ source $flow_dir/clock_gates.tcl
 source $flow_dir/scan_enable.tcl
 source $flow_dir/scan_chains.tcl
 
+# spare cells
+# They come after the stitching, which would otherwise take the spare flops into the chains.
+source $flow_dir/spare_cells.tcl
+
 # port buffers
 # The buffers start at their ports and legalization moves them into the nearest rows, so they keep the
 # sides of their pins.

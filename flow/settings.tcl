@@ -161,6 +161,44 @@ set slice_clearance_um 30.0
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set place_density 0.45
 
+# spare cells
+# Groups by unit, the most where the ECO of release 1.1 went. A group stands in two rows, and each cell is
+# listed with the tie cell of its inputs, apart from a flop's RESET_B, which goes to tie_hi. No tie cell
+# drives more than the fanout limit of 8.
+set spare_units {
+    u_registers 6
+    u_sequencer 6
+    u_detector 4
+    u_estimator 3
+    u_capture 3
+    u_decoder 3
+    u_results 3
+    u_energy 2
+    u_equalizer 2
+    u_correlator 1
+}
+set spare_group {
+    {
+        tie_lo_0 sg13g2_tielo {}
+        flop_0 sg13g2_sdfrbpq_1 tie_lo_0
+        flop_1 sg13g2_sdfrbpq_1 tie_lo_0
+        tie_hi sg13g2_tiehi {}
+        leaf_0 sg13g2_inv_4 tie_hi
+    }
+    {
+        tie_lo_1 sg13g2_tielo {}
+        a22oi_0 sg13g2_a22oi_1 tie_lo_1
+        a22oi_1 sg13g2_a22oi_1 tie_lo_1
+        tie_lo_2 sg13g2_tielo {}
+        nand2_0 sg13g2_nand2_1 tie_lo_2
+        nand2_1 sg13g2_nand2_1 tie_lo_2
+        nor2_0 sg13g2_nor2_1 tie_lo_2
+        inv_0 sg13g2_inv_1 tie_lo_2
+        buf_0 sg13g2_buf_2 tie_lo_2
+    }
+}
+set spare_clearance_um 10.0
+
 # clock tree
 # Liberty's fanout limit of 8 binds the tree too. The memories need over 1 ns of input hold at the slow
 # corner, so their clock pins run ahead of the registers beside them and hold repair keeps a margin.

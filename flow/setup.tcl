@@ -83,7 +83,52 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
+# spare cells
+# Once placed, the spare cells are fixed, and no later stage may remove, move or resize one.
+proc spare_cells {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            set master [[$inst getMaster] getName]
+            dict set cells [$inst getName] [list $master [$inst getLocation] [$inst getOrient]]
+        }
+    }
+    return $cells
+}
+set spares_at_start [spare_cells]
+
+proc check_spare_cells {stage} {
+    set cells [spare_cells]
+    if {[dict size $cells] == 0 && [dict size $::spares_at_start] == 0} {
+        return
+    }
+    set problems {}
+    dict for {name entry} $::spares_at_start {
+        if {![dict exists $cells $name]} {
+            lappend problems "$name removed"
+        } elseif {[lindex [dict get $cells $name] 0] ne [lindex $entry 0]} {
+            lappend problems "$name resized to [lindex [dict get $cells $name] 0]"
+        } elseif {[dict get $cells $name] ne $entry} {
+            lappend problems "$name moved"
+        }
+    }
+    set masters {}
+    foreach name [dict keys $cells] {
+        dict incr masters [lindex [dict get $cells $name] 0]
+        if {![[$::block findInst $name] isFixed]} {
+            lappend problems "$name not fixed"
+        }
+    }
+    set kinds [join [lmap {master count} $masters {list $count $master}] {, }]
+    puts "spare cells after $stage: [dict size $cells] ($kinds), [dict size $::spares_at_start] at the start\
+        of the stage, [llength $problems] removed, moved, resized or not fixed"
+    if {[llength $problems] > 0} {
+        error "spare cells: [join [lrange $problems 0 9] {, }]"
+    }
+}
+
 proc write_stage {name} {
+    check_spare_cells $name
     write_db $::build_dir/$name.odb
     write_def $::build_dir/$name.def
     write_verilog $::build_dir/$name.v

@@ -48,6 +48,129 @@ proc um {value} {
     expr {$value / double($::dbu)}
 }
 
+# broken copy
+# With FLOORPLAN_FAULT set, the layout is broken in one way, written to FLOORPLAN_BROKEN_DEF, and this check
+# runs again on that copy in a session of its own. unchained: a scan flop is cut out of its chain and the next
+# flop takes its scan input; clocked_spare: the clock pin of a spare flop leaves its tie cell for the clock
+# net of the nearest scan flop. The run passes only when the second one fails with the one finding that the
+# fault must give.
+set expected_findings {
+    unchained {^FAIL 1 scan flops are on no chain, such as }
+    clocked_spare {^FAIL 1 spare flops are on no chain with a clock pin that no tie cell holds, such as spare_}
+}
+if {[info exists ::env(FLOORPLAN_FAULT)]} {
+    set fault $::env(FLOORPLAN_FAULT)
+    if {![dict exists $expected_findings $fault]} {
+        error "FLOORPLAN_FAULT is '$fault', not one of [dict keys $expected_findings]"
+    }
+    set scan_insts {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] ne "NULL" && [flop $inst]} {
+            lappend scan_insts $inst
+        }
+    }
+    set scan_insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $scan_insts]
+    switch $fault {
+        unchained {
+            set victim ""
+            foreach inst $scan_insts {
+                set link [[$inst findITerm SCD] getNet]
+                set output [[$inst findITerm Q] getNet]
+                if {[string match spare_* [plain [$inst getName]]] || $link eq "NULL" || $output eq "NULL"} {
+                    continue
+                }
+                set next {}
+                foreach iterm [$output getITerms] {
+                    if {[[$iterm getMTerm] getName] eq "SCD"} {
+                        lappend next [$iterm getInst]
+                    }
+                }
+                if {[llength $next] == 1} {
+                    set victim $inst
+                    break
+                }
+            }
+            if {$victim eq ""} {
+                error "no scan flop found that drives the next one of its chain directly"
+            }
+            set pin [[lindex $next 0] findITerm SCD]
+            $pin disconnect
+            $pin connect $link
+            [$victim findITerm SCD] disconnect
+            puts "fault: [plain [$victim getName]] cut out of its chain, [plain [[lindex $next 0] getName]] takes\
+                its scan input from net [plain [$link getName]]"
+        }
+        clocked_spare {
+            set spare ""
+            foreach inst $scan_insts {
+                if {[string match spare_* [plain [$inst getName]]]} {
+                    set spare $inst
+                    break
+                }
+            }
+            if {$spare eq ""} {
+                error "no spare flop to put on a clock"
+            }
+            lassign [$spare getLocation] spare_x spare_y
+            set nearest ""
+            foreach inst $scan_insts {
+                set net [[$inst findITerm CLK] getNet]
+                if {[string match spare_* [plain [$inst getName]]] || $net eq "NULL"} {
+                    continue
+                }
+                lassign [$inst getLocation] x y
+                set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+                if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                    set nearest [list $distance $net]
+                }
+            }
+            set pin [$spare findITerm CLK]
+            set before [$pin getNet]
+            $pin disconnect
+            $pin connect [lindex $nearest 1]
+            puts "fault: CLK of [plain [$spare getName]] moved from net [plain [$before getName]] to net\
+                [plain [[lindex $nearest 1] getName]]"
+        }
+    }
+    set broken_def $::env(FLOORPLAN_BROKEN_DEF)
+    write_def $broken_def
+
+    # The database keeps the die as its bounding box, so the copy takes its outline from the original text.
+    set stream [open $def_file]
+    regexp {DIEAREA[^;]*;} [read $stream 200000] die_area
+    close $stream
+    set stream [open $broken_def]
+    set text [read $stream]
+    close $stream
+    regsub {DIEAREA[^;]*;} $text [string map {& \\& \\ \\\\} $die_area] text
+    set stream [open $broken_def w]
+    puts -nonewline $stream $text
+    close $stream
+
+    # second session on the copy
+    set ::env(CHECK_DEF) $broken_def
+    unset ::env(FLOORPLAN_FAULT)
+    set status [catch {exec [info nameofexecutable] -no_splash -exit [info script] 2>@1} output]
+    set exit_code 0
+    if {$status != 0} {
+        set exit_code [expr {[lindex $::errorCode 0] eq "CHILDSTATUS" ? [lindex $::errorCode 2] : "none"}]
+    }
+    set findings [regexp -all -inline -line {^FAIL .*$} $output]
+    foreach line [split $output \n] {
+        if {[regexp {^(ok|FAIL|floorplan check)} $line]} {
+            puts "  $line"
+        }
+    }
+    if {$exit_code == 1 && [llength $findings] == 1 &&
+        [regexp [dict get $expected_findings $fault] [lindex $findings 0]]} {
+        puts "floorplan check on the broken copy ($fault) failed as it must: $broken_def"
+        exit 0
+    }
+    puts "floorplan check on the broken copy ($fault) did not fail as it must (exit $exit_code,\
+        [llength $findings] findings): $broken_def"
+    exit 1
+}
+
 # outline
 # The die comes from the DEF text, since a polygon die is kept as its bounding box in the database.
 set stream [open $def_file]
@@ -394,10 +517,29 @@ proc chain_loads {net} {
     list $loads $ports $inverted
 }
 
+# A spare flop stays off the chains until an ECO takes it. Only a flop named spare_* whose clock pin is on a
+# tie cell counts as one, so a spare on the clock tree is judged as any other flop.
+proc clock_tied {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL" && [flop $inst]} {
         dict set scan_flops [$inst getName] 0
+        if {[string match spare_* [plain [$inst getName]]] && [clock_tied $inst]} {
+            dict set spare_flops [$inst getName] 1
+        }
     }
 }
 set chain_count 0
@@ -462,18 +604,33 @@ foreach {root indices} $scan_chains {
         }
     }
 }
-set missing 0
+set missing {}
+set clocked_spares {}
+set idle_spares 0
 dict for {name seen} $scan_flops {
-    if {!$seen} {
-        incr missing
+    if {$seen} {
+        continue
+    }
+    if {[dict exists $spare_flops $name]} {
+        incr idle_spares
+    } elseif {[string match spare_* [plain $name]]} {
+        lappend clocked_spares [plain $name]
+    } else {
+        lappend missing [plain $name]
     }
 }
-if {$missing > 0} {
-    fail "$missing scan flops are on no chain"
+if {[llength $missing] > 0} {
+    fail "[llength $missing] scan flops are on no chain, such as [join [lrange [lsort $missing] 0 2] {, }]"
+}
+if {[llength $clocked_spares] > 0} {
+    fail "[llength $clocked_spares] spare flops are on no chain with a clock pin that no tie cell holds,\
+        such as [join [lrange [lsort $clocked_spares] 0 2] {, }]"
 }
 set wanted_chains [llength [concat {*}[dict values $scan_chains]]]
-if {$chain_count == $wanted_chains && $missing == 0} {
-    pass "$chain_count chains hold all [dict size $scan_flops] scan flops, each on one clock"
+set missing_count [expr {[llength $missing] + [llength $clocked_spares]}]
+if {$chain_count == $wanted_chains && $missing_count == 0} {
+    pass "$chain_count chains hold all [expr {[dict size $scan_flops] - $idle_spares}] scan flops, each on one\
+        clock; $idle_spares spare flops with their clock pins tied are on none"
 } elseif {$chain_count != $wanted_chains} {
     fail "$chain_count chains complete, wanted $wanted_chains"
 }

@@ -19,6 +19,8 @@ TESTBENCH = "tests/scan_shift_tb.sv"
 SCAN_CELL = re.compile(r"sg13g2_sdf\w+")
 FOLLOWED_CELL = re.compile(r"sg13g2_(buf|inv|dly)\w*")
 CLOCK_GATE_CELL = "sg13g2_slgcp_1"
+TIE_CELL = re.compile(r"sg13g2_tie(lo|hi)")
+TIE_PINS = {"L_LO", "L_HI"}
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((\s*\..*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]*)\s*\)")
@@ -89,6 +91,57 @@ def trace_chains(text):
             problem = f"{inversions} inverters, so the chain inverts"
         chains[chain] = {"flops": flops, "problem": problem}
     return instances, chains
+
+
+def spare_flops(instances):
+    """Spare flops waiting for an ECO: named spare_*, with the clock pin on a tie cell."""
+    ties = {net for cell, pins, span in instances.values() if TIE_CELL.fullmatch(cell)
+            for pin, net in pins.items() if pin in TIE_PINS and net}
+    return {name for name, (cell, pins, span) in instances.items()
+            if SCAN_CELL.fullmatch(cell) and name.lstrip("\\").startswith("spare_") and pins.get("CLK") in ties}
+
+
+def replace_pin(text, instances, name, pin, net):
+    start, end = instances[name][2]
+    # an escaped name ends at white space
+    connection = f".{pin}({net} )" if net.startswith("\\") else f".{pin}({net})"
+    body, count = re.subn(rf"\.{pin}\(\s*(\\\S+|[^\s()]*)\s*\)", lambda match: connection, text[start:end])
+    if count != 1:
+        fail(f"no {pin} pin found on {name}")
+    return text[:start] + body + text[end:]
+
+
+def cut_out(text, chain):
+    """Takes the middle flop of a chain out of it: the next flop gets its scan input, and its own is left open."""
+    instances, chains = trace_chains(text)
+    flops = chains[chain]["flops"]
+    if len(flops) < 3:
+        fail(f"chain {chain} is too short to cut a flop out")
+    name, following = flops[len(flops) // 2], flops[len(flops) // 2 + 1]
+    link = instances[name][1].get("SCD", "")
+    if not link:
+        fail(f"no scan data net on {name}")
+    if instances[following][2][0] > instances[name][2][0]:
+        text = replace_pin(text, instances, following, "SCD", link)
+        text = replace_pin(text, instances, name, "SCD", "")
+    else:
+        text = replace_pin(text, instances, name, "SCD", "")
+        text = replace_pin(text, instances, following, "SCD", link)
+    print(f"fault: {name}, flop {len(flops) // 2 + 1} of chain {chain}, cut out of the chain; {following} takes "
+          f"its scan input from {link}")
+    return text
+
+
+def clock_spare(text):
+    """Moves the clock pin of the first spare flop from its tie cell to the clock of the first flop of chain 0."""
+    instances, chains = trace_chains(text)
+    spares = sorted(spare_flops(instances))
+    if not spares or not chains[0]["flops"]:
+        fail("no spare flop, or no flop on chain 0, for the fault")
+    clock = instances[chains[0]["flops"][0]][1].get("CLK", "")
+    text = replace_pin(text, instances, spares[0], "CLK", clock)
+    print(f"fault: clock pin of {spares[0]} moved from its tie cell to {clock}")
+    return text
 
 
 def swap_inputs(text, first, second):
@@ -167,7 +220,8 @@ def main():
     parser = argparse.ArgumentParser(description="scan shift check of a layout netlist")
     parser.add_argument("--netlist", help="layout netlist (default: finish.v, else place.v)")
     parser.add_argument("--build", default="build/checks/scan_shift", help="build folder of the check")
-    parser.add_argument("--fault", choices=["swap", "open", "gate"], help="check a broken copy of the netlist")
+    parser.add_argument("--fault", choices=["swap", "open", "gate", "unchained", "clocked_spare"],
+                        help="check a broken copy of the netlist")
     parser.add_argument("--timeout", type=int, default=900, help="seconds the simulation may take")
     args = parser.parse_args()
 
@@ -206,6 +260,10 @@ def main():
         text = open_link(text, 3)
     elif args.fault == "gate":
         text = tie_test_enable(text, 3)
+    elif args.fault == "unchained":
+        text = cut_out(text, 3)
+    elif args.fault == "clocked_spare":
+        text = clock_spare(text)
     copy = os.path.join(args.build, "netlist.v")
     with open(copy, "w") as handle:
         handle.write(text)
@@ -214,15 +272,28 @@ def main():
     instances, chains = trace_chains(text)
     scan_flops = sum(1 for cell, pins, span in instances.values() if SCAN_CELL.fullmatch(cell))
     on_chains = sum(len(chain["flops"]) for chain in chains.values())
-    distinct = len({flop for chain in chains.values() for flop in chain["flops"]})
-    print(f"netlist: {len(instances)} cells, {scan_flops} scan flops, {on_chains} on traced chains")
+    chained = {flop for chain in chains.values() for flop in chain["flops"]}
+    idle = spare_flops(instances) - chained
+    print(f"netlist: {len(instances)} cells, {scan_flops} scan flops, {on_chains} on traced chains, "
+          f"{len(idle)} spare flops with their clock pins tied off them")
 
-    # every scan flop must sit on exactly one chain
+    # Every scan flop must sit on exactly one chain. Spare flops wait off the chains with their clock pins
+    # tied, and a spare on a clock is judged as any other flop.
     structure = None
-    if distinct != on_chains:
-        structure = f"{on_chains - distinct} scan flops are on two chains"
-    elif all(chain["problem"] is None for chain in chains.values()) and on_chains != scan_flops:
-        structure = f"{scan_flops - on_chains} scan flops are on no chain"
+    if len(chained) != on_chains:
+        structure = f"{on_chains - len(chained)} scan flops are on two chains"
+    elif all(chain["problem"] is None for chain in chains.values()) and on_chains != scan_flops - len(idle):
+        off = sorted(name for name, (cell, pins, span) in instances.items()
+                     if SCAN_CELL.fullmatch(cell) and name not in chained and name not in idle)
+        spares = [name for name in off if name.lstrip("\\").startswith("spare_")]
+        others = [name for name in off if name not in spares]
+        problems = []
+        if others:
+            problems.append(f"{len(others)} scan flops are on no chain, such as {', '.join(others[:3])}")
+        if spares:
+            problems.append(f"{len(spares)} spare flops are on no chain with a clock pin that no tie cell holds, "
+                            f"such as {', '.join(spares[:3])}")
+        structure = "; ".join(problems)
     for chain, result in chains.items():
         if result["problem"]:
             print(f"chain {chain}: trace stops after {len(result['flops'])} flops, {result['problem']}")

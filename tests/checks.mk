@@ -11,7 +11,7 @@ checks_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: checks reset_xcheck reset_xcheck_broken reset_xcheck_netlist reset_xcheck_netlist_broken
 .PHONY: scan_shift scan_shift_broken
-.PHONY: clock_gate_check clock_gate_check_broken gate_xcheck gate_xcheck_broken
+.PHONY: clock_gate_check clock_gate_check_broken gate_xcheck gate_xcheck_broken floorplan_check_broken
 
 checks: reset_xcheck reset_xcheck_netlist scan_shift gate_xcheck
 
@@ -41,8 +41,9 @@ scan_shift: tests/scan_shift_tb.sv
 	CHECK_SIMULATE='$(CHECK_GATE_SIMULATE)' \
 	    python3 scripts/run_scan_shift.py --netlist $(SCAN_NETLIST) --build $(CHECKS_DIR)/scan_shift
 
-# must fail: scan_in[0] and scan_in[1] swapped (swap), a scan data input of chain 3 left open (open), or the
-# test enable of a clock gate in front of flops of chain 3 tied low (gate)
+# must fail: scan_in[0] and scan_in[1] swapped (swap), a scan data input of chain 3 left open (open), the
+# test enable of a clock gate in front of flops of chain 3 tied low (gate), the middle flop of chain 3 cut out
+# of it (unchained), or the clock pin of a spare flop moved from its tie cell onto a clock net (clocked_spare)
 scan_shift_broken: tests/scan_shift_tb.sv
 	CHECK_SIMULATE='$(CHECK_GATE_SIMULATE)' \
 	    python3 scripts/run_scan_shift.py --netlist $(SCAN_NETLIST) --fault $(SCAN_FAULT) \
@@ -62,6 +63,18 @@ clock_gate_check_broken:
 	CHECK_DEF=$(CLOCK_GATE_DEF) CLOCK_GATE_FAULT=$(CLOCK_GATE_FAULT) \
 	CLOCK_GATE_BROKEN_DEF=$(CHECKS_DIR)/clock_gate_$(CLOCK_GATE_FAULT)/broken.def \
 	    openroad -no_splash -exit scripts/check_clock_gates.tcl
+
+# must fail on a broken copy: a scan flop cut out of its chain (unchained), or a spare flop's clock pin moved
+# from its tie cell onto a clock net (clocked_spare); the target passes only when the floorplan check fails on
+# that finding
+FLOORPLAN_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/finish.def) $(BUILD_DIR)/place.def)
+FLOORPLAN_FAULT ?= unchained
+
+floorplan_check_broken:
+	mkdir -p $(CHECKS_DIR)/floorplan_$(FLOORPLAN_FAULT)
+	CHECK_DEF=$(FLOORPLAN_DEF) FLOORPLAN_FAULT=$(FLOORPLAN_FAULT) \
+	FLOORPLAN_BROKEN_DEF=$(CHECKS_DIR)/floorplan_$(FLOORPLAN_FAULT)/broken.def \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # clock gates of the layout netlist in four states, under the design's own bench
 GATE_NETLIST ?= $(SCAN_NETLIST)
