@@ -160,7 +160,7 @@ unit_gate_timing_broken: $(BUILD_DIR)/finish.def scripts/unit_gate_timing.tcl
 # the whole sign-off, from a clean checkout: every stage to GDS, the sign-off command, then the project's
 # own checks on the final layout
 signoff: $(BUILD_DIR)/finish.odb signoff/$(DESIGN).power.toml
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) power_breakdown
 	$(MAKE) layout_checks
 	$(MAKE) checks SCAN_NETLIST=$(BUILD_DIR)/finish.v
