@@ -238,23 +238,38 @@ foreach pin $wall_pins {
 }
 
 # other pins
-set south_split [snap [expr {0.6 * $die_width}] 1.0]
-set_io_pin_constraint -pin_names [get_ports $result_pins] \
-    -region bottom:[expr {round($stack_x1 + $mouth_reach_um)}]-$south_split
-set_io_pin_constraint -pin_names [get_ports $apb_pins] \
-    -region bottom:$south_split-[expr {round($die_width - 20.0)}]
-foreach {channel chains} $scan_channels {
-    lassign [lindex $channels $channel] y0 y1
-    set names {}
-    foreach chain $chains {
-        lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+# The pins stand where release 1.0 froze them, so that a chip can take this block in place of an earlier
+# release. Their places come from the table of release 1.1's abstract, which the notch pins above match.
+set placed_pins {}
+set table [open $flow_dir/pin_places.tsv]
+foreach line [split [read $table] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
     }
-    if {$channel == [llength $channels] - 1} {
-        lappend names scan_en test_mode
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "size"} {
+        continue
     }
-    set_io_pin_constraint -pin_names [get_ports $names] -region left:[expr {round($y0 + 10)}]-[expr {round($y1 - 10)}]
+    lassign $fields name direction use layer x0 y0 x1 y1
+    if {$use ne "SIGNAL" || [$block findBTerm $name] eq "NULL"} {
+        continue
+    }
+    if {$name in $placed_pins} {
+        error "pin table: $name has more than one shape"
+    }
+    lappend placed_pins $name
+    if {[string match s_axis_* $name]} {
+        continue
+    }
+    place_pin -pin_name $name -layer $layer -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] \
+        -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+close $table
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed_pins} {
+        error "pin table: no place for [$bterm getName]"
+    }
+}
 
 # power grid
 # Metal5 straps sit midway between two rails, so the via stacks of the rails pass beside them. Over a rail

@@ -90,7 +90,7 @@ def write_table(path, size, pins, source):
             for shape in sorted(pins[name]["shapes"]):
                 layer, *box = shape
                 stream.write("\t".join([name, pins[name]["direction"] or "-", pins[name]["use"], layer]
-                                        + [f"{value:g}" for value in box]) + "\n")
+                                        + [repr(value) for value in box]) + "\n")
 
 
 def read_table(path):

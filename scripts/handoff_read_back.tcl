@@ -28,9 +28,40 @@ if {$status} {
     exit 1
 }
 
+# spare flops
+# The spare flops' clock pins are tied low until an ECO takes them, so check_setup lists them as unclocked.
+# That warning is counted apart only when every pin it lists is the clock pin of a spare_* flop on a tie
+# cell; any other unclocked pin still fails.
+set spares 0
+if {[regexp {Warning: There are (\d+) unclocked register/latch pins\.\n((?:  \S+\n)*)} $printed whole count listed]} {
+    set others {}
+    foreach name [split [string trim $listed] \n] {
+        set name [string trim $name]
+        set tied 0
+        if {[string match spare_*/CLK $name]} {
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+                if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+                    set tied 1
+                }
+            }
+        }
+        if {!$tied} {
+            lappend others $name
+        }
+    }
+    if {[llength $others] == 0} {
+        set spares $count
+        set printed [string map [list $whole ""] $printed]
+    }
+}
+
 set warnings [regexp -all -line -nocase {^\s*(warning|error)} $printed]
 if {$warnings} {
     puts "read-back FAILED: $sdc gave $warnings warnings"
     exit 1
 }
-puts "read-back passed: $sdc reads with no warning"
+if {$spares > 0} {
+    puts "read-back passed: $sdc reads with no warning but the $spares spare flops' clock pins, tied low"
+} else {
+    puts "read-back passed: $sdc reads with no warning"
+}
