@@ -93,14 +93,20 @@ equivalence: $(NETLIST) $(SYNTH_NETLIST)
 	$(prove_equivalence)
 
 # continuous integration
+# The locked bench builds for longer than all other checks together, so the two parts run side by side.
 ci:
+	$(MAKE) -j 2 ci_bench ci_layout
+
+ci_bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+
+ci_layout:
 	$(MAKE) lockstep
 	$(MAKE) place
 	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_clock_gates.tcl
 	$(MAKE) equivalence
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def --out build/signoff/$(DESIGN)_early
 
 # feed points of the drop analysis, from the routed layout
 signoff/$(DESIGN).power.toml: $(BUILD_DIR)/finish.def scripts/power_sources.tcl
@@ -167,7 +173,7 @@ signoff: $(BUILD_DIR)/finish.odb signoff/$(DESIGN).power.toml
 	$(MAKE) lockstep
 	$(MAKE) equivalence NETLIST=$(BUILD_DIR)/finish.v
 
-.PHONY: ci signoff layout_checks unit_gate_timing unit_gate_timing_broken power_breakdown power_breakdown_broken
+.PHONY: ci ci_bench ci_layout signoff layout_checks unit_gate_timing unit_gate_timing_broken power_breakdown power_breakdown_broken
 
 # hand-off views
 # the routed design is read as it stands and never remade; each timing model gets a session of its own
