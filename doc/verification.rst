@@ -174,7 +174,7 @@ No test can catch them, and the bench has no run for them.
        register only three cycles after a read that it issued, and that word
        comes from the same macro cycle in both, since a read is stalled
        whenever the capture writes to the memories of the sector.
-   * - 96
+   * - 95
      - control
      - ``data_out`` of the status request synchronizer in the APB domain loses
        its reset
@@ -183,19 +183,21 @@ No test can catch them, and the bench has no run for them.
        stage into ``data_out``. The registers that read it are held in reset
        until then. In scan test, where ``presetn`` acts directly, the minimum
        reset of four ``pclk`` cycles gives the same edge.
-   * - 100
+   * - 99
      - control
      - ``result_push`` of the window sequencer loses its reset
      - Equivalent. With the state reset to IDLE, ``result_push`` falls at
        the first ``clk`` edge of a core reset, and the core reset lasts at
-       least two edges. The result stream, its only reader, is held
-       in reset over that time.
-   * - 101
+       least two edges. The sequencer's unit gate is open for that edge,
+       since ``result_push`` is one of its requests. The result stream, its
+       only reader, is held in reset over that time.
+   * - 100
      - control
      - bit 1 of ``candidate_hold`` inverted in the window sequencer
      - Equivalent. The hold count then reaches 1 only in the cycle after the
        candidate phase ends, and the candidate clock stops two cycles earlier
-       there and in no other cycle. By then the decoder's done pulse has been
+       there and in no other cycle, while the sequencer's own gate stays open
+       for three more cycles after each reset and each candidate phase. By then the decoder's done pulse has been
        taken and the registers of the estimator, equalizer and decoder hold
        their idle values, which the two lost edges leave as they are.
 
@@ -206,9 +208,13 @@ the invariants behind them in the same runs, none of which failed. None of
 them is a formal proof; a proof of mutant 17 in isolation had not finished
 after 800 s.
 
-Run ``mutant_tests/signoff``, with only the bench, coverage and mutants checks,
-gave the counts below. Both draws meet their bars, and its survivors are the
-seven in the table above.
+Release 1.0's run ``mutant_tests/signoff`` and release 2.0's run checks-1 (the
+sign-off's bench, coverage and mutant checks on release 2.0's RTL) gave the
+counts below. Both draws meet their bars, and the survivors are the seven in
+the table above. The draw comes from each expression's text, so the numbers
+of the control draw moved by one between the releases (91, 96, 100 and 101
+in release 1.0's draw). Each survivor is also a row of ``tb/pending`` under a
+project key, since the locked bench cannot catch it.
 
 =======  ======  ======  ========  =====================================
 draw     judged  caught  survived  replaced after a proof of equivalence
@@ -328,7 +334,7 @@ and each keeps its own seed.
        reads 0 and no sector is locked until the next commit.
      - K7
    * - lockstep
-     - ``make eco_lockstep``: each of the twelve runs of release 1.0 drives
+     - Each of the twelve runs of release 1.0 drives
        release 1.0 as the testbench's DUT with the patched RTL beside it, and
        every output is compared halfway through every cycle of both clocks.
        ``apb_prdata`` after a setup phase at ``ID`` is the one allowed
@@ -337,7 +343,7 @@ and each keeps its own seed.
        their way to the patched copy; without that, the workload run gives
        13,031 mismatches, ``m_axis_tdata`` among them. It fails in all twelve
        runs on a copy whose ``LOCK`` resets to 001, or when ``ID`` is compared
-       (``make eco_lockstep_broken``).
+       (in release 1.1's commit ``b5dee27``).
      - K5, K6
 
 On the patched RTL the runs reach 99.86% of the lines (1,418 of 1,420) and
@@ -361,12 +367,66 @@ Weaknesses found and not closed:
 * ``lock_backpressure`` never gives an overrun; an overrun with a lock waiting
   is run only in ``lock_in_process``.
 
-The netlist checks above run on the ECO's netlist and layout too (``make
-eco_checks``), the gate x check under the patched testbench, and the proof is
-made in two steps (``make eco_equivalence``): the patched RTL against its
+At release 1.1's commit ``b5dee27`` the netlist checks above ran on the
+ECO's netlist and layout too, the gate x check under the patched testbench,
+and the proof was made in two steps: the patched RTL against its
 synthesized netlist, then that netlist against the ECO netlist. The second
-step fails, naming the cell, on a copy with one copied NAND made a NOR
-(``make eco_equivalence_broken``).
+step failed, naming the cell, on a copy with one copied NAND made a NOR.
+
+Release 2.0
+-----------
+
+Release 2.0 takes release 1.1's patched testbench and model as the locked
+bench, so its twelve runs are release 1.1's. Since release 2.0 must equal
+release 1.1 at every port in every cycle, the checks below compare the two
+RTLs directly and cover the new unit gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - check
+     - what it shows
+     - broken copy that fails it
+   * - lockstep
+     - ``make lockstep``: each of the twelve runs drives release 2.0's RTL as
+       the testbench's DUT with release 1.1's RTL beside it, rebuilt from
+       the history (the RTL of commit ``b5dee27`` with its ECO patch), and
+       every output is compared halfway through every ``clk`` and ``pclk``
+       cycle. No difference is allowed. It shows nothing for stimulus that
+       the runs do not give.
+     - the capture gate opening one cycle late (``make lockstep_broken``):
+       a mismatch in all twelve runs
+   * - planted fault
+     - The sign-off plants the same late capture gate in a copy of the
+       project (``tests/faults/unit_gate_late.patch``, written by ``make
+       fault_patches``), and the locked bench must fail on it. The detection
+       gate opened one cycle late is seen by no run, since it opens two
+       cycles ahead of its units' first work.
+     - the fault itself
+   * - unit gate timing
+     - ``make unit_gate_timing``: each unit gate's clock arrival, place and
+       enable slack, in both modes at both corners, with each corner's
+       extracted wires.
+     - ``tvalid`` arriving 8.5 ns late (``make unit_gate_timing_broken``)
+   * - spare flops
+     - The floorplan check and the scan flush count the 66 spare flops apart
+       by name when their clock pins are tied, and fail on any other flop
+       off the chains.
+     - a functional flop cut out of its chain (``unchained``); a spare flop
+       moved onto a clock net (``clocked_spare``)
+
+The clock gate checks, the four-state reset checks and the gate x check of
+the netlist checks above find the eleven unit gates among the gates they
+check, with no change to the checks. The request of the capture gate reads
+``s_axis_tvalid``, a port timed on ``clk``, which the enable cone check
+takes as a source of the gate's own clock.
+
+In run checks-1 the runs reached 99.86% of the lines (1,429 of 1,431) and
+98.84% of the branches (598 of 605). The new misses are the false arms of
+four clamps of reads that cannot pass an array's end (Epinal-ABD
+specification, RTL freeze), which no reachable state takes. The mutant draw
+caught 27 of 30 and 16 of 20, with the seven equivalent survivors above.
 
 Building
 --------
