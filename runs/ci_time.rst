@@ -1,0 +1,54 @@
+CI time and the locked bench
+============================
+
+Release 1.1's CI took 32 min on an idle machine (run ci-4), 1,932 s of it in
+the bench check of the patched testbench, which is now the locked bench. The
+bench check was timed on its own (``signoff run --only bench``), once with
+release 1.0's RTL (commit ``b5dee27``) and once with release 2.0's, one after
+the other on an otherwise idle machine.
+
+=============================================  =============  =============
+step                                           release 1.0    release 2.0
+                                               RTL            RTL
+=============================================  =============  =============
+Verilator to C++                               4.9 s          4.8 s
+C++ compile, 40 objects side by side           15.3 s         14.5 s
+C++ compile of ``Vbench_epinal_abd_tb__0.o``   about 1,833 s  about 1,881 s
+link                                           0.4 s          0.3 s
+twelve runs, side by side                      1.3 s          1.5 s
+whole check                                    1,841 s        1,889 s
+=============================================  =============  =============
+
+Runs bench-time-10 and bench-time-20. On release 1.0's RTL every run fails
+on the ``ID`` read, as it must; only the build time was wanted. The slow file
+is the same byte for byte with either RTL, so the RTL does not set the time.
+
+Cause
+-----
+
+The file holds the testbench's main initial process as one coroutine
+function of 14.2 MB (189,526 lines, 5,774 inlined copies of its tasks and
+3,325 suspension points), which Verilator's function splitting cannot cut.
+The C++ compiler at ``-O1`` spends about 31 minutes on it, 86% of that in
+its interprocedural passes, while the other objects finish in 15 s; the same
+file at ``-O0`` compiles in 119 s. Release 1.0's testbench held a smaller
+process (10 MB) in the same form, and the compile time grew far faster than
+the size (8.4 MB took about 500 s, 13.8 MB about 1,970 s). The sign-off
+compiles long processes without optimization on its own, but it looks for
+them only in the files of Verilator's root class, and the testbench's
+process lands in the file of its own class. The coverage and mutant checks
+build the same bench beside the bench check, so running more CI parts side
+by side does not shorten the longest part.
+
+Remedies tried
+--------------
+
+The sign-off clears ``MAKEFLAGS`` and the object cache setting and names the
+compiler itself, so none of these reach the build. A ``c++`` early in
+``PATH`` that compiles that one file at ``-O0`` cut the bench check to 132 s
+(run bench-time-shim, all runs passing), and ``CXXFLAGS=-O0`` for every file
+to 142 s, with the runs about eight times slower. Neither is used: the first
+replaces the compiler that the sign-off calls for its own checks, and the
+second changes how its simulations run. CI therefore keeps the floor that
+the locked bench sets, and the open item ``ci_time`` gives the figure and this
+cause.
