@@ -39,6 +39,13 @@ if {$::env(INTEGRATION_PART) eq "clocks"} {
                 continue
             }
             set clocks [get_property $pin clocks]
+            if {$clocks eq ""} {
+                # spare flops wait with their clock pins tied low; any other register must have a clock
+                if {![string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+                    error "[get_full_name $pin] has no clock"
+                }
+                continue
+            }
             if {[lsearch -exact [get_property $clocks full_name] $clock] < 0} {
                 continue
             }
@@ -46,6 +53,9 @@ if {$::env(INTEGRATION_PART) eq "clocks"} {
         }
         foreach pin [get_pins -hierarchical */A_CLK] {
             set clocks [get_property $pin clocks]
+            if {$clocks eq ""} {
+                error "[get_full_name $pin] has no clock"
+            }
             if {[lsearch -exact [get_property $clocks full_name] $clock] < 0} {
                 continue
             }
