@@ -51,13 +51,16 @@ Power
 -----
 
 On the sustained workload (the testbench run ``test=workload``: six paths at
-the GSM rate, three windows with four bursts in each sector) the block takes
-7.54 mW at the typical corner (1.2 V, 25 °C), of which 4.44 mW is in the
-clock network, 2.70 mW in the registers' own logic and 0.38 mW in
-combinational logic; leakage is 0.015 mW. The figure is the sign-off's power
-check of run signoff-4: the workload runs on the final netlist, its activity
-is read at every pin, and power is computed with the extracted parasitics at
-the SDC's period.
+the GSM rate, three windows with four bursts in each sector) release 2.0
+takes @POWER@ mW at the typical corner (1.2 V, 25 °C), of which @CLOCK@ mW is in
+the clock network, @SEQ@ mW in the registers' own logic and @COMB@ mW in
+combinational logic; leakage is @LEAK@ mW. Release 1.0 took 7.54 mW and
+release 1.1 7.57 mW. The figure is the sign-off's power check of run
+signoff-20-2: the workload runs on the final netlist, its activity is read
+at every pin, and power is computed with the extracted parasitics at the
+SDC's period. The units' own clocks run only while they have work, so the
+power follows the traffic: between windows, with no sample offered, only the
+free part of the clock tree, the APB registers and the SRAM clocks toggle.
 
 Clocks and resets
 -----------------
@@ -73,103 +76,39 @@ In scan shift both clocks run at 25 MHz. The clock trees are inside the block
 and the timing models carry their latency.
 
 The insertion delay below is the rising arrival at the clock pins from an
-ideal edge at the clock port, on the final layout with each corner's
-extracted wires and the block's 5% derates (run handoff-1, made by
-``scripts/integration_timing.tcl``). The middle figure is the mean of the
+ideal edge at the clock port, on release 2.0's final layout with each
+corner's extracted wires and the block's 5% derates (run handoff-20-2, made
+by ``scripts/integration_timing.tcl``). The middle figure is the mean of the
 early and late arrivals; the SRAMs are clocked ahead of their registers on
-purpose.
+purpose. The 66 spare flops have no clock until an ECO takes them.
+Registers behind two clock gates in series arrive later than the rest, so
+the spread is wider than release 1.0's (1.652 to 2.093 ns at the slow
+corner).
 
 ======  =====================  =====  =========  ==========  =========  =========
 corner  clock, sinks           count  least      middle      mean late  most
 ======  =====================  =====  =========  ==========  =========  =========
-slow    ``clk`` registers      7,749   1.652 ns    1.832 ns   1.923 ns   2.093 ns
-slow    ``clk`` memories           6   1.379 ns    1.488 ns   1.562 ns   1.612 ns
-slow    ``pclk`` registers       176   0.457 ns    0.496 ns   0.520 ns   0.540 ns
-fast    ``clk`` registers      7,749   0.735 ns    0.807 ns   0.848 ns   0.889 ns
-fast    ``clk`` memories           6   0.589 ns    0.632 ns   0.664 ns   0.672 ns
-fast    ``pclk`` registers       176   0.199 ns    0.217 ns   0.228 ns   0.237 ns
+slow    ``clk`` registers      7,765   1.472 ns    1.714 ns   1.800 ns   2.551 ns
+slow    ``clk`` memories           6   1.271 ns    1.678 ns   1.762 ns   1.949 ns
+slow    ``pclk`` registers       185   0.451 ns    0.499 ns   0.524 ns   0.554 ns
+fast    ``clk`` registers      7,765   0.653 ns    0.751 ns   0.788 ns   0.976 ns
+fast    ``clk`` memories           6   0.541 ns    0.705 ns   0.741 ns   0.837 ns
+fast    ``pclk`` registers       185   0.201 ns    0.225 ns   0.236 ns   0.250 ns
 ======  =====================  =====  =========  ==========  =========  =========
 
-``rst_n`` and ``presetn`` are asserted asynchronously and released through a
-synchronizer in their own domain. Either may be asserted alone.
-
-===========  =======================================  ===============================================
-reset        least length                             first legal access after release
-===========  =======================================  ===============================================
-``rst_n``    4 cycles of the slower clock (80 ns)     samples once ``s_axis_tready`` is high, within
-                                                      four ``clk`` cycles
-``presetn``  4 cycles of the slower clock (80 ns)     an APB transfer once ``apb_pready`` is high,
-                                                      within four ``pclk`` cycles
-===========  =======================================  ===============================================
-
-After a core reset the APB side sends its committed configuration to the core
-again, so software need not write it a second time; after an APB reset it
-must write and commit the configuration again.
-
-Port timing
------------
-
-The budgets below are the share of the period outside the block, counted from
-the mean clock arrival at the block's registers.
-
-=================  =============  ==============================================
-interface          budget         reason
-=================  =============  ==============================================
-sample stream      3.5 ns         the front end is adjacent to the notch
-result stream      4.3 ns         the layer 2 block is across the die
-APB                9 ns           in ``pclk``
-=================  =============  ==============================================
-
-Test
-----
-
-``test_mode`` bypasses the reset synchronizers, so that the tester drives the
-resets straight, and disables the SRAMs. ``scan_en`` shifts the eight chains
-and opens every clock gate, so each chain shifts on every clock. Each chain
-holds the flops of one clock, so no chain crosses a clock and none needs a
-lockup latch, and no chain ends on the first stage of a synchronizer.
-
-=====  ========  =====  ======================
-chain  clock     flops  ports
-=====  ========  =====  ======================
-0-6    ``clk``   1,107  ``scan_in[0:6]``, ``scan_out[0:6]``
-7      ``pclk``  176    ``scan_in[7]``, ``scan_out[7]``
-=====  ========  =====  ======================
-
-Shift runs both clocks at 25 MHz, with a quarter of the period for the
-tester at each end of a chain. In functional use ``test_mode`` and
-``scan_en`` are tied low. The tester changes ``test_mode``, ``scan_en`` and
-the resets only with both clocks stopped, and waits for them to settle: on
-the final layout the last pin of ``scan_en`` (9,045 pins) settles 3.091 ns
-after its port at the slow corner and 1.173 ns at the fast one, and
-``test_mode`` 2.914 ns and 1.165 ns (run handoff-1). Capture runs
-the functional paths at 25 MHz, which the functional mode times at
-115 MHz; capture is not timed as a mode of its own.
-
-Keep-outs
----------
-
-The chip leaves a halo of 10 um free around the whole outline, the two edges
-of the notch included, so that its cells and wires keep the spacing rules to
-the block's pins and straps. The notch is free on every layer and is meant for
-the uplink channel filter. Over the block the chip routes no signal on
-Metal1 to TopMetal1; TopMetal2 carries only the chip's supply straps
-described above, under the TopMetal2 rules.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views from the routed layout as it stands and
 never remakes the layout. They go to ``handoff/`` in the build folder, which
-is ``build/epinal_abd/`` unless ``BUILD_DIR`` names another. ``make
-eco_handoff`` writes the same views of release 1.1 to
-``build/epinal_abd_eco/handoff/`` and checks them the same way. Its abstract
-has the same size, pins and pin shapes as release 1.0's, which the pin check
-compares shape for shape, so a chip can take release 1.1 in place of release
-1.0 with no change of its floorplan or routing. Release 1.1 adds only the
-sector lock, whose register field is set by software (Epinal-ABD interface,
-Registers); the clock insertion delays below are those of release 1.0, and
-release 1.1's are in its ``timing_slow.txt`` and ``timing_fast.txt``.
+is ``build/epinal_abd/`` unless ``BUILD_DIR`` names another. Release 2.0's
+abstract has the same size, pins and pin shapes as release 1.1's and release
+1.0's, which the pin check compares shape for shape against a table of
+release 1.1's abstract (``tests/cases/abstract_pins_release_1_1.tsv``), so a
+chip can take release 2.0 in place of either with no change of its floorplan
+or routing. Release 2.0 behaves as release 1.1 at every port; its timing
+models and clock latencies are its own and must be read again.
 
 =============================  ============  ======  ======  ==============================
 file                           view          mode    corner  RC
@@ -223,14 +162,14 @@ the latency inside the block.
 =======  =========  ==========
 corner   ``clk``    ``pclk``
 =======  =========  ==========
-slow     1.7747 ns  0.3996 ns
-fast     0.7871 ns  0.1828 ns
+slow     1.6540 ns  0.3956 ns
+fast     0.7302 ns  0.1886 ns
 =======  =========  ==========
 
-The sign-off drives the clock ports with ``sg13g2_buf_4`` and counts from
-the register nearest the mean. With that driver the mean arrival of ``clk``
-at the slow corner is 1.8317 ns (run signoff-4), so the sign-off's budgets start
-57 ps later than those of the hand-off.
+These are release 2.0's figures (run handoff-20-2). The sign-off drives the
+clock ports with ``sg13g2_buf_4`` and counts from the register nearest the
+mean, so its budgets start a little later than those of the hand-off: 57 ps
+at the slow corner on release 1.0's layout (run signoff-4).
 
 The SDC sets no driving cell. The timing models index their arcs by the slew
 that the chip's drivers give, and a driving cell in the constraints of a

@@ -95,4 +95,29 @@ Weighed and not adopted, against the table of run power-1:
   ``pclk`` tree at 0.18 mW; left for a later release, since the goal was met
   with 1.9 mW in hand.
 
-No round failed: the first measurement met the goal.
+No round of the power work failed: the first measurement met the goal.
+
+Tree
+----
+
+The tree builder was left as it was (sink clusters of eight, the SRAM clocks
+hung on early branches after the tree is built); the gate hierarchy alone
+changed what it builds. The free part of ``clk`` now ends at the unit gates:
+
+========================================  ============  ===============
+free part of ``clk``                      release 1.1   release 2.0
+========================================  ============  ===============
+buffers and inverters                     293           40
+clock gates                               318           23 (11 unit)
+registers                                 441           10
+SRAM clock pins                           6             6
+register clock arrival, slow corner,      1.65 to       1.47 to 2.55 ns
+routed layout (``make handoff``)          2.09 ns       (handoff-20-2)
+                                          (handoff-1)
+========================================  ============  ===============
+
+The registers behind two gates in series, and the memory channels 4 and 5,
+arrive latest, so the spread of the register arrivals grew from 0.44 to
+1.08 ns at the slow corner. Setup and hold were met at every corner and mode
+without a change of the repair settings (hold at the fast corner +0.128 ns
+in the flow).

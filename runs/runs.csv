@@ -31,3 +31,12 @@ ci-2,2026-12-25,ci,10,,,,,,,,".ci/run on a clean checkout of 2b40b2d with an emp
 ci-3,2026-12-25,ci,10,,,,,,,,".ci/run on a clean checkout of 36368b6, both releases side by side: passed in 34 min 9 s beside the rebuild (release 1.0's part 20 min, release 1.1's bench 2048 s)"
 rebuild-2,2026-12-25,signoff,10,0.889,0,0.126,,0,1005954,58100,"make signoff on a clean checkout of 2b40b2d: release 1.0 SIGNOFF PASS (29, record 17 of 17, the figures of signoff-4) and every own check, then release 1.1 SIGNOFF PASS (29 checks; 112 cells added, 24 removed, 0 moved; figures recorded) and every own check; 2 h 1 min beside the CI runs"
 ci-4,2026-12-25,ci,10,,,,,,,,".ci/run on a clean checkout of 3c63ac8 with an empty HOME on an otherwise idle machine: passed in 32 min 12 s (release 1.0's part 15 min, release 1.1's bench 1932 s beside it)"
+power-1,2026-12-25,power,10,,,,,,,,"release 2.0's first routed layout (unit gates, before spare cells): signoff --only power 2.547 mW on the sustained workload, clock network 1.186 mW (release 1.1: 7.572 and 4.455)"
+timing-1,2026-12-25,signoff,10,0.759,0,0.137,,,1025600,,"same layout: signoff --only slack, electrical, clocks, sdc, constrained, exceptions, structure, crossings, placement, parasitics, corners: 11 checks passed"
+checks-1,2026-12-25,bench,10,,,,,,,,"release 2.0's RTL: signoff --only lock, design, bench, coverage, mutants passed in 33 min 36 s; lines 99.86%, branches 98.84%; mutants 27 of 30 and 16 of 20, survivors 4, 6, 17, 91, 95, 99, 100"
+bench-time-10,2026-12-25,bench,10,,,,,,,,"locked bench with release 1.0's RTL (b5dee27): bench check 1841 s, of it about 1833 s compiling Vbench_epinal_abd_tb__0.o; every run fails on ID, as it must"
+bench-time-20,2026-12-25,bench,10,,,,,,,,"locked bench with release 2.0's RTL: bench check 1889 s, about 1881 s in the same object, runs 1.5 s; passed"
+bench-time-shim,2026-12-25,bench,10,,,,,,,,"trial, not adopted: a c++ early in PATH compiling that one object at -O0 gave a bench check of 132 s (passed); CXXFLAGS=-O0 for all gave 142 s with runs eight times slower"
+signoff-20-1,2026-12-25,signoff,10,,,,,,,,"make signoff --record on d6a7d32: every check that finished passed (DRC, LVS, power 2.506 mW, goals, bench, mutants, coverage, gatesim); stopped in the fault check's clean bench, since make handoff found 156 pins moved by the pin placer against release 1.1's abstract"
+handoff-20-1,2026-12-25,handoff,10,,,,,,,,"same layout: read-back failed on the spare flops' unclocked clock pins, then the pin check found 156 pins off release 1.1's places; the floorplan now places every pin from release 1.1's table"
+ci-5,2026-12-25,ci,10,,,,,,,,".ci/run on a clean clone of fc6d77f with an empty HOME, beside a full sign-off: passed in 33 min 37 s (the bench, coverage and mutant checks 2016 s; the layout part beside them)"
