@@ -130,9 +130,20 @@ foreach {root indices} $scan_chains {
         }
         set order [concat [serpentine $upper east] [serpentine $lower west]]
 
-        # A chain must not end on the first stage of a synchronizer.
+        # A chain must not end on the first stage of a synchronizer, nor begin or end on a memory channel's
+        # register, whose unit gate may put it far from the mean clock arrival that the port budgets count from.
+        for {set index 0} {$index < [llength $order]} {incr index} {
+            if {![string match u_memory_* [[lindex $order $index] getName]]} {
+                break
+            }
+        }
+        if {$index < [llength $order]} {
+            set head [lindex $order $index]
+            set order [concat [list $head] [lreplace $order $index $index]]
+        }
         for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-            if {![dict exists $first_stages [[lindex $order $index] getName]]} {
+            set name [[lindex $order $index] getName]
+            if {![dict exists $first_stages $name] && ![string match u_memory_* $name]} {
                 break
             }
         }
