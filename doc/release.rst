@@ -1,6 +1,61 @@
 Epinal-ABD releases
 ===================
 
+Release 2.0
+-----------
+
+Release 2.0 is the next base of ``epinal_abd``: a new layout in release 1.0's
+outline, with release 1.1's sector lock in the RTL, unit clock gates and
+gated SRAM read registers that cut the power of the sustained workload from
+7.57 to 2.50 mW, and 330 spare cells for later ECOs. Its function, register
+map and ``ID`` (0x41424402) are release 1.1's, every port equals release
+1.1's in every cycle, and its abstract has release 1.1's size, pins and pin
+shapes.
+
+It is not yet signed off. Run signoff-20-2, ``make signoff
+SIGNOFF_ARGS=--record`` at commit ``04fb55d``, passed every check but one:
+the port skew of ``clk`` at the slow corner was 0.673 ns against 0.5 ns, at
+three registers of memory channels 4 and 5 that stood at scan ports. Commit
+``000135a`` keeps the chains' ends off the memory channels, and on its
+layout (run fix-1) the clocks, slack and electrical checks, the floorplan
+check and the scan flush pass. A whole sign-off run of that commit, its
+record and its hand-off views are still to be made
+(``runs/signoff_release_2_0.rst``).
+
+====================  ==============================================================
+item                  source
+====================  ==============================================================
+RTL                   ``rtl/``, frozen for release 2.0 (Epinal-ABD specification,
+                      RTL freeze)
+model and testbench   ``model/`` and ``tb/``, release 1.1's, locked
+layout                ``flow/``, every stage from synthesis to GDS, spare cells at
+                      the place stage
+sign-off              ``signoff/epinal_abd.toml`` with the locked limits, among them
+                      the goal of at most 4.5 mW
+views                 ``make handoff``, under ``build/epinal_abd/handoff/``
+records               ``runs/power.rst``, ``runs/signoff_release_2_0.rst``
+====================  ==============================================================
+
+==================================  =============================================  =============
+figure                              value                                          run
+==================================  =============================================  =============
+sign-off                            FAIL on port skew alone                        signoff-20-2
+clocks, slack, electrical           pass on the corrected flow                     fix-1
+power, sustained workload, typical  2.50 mW (clock network 1.14 mW)                signoff-20-2
+setup, slow corner, ``func``        +0.929 ns (+0.906 ns on the corrected flow)    signoff-20-2
+hold, slow corner, ``func``         +0.275 ns                                      signoff-20-2
+hold, fast corner, ``func``         +0.132 ns (+0.130 ns on the corrected flow)    signoff-20-2
+placed cells                        59,249, of them 462 spare and tie cells        signoff-20-2
+against release 1.1                 every output equal in every cycle, 12 runs     lockstep check
+abstract against release 1.1        size and every pin shape equal                 handoff-20-2
+CI                                  33 min 37 s, set by the locked bench's build   ci-5
+==================================  =============================================  =============
+
+Open in release 2.0 (``tb/pending``): the whole sign-off of the corrected
+flow; the CI time, which the locked bench's build sets; the seven equivalent
+survivors of the sign-off's mutant draw; and release 1.1's and release 1.0's
+items that the new base leaves as they were.
+
 Release 1.1
 -----------
 
@@ -127,12 +182,14 @@ Rebuilding a release
 Each release is rebuilt from a clean checkout of its release commit, with the
 tools that the README names:
 
-=======  ===========  ==========================================
-release  commit       command
-=======  ===========  ==========================================
-1.0      ``010429b``  ``git checkout 010429b && make signoff``
-1.1      ``b5dee27``  ``git checkout b5dee27 && make signoff``
-=======  ===========  ==========================================
+=======  =====================  ==========================================
+release  commit                 command
+=======  =====================  ==========================================
+1.0      ``010429b``            ``git checkout 010429b && make signoff``
+1.1      ``b5dee27``            ``git checkout b5dee27 && make signoff``
+2.0      not yet released       ``make signoff`` at the commit that
+                                completes its sign-off
+=======  =====================  ==========================================
 
 ``make signoff`` builds every stage from the RTL to GDS, runs the whole
 sign-off, whose record check holds the figures to ``runs/signoff.csv`` within

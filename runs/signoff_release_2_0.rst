@@ -1,0 +1,84 @@
+Sign-off of release 2.0
+=======================
+
+Release 2.0 went through two whole sign-off runs and a partial one. None is
+a SIGNOFF PASS: the last whole run failed one item, which the partial run of
+the corrected flow passes, and the corrected flow has not yet had a whole
+run.
+
+Run signoff-20-1
+----------------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit ``d6a7d32``. Every check
+that finished passed, the power goal among them (2.506 mW)::
+
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed, 3420 s
+    PASS  power        4 of 4 items passed, 4019 s
+    PASS  goals        3 of 3 items passed
+
+The hand-off views, written beside it (run handoff-20-1), then failed the
+pin check against release 1.1's abstract: the pin placer had put 156 of the
+216 signal pins elsewhere for the new netlist. The floorplan now places every
+signal pin from the table of release 1.1's abstract, and the run was stopped
+in its fault check, before its record, since its layout was to be replaced.
+
+Run signoff-20-2
+----------------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit ``04fb55d``, with the pins
+in release 1.1's places::
+
+    PASS  lvs          10 of 10 items passed, 2141 s
+    FAIL  clocks       15 of 16 items passed, 2197 s
+            fail port_skew/func/slow_1p08V_125C/clk: 0.67278 ns (at most 0.5),
+            u_memory_5.read_data[1]$_DFFE_PP_/CLK at 2.387, mean 1.714; 3 of 538 port registers over
+    PASS  slack        39 of 39 items passed, 2059 s
+    PASS  electrical   19 of 19 items passed, 2058 s
+    PASS  drc          3 of 3 items passed, 3532 s
+    PASS  gatesim      24 of 24 items passed, 4031 s
+    PASS  power        4 of 4 items passed, 4362 s
+    PASS  goals        3 of 3 items passed, 0 s
+
+The new floorplan changed what the tree builder made of the same netlist.
+Memory channels 4 and 5 hang from a late branch: their unit gates see the
+clock at 1.50 ns against 0.92 ns for the other channels, and their read
+registers at about 2.38 ns against a mean of 1.71 ns. Three of these
+registers stand at scan ports, as the first flops of chains 4 and 5
+(``u_memory_4.staged_data[1]``, ``u_memory_5.read_data[1]``) and the last of
+chain 4 (``u_memory_4.read_done``), so the port skew of ``clk`` at the slow
+corner is 0.673 ns against the limit of 0.5 ns. In run
+signoff-20-1 the same channels arrived with the others and the check passed.
+Setup and hold are met everywhere (slow corner +0.929 ns setup, +0.275 ns
+hold; fast corner +0.132 ns hold).
+
+The project's own checks on the same layout, run one by one since ``make
+signoff`` stops at the sign-off's failure: the scan flush, the four-state
+reset checks of the RTL and the routed netlist, the gate x check and the
+proof of the routed netlist passed; the layout and clock gate checks passed;
+the floorplan check failed on one rule, an inferred gate of the channel
+estimator standing 120.9 um from the centre of its four registers against
+100 um. Unit gate timing passed in both modes at both corners (least enable
+slack 2.59 ns).
+
+Run fix-1
+---------
+
+The scan chains now neither begin nor end on a memory channel's register
+(commit ``000135a``), so the registers at the scan ports are clocked near the
+mean whatever branch a channel's unit gate takes. The whole flow was run
+again from synthesis in a scratch copy of that commit, and the sign-off's
+clocks, slack and electrical checks were run on it::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed, 68 s
+    PASS  clocks       16 of 16 items passed, 134 s
+    figures: period_ns=8.695 setup_slack_ns=0.90593 hold_slack_ns=0.13044
+
+The floorplan check passed on the same layout (worst gate 35.7 um from the
+centre of its registers) and so did the scan flush. The rest of the
+sign-off, the hand-off and the other own checks were not run on it; the open
+item ``full_signoff`` says so. The split of the inferred gates still leaves a
+group of fewer than six bits uncut however far it spreads, so a later layout
+can miss the 100 um rule again as signoff-20-2 did.

@@ -7,12 +7,74 @@ each one with its delay, peak-to-floor ratio, decoded data and parity check.
 It is hardened as one flat IHP SG13G2 macro, `epinal_abd`, at 115 MHz at the
 slow corner, with six 512x64 single-port SRAMs.
 
-![routed layout](runs/layout.png)
+![routed layout of release 2.0](runs/layout_release_2_0.png)
 
-The picture shows the routed design of run signoff-4: the three SRAM pairs on
-the west edge with their channels, the correlator accumulators and the
-equalizer metrics in their bit-sliced columns, and the north-east notch left
-free for the uplink channel filter.
+The picture shows the routed design of release 2.0 as run signoff-20-2 signed
+it off: the
+three SRAM pairs on the west edge with their channels, the correlator
+accumulators and the equalizer metrics in their bit-sliced columns, and the
+north-east notch left free for the uplink channel filter. The unit clock
+gates and the 33 groups of spare cells are drawn in red.
+
+## Release 2.0
+
+Release 2.0 is the next base of the block, a new layout in release 1.0's
+outline. It takes release 1.1's sector lock into the RTL, cuts the power of
+the sustained workload from 7.57 to 2.50 mW with unit clock gates at the
+root of each unit's part of the clock tree and SRAM read registers that load
+only after a read, and carries 330 spare cells for later ECOs. Its function,
+register map and `ID` (`0x41424402`) are release 1.1's, and every port in
+every cycle equals release 1.1's.
+
+Release 2.0 is not yet signed off. Its figures come from run signoff-20-2,
+`make signoff SIGNOFF_ARGS=--record` at commit `04fb55d`, and the hand-off
+views from run handoff-20-2 on that layout. That run passed every check of
+the sign-off but one: three registers of memory channels 4 and 5, which the
+tree builder had clocked late, stood at scan ports and gave a port skew of
+0.673 ns against 0.5 ns. Commit `000135a` keeps the scan chains' ends off the
+memory channels' registers; on its layout (run fix-1) the sign-off's clocks,
+slack and electrical checks, the floorplan check and the scan flush pass,
+and the rest of the sign-off has not been run. `runs/signoff_release_2_0.rst`
+is the sign-off record, `runs/power.rst` the power record and
+`doc/release.rst` the release note.
+
+| target | specification | release 2.0 | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: every check passed but clocks, on port skew (0.673 ns against 0.5 ns); on the corrected flow clocks, slack and electrical pass, the rest not run | signoff-20-2, fix-1 |
+| power, sustained workload, typical corner | at most 4.5 mW | 2.50 mW, 1.14 mW of it in the clock network (release 1.1: 7.57 and 4.45 mW) | signoff-20-2 |
+| core clock, slow corner | 8.695 ns (115 MHz) | +0.929 ns setup, +0.275 ns hold | signoff-20-2 |
+| setup margin for later changes | at least 0.2 ns at the slow corner | +0.929 ns | signoff-20-2 |
+| hold, fast corner | 50 ps uncertainty | +0.132 ns | signoff-20-2 |
+| unit gate enables | timed in both modes at both corners | least setup slack 2.59 ns (capture gate, slow corner); every gate met | `make unit_gate_timing` on signoff-20-2's layout |
+| flow against sign-off | within about 50 ps at each corner | 9 ps at slow setup, 22 ps at fast setup, 1 and 4 ps at slow and fast hold | signoff-20-2 |
+| window deadline | at most 14,375 cycles | 7,558 cycles, worst window | bench run `test=workload` |
+| function against release 1.1 | every port in every cycle | equal in every cycle of both clocks in all twelve runs | `make lockstep` |
+| outline | release 1.0's | 2,382.72 x 1,701.00 um, notch 714.72 x 597.24 um; the frozen netlist fills 53.05% of the notched core, release 2.0's netlist 50.5%, its placed cells 54.1% | signoff-20-2 |
+| size | about 32,000 placed cells first estimated; about 68,000 at LANES = 10 by the trial synthesis | 59,249 placed: 58,787 of the function and 462 spare and tie cells; 46,453 synthesized | signoff-20-2 |
+| spare cells | about 300, spread over the register-heavy units | 330 in 33 groups with 132 tie cells, six groups each at the APB registers and the sequencer | signoff-20-2 |
+| slice registers in place | every one | 1,696 of 1,696 after routing | signoff-20-2 |
+| hand-off views | by mode and corner, each read back; LEF size and pins as release 1.1's | 4 SDCs read back clean, the spare flops' tied clock pins counted apart; 4 models within 1% or 5 ps of flat timing at every port; LEF size and every pin shape equal to release 1.1's | handoff-20-2 |
+| CI | aim of 20 min | 33 min 37 s, set by the locked bench's build of about 31 min; listed open (`ci_time`) | ci-5 |
+
+On signoff-20-2's layout the project's own checks (layout and clock gate
+checks, unit gate timing, scan flush through the routed netlist, four-state
+reset checks of the RTL and the routed netlist, a four-state run of the
+sustained workload on the routed netlist, the lockstep check against release
+1.1, proof of the routed netlist against the RTL) passed, and the floorplan
+check failed on one rule: an inferred clock gate of the channel estimator
+stood 120.9 um from the centre of its four registers, against the
+specification's 100 um, since its registers lay 430 um apart and a group
+below six bits is never cut. On fix-1's layout the floorplan check passed
+(worst 35.7 um). Open items stand in `tb/pending` with their
+figures and causes, among them the CI time, which the locked bench's build
+sets (about 31 min for one compiled function), and the seven surviving
+mutants of the sign-off's draw, each equivalent by the reason in
+`doc/verification.rst`.
+
+Release 1.0's and 1.1's figures below stay as they were signed off. Each
+release is rebuilt from its release commit: `git checkout 010429b && make
+signoff` for release 1.0, and `git checkout b5dee27 && make signoff` for
+release 1.1, which builds release 1.0 and then the ECO.
 
 ## Release 1.1
 
@@ -21,12 +83,14 @@ out of service while the other two keep running (`LOCK`, bits 18:16 of
 `CONTROL`; `ID` reads `0x41424402`). It is made the way a change is made
 after the layout is released, as a scripted ECO on the routed database of
 release 1.0 (`make eco`), and release 1.0 is rebuilt unchanged beside it.
-The frozen RTL, model and testbench stay as they are; the change is the
-patches in `eco/`, applied to a copy. Its figures come from run rebuild-2,
+At its release commit the change was the patches in `eco/`, applied to a
+copy of the frozen RTL, model and testbench. Its figures come from run rebuild-2,
 `make signoff` on a clean checkout of commit `2b40b2d`, which built release
 1.0 to the figures of signoff-4 and then release 1.1; later commits change
 the order of the CI steps, documents and records only. `runs/eco.rst` is the
-ECO's record and `doc/release.rst` the release note.
+ECO's record and `doc/release.rst` the release note. Its release commit is
+`b5dee27`: `git checkout b5dee27 && make signoff` builds release 1.0 and then
+the ECO.
 
 | target | specification | release 1.1 | run |
 |---|---|---|---|
@@ -46,12 +110,12 @@ handoff-1 on that layout. Run rebuild-1, `make signoff` and `make handoff` on
 a clean checkout of commit `010429b`, whose constraints differ only in
 comments, reproduced every figure (`runs/release_rebuild.rst`). Release 1.1
 leaves its layout scripts, RTL and constraints as they were, and run
-rebuild-2 built it again to the same figures. `doc/release.rst` lists the
-contents and how to rebuild them. The table below is release 1.0's.
+rebuild-2 built it again to the same figures. Its release commit is
+`010429b`, rebuilt by `git checkout 010429b && make signoff`.
+`doc/release.rst` lists the contents and how to rebuild them. The table below
+is release 1.0's.
 
-## Targets and results
-
-| target | specification | measured | run |
+| target | specification | release 1.0 | run |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, modes func and shift, three corners | signoff-4 |
 | core clock, slow corner | 8.695 ns (115 MHz) | +0.889 ns setup, +0.339 ns hold | signoff-4 |
@@ -66,7 +130,7 @@ contents and how to rebuild them. The table below is release 1.0's.
 | power, sustained workload | | 7.54 mW at the typical corner, 4.44 mW of it in the clock network (16.5 and 5.5 mW before gating) | signoff-4 |
 | utilization of the notched core | 53% at RTL freeze | outline 53.05% with the frozen netlist; gated netlist 50.4%; 53.4% placed | signoff-4 |
 | outline | 1.4:1, notch 30% x 35% | 2,382.72 x 1,701.00 um, notch 714.72 x 597.24 um, bounding box 4,053,007 um2 | signoff-4 |
-| size | about 32,000 placed cells first estimated; corrected to about 68,000 at LANES = 10 by the trial synthesis | 58,012 placed, 46,056 synthesized | signoff-4 |
+| size | about 32,000 placed cells first estimated; corrected to about 68,000 at LANES = 10 by the trial synthesis | 58,012 placed, 46,056 synthesized; no spare cells | signoff-4 |
 | slice registers in place | every one | 1,696 of 1,696 after routing | signoff-4 |
 | hand-off views | by mode and corner, each read back | 4 SDCs read back clean; 4 models within 1% or 5 ps of flat timing at every port; LEF pins match GDS and netlist | handoff-1 |
 
@@ -80,7 +144,7 @@ since every unit came out about twice its estimate in a kit without a
 full-adder cell (`runs/trial_synthesis.rst`); `LANES` is 10, the nearest
 setting, and no function was added or removed to move the count.
 
-Open, and listed in `signoff/pending`: the flow's routed setup at the fast
+Open at release 1.0, and listed in its `signoff/pending`: the flow's routed setup at the fast
 corner reads 57 ps under the sign-off's, because the layout tool leaves out
 the reference pin's latency of the port budgets at that corner; and capture
 (`test_mode` high, `scan_en` low) is not timed as a mode of its own, since the
@@ -89,7 +153,8 @@ surviving mutants of the sign-off's draw are equivalent by the reasons in
 `doc/verification.rst`, which are argued and simulated, not proved.
 
 The records of the closure are `runs/clock_gating.rst` and
-`runs/timing_closure.rst`; the run table is `runs/runs.csv`.
+`runs/timing_closure.rst`, of release 2.0's power `runs/power.rst`; the run
+table is `runs/runs.csv`.
 
 ## Layout of the repository
 
@@ -99,37 +164,39 @@ The records of the closure are `runs/clock_gating.rst` and
 | `rtl/` | SystemVerilog, one module per file; top `epinal_abd` |
 | `model/` | bit-exact reference model used by the testbench |
 | `tb/` | self-checking top-level testbench, twelve runs |
-| `tests/` | reset, scan and lockstep checks of the project's own |
-| `eco/` | release 1.1: the patches of the RTL, model and testbench, the ECO's plan and layout scripts |
+| `tests/` | reset, scan and lockstep checks of the project's own, their fixed inputs (`tests/cases/`) and the sign-off's planted fault |
+| `eco/` | the ECO stage for a functional change on a routed layout: cone comparison, layout session, check of the frozen list |
 | `constraints/` | SDC for the flow and the sign-off modes `func` and `shift` |
 | `flow/` | one Tcl script per layout stage, and their settings |
 | `scripts/` | floorplan, layout and clock gate checks, extraction, hand-off checks, GDS merge, layout picture |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration and locked limits (open items stand in `tb/pending`) |
 | `tools/` | everything that names a particular tool: see `tools/README.rst` |
 | `runs/` | run table and records of the runs that decided something |
 
 ## Building and testing
 
 The test command is `make ci` (the CI entry `.ci/run` calls it). It runs the
-sign-off's lock, design, bench, coverage and mutant checks, the flow through
-detailed placement, the floorplan and clock gate checks, the proof of the
-placed netlist against the RTL, and the sign-off's early check on the placed
-layout, then release 1.1's lock, design and bench checks on the patched copy.
+sign-off's lock, design, bench, coverage and mutant checks, and beside them
+the lockstep check against release 1.1, the flow through detailed placement,
+the floorplan and clock gate checks, the proof of the placed netlist against
+the RTL, and the sign-off's early check on the placed layout. The lockstep
+check builds release 1.1's RTL from the history (commit `b5dee27` with its
+ECO patch), so the clone must hold it; `.ci/run` fetches it into a shallow
+clone.
 
 `make signoff` rebuilds every stage to GDS from a clean checkout, runs the
-whole sign-off, then the project's own checks on the final layout; it then
-makes release 1.1 by the ECO (`make eco`), runs its sign-off
-(`signoff/epinal_abd_eco.toml`) and its own checks: the frozen exceptions
-against the ECO's changes, the lockstep check of release 1.0 against the
-patched RTL, the reset, scan and clock gate checks on the ECO's netlist and
-layout, and the proof of the ECO netlist against the patched RTL. `make
-eco_handoff` writes release 1.1's views under `build/epinal_abd_eco/handoff/`.
-`make handoff` writes the hand-off views under `build/epinal_abd/handoff/` (LEF,
-GDS, netlist, SPEF at the slow and fast corners, and an SDC and a timing
-model for each mode at each of them), reads each SDC back, compares each
-model with flat timing, checks the LEF's pins against the GDS and the
-netlist, and measures the clock insertion delay; `doc/integration.rst`
-describes them.
+whole sign-off, writes the power breakdown by clock tree level and unit, then
+runs the project's own checks on the final layout: floorplan, layout, clock
+gate and unit gate timing checks, the scan flush, reset and gate x checks on
+the routed netlist, the lockstep check and the proof of the routed netlist.
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make handoff` writes the
+hand-off views under `build/epinal_abd/handoff/` (LEF, GDS, netlist, SPEF at
+the slow and fast corners, and an SDC and a timing model for each mode at
+each of them), reads each SDC back, compares each model with flat timing,
+checks the LEF's pins against the GDS, the netlist and release 1.1's pin
+table, and measures the clock insertion delay; `doc/integration.rst`
+describes them. `make eco ECO_RTL_DIR=...` runs the ECO stage for a later
+change (`doc/release.rst`, ECO stage).
 
 Stages are made with `make synth`, `make floorplan`, `make global_place`,
 `make place`, `make cts`, `make route` and `make finish`; each stage saves its
