@@ -40,3 +40,6 @@ bench-time-shim,2026-12-25,bench,10,,,,,,,,"trial, not adopted: a c++ early in P
 signoff-20-1,2026-12-25,signoff,10,,,,,,,,"make signoff --record on d6a7d32: every check that finished passed (DRC, LVS, power 2.506 mW, goals, bench, mutants, coverage, gatesim); stopped in the fault check's clean bench, since make handoff found 156 pins moved by the pin placer against release 1.1's abstract"
 handoff-20-1,2026-12-25,handoff,10,,,,,,,,"same layout: read-back failed on the spare flops' unclocked clock pins, then the pin check found 156 pins off release 1.1's places; the floorplan now places every pin from release 1.1's table"
 ci-5,2026-12-25,ci,10,,,,,,,,".ci/run on a clean clone of fc6d77f with an empty HOME, beside a full sign-off: passed in 33 min 37 s (the bench, coverage and mutant checks 2016 s; the layout part beside them)"
+signoff-20-2,2026-12-25,signoff,10,0.929,0,0.132,,0,,59249,"make signoff --record on 04fb55d (pins in release 1.1's places): every check passed but clocks, which failed on port skew at the slow corner (0.673 ns against 0.5 ns) at three chain ends in memory channels 4 and 5; power 2.498 mW, clock network 1.145 mW; DRC and LVS passed; own checks run one by one passed but the floorplan check (one gate 120.9 um from its registers)"
+handoff-20-2,2026-12-25,handoff,10,,,,,,,,"make handoff on signoff-20-2's layout: every SDC read back clean with the spare flops' tied clock pins counted apart, models within 1% or 5 ps, LEF size and every pin shape equal to release 1.1's"
+fix-1,2026-12-26,signoff,10,0.906,0,0.130,,,,,"000135a in a scratch copy (chain ends off the memory channels), whole flow from synthesis: sign-off clocks, slack and electrical passed; floorplan check passed (worst gate 35.7 um); scan flush passed; the rest of the sign-off not run"
