@@ -52,9 +52,9 @@ Power
 
 On the sustained workload (the testbench run ``test=workload``: six paths at
 the GSM rate, three windows with four bursts in each sector) release 2.0
-takes @POWER@ mW at the typical corner (1.2 V, 25 °C), of which @CLOCK@ mW is in
-the clock network, @SEQ@ mW in the registers' own logic and @COMB@ mW in
-combinational logic; leakage is @LEAK@ mW. Release 1.0 took 7.54 mW and
+takes 2.50 mW at the typical corner (1.2 V, 25 °C), of which 1.14 mW is in
+the clock network, 0.94 mW in the registers' own logic and 0.39 mW in
+combinational logic; leakage is 0.015 mW. Release 1.0 took 7.54 mW and
 release 1.1 7.57 mW. The figure is the sign-off's power check of run
 signoff-20-2: the workload runs on the final netlist, its activity is read
 at every pin, and power is computed with the extracted parasitics at the

@@ -50,7 +50,7 @@ is the sign-off record, `runs/power.rst` the power record and
 | window deadline | at most 14,375 cycles | 7,558 cycles, worst window | bench run `test=workload` |
 | function against release 1.1 | every port in every cycle | equal in every cycle of both clocks in all twelve runs | `make lockstep` |
 | outline | release 1.0's | 2,382.72 x 1,701.00 um, notch 714.72 x 597.24 um; the frozen netlist fills 53.05% of the notched core, release 2.0's netlist 50.5%, its placed cells 54.1% | signoff-20-2 |
-| size | about 32,000 placed cells first estimated; about 68,000 at LANES = 10 by the trial synthesis | 59,249 placed: 58,787 of the function and 462 spare and tie cells; 46,453 synthesized | signoff-20-2 |
+| size | about 32,000 placed cells first estimated; about 68,000 at LANES = 10 by the trial synthesis | 59,249 placed: 58,787 of the function and 462 spare and tie cells; 46,447 synthesized | signoff-20-2 |
 | spare cells | about 300, spread over the register-heavy units | 330 in 33 groups with 132 tie cells, six groups each at the APB registers and the sequencer | signoff-20-2 |
 | slice registers in place | every one | 1,696 of 1,696 after routing | signoff-20-2 |
 | hand-off views | by mode and corner, each read back; LEF size and pins as release 1.1's | 4 SDCs read back clean, the spare flops' tied clock pins counted apart; 4 models within 1% or 5 ps of flat timing at every port; LEF size and every pin shape equal to release 1.1's | handoff-20-2 |
