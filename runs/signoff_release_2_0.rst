@@ -40,6 +40,9 @@ in release 1.1's places::
     PASS  gatesim      24 of 24 items passed, 4031 s
     PASS  power        4 of 4 items passed, 4362 s
     PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 4003 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL epinal_abd (not signed off): 29 passed; failed: clocks
 
 The new floorplan changed what the tree builder made of the same netlist.
 Memory channels 4 and 5 hang from a late branch: their unit gates see the
