@@ -42,4 +42,5 @@ handoff-20-1,2026-12-25,handoff,10,,,,,,,,"same layout: read-back failed on the 
 ci-5,2026-12-25,ci,10,,,,,,,,".ci/run on a clean clone of fc6d77f with an empty HOME, beside a full sign-off: passed in 33 min 37 s (the bench, coverage and mutant checks 2016 s; the layout part beside them)"
 signoff-20-2,2026-12-25,signoff,10,0.929,0,0.132,,0,,59249,"make signoff --record on 04fb55d (pins in release 1.1's places): every check passed but clocks, which failed on port skew at the slow corner (0.673 ns against 0.5 ns) at three chain ends in memory channels 4 and 5; power 2.498 mW, clock network 1.145 mW; DRC and LVS passed; own checks run one by one passed but the floorplan check (one gate 120.9 um from its registers)"
 handoff-20-2,2026-12-25,handoff,10,,,,,,,,"make handoff on signoff-20-2's layout: every SDC read back clean with the spare flops' tied clock pins counted apart, models within 1% or 5 ps, LEF size and every pin shape equal to release 1.1's"
-fix-1,2026-12-26,signoff,10,0.906,0,0.130,,,,,"000135a in a scratch copy (chain ends off the memory channels), whole flow from synthesis: sign-off clocks, slack and electrical passed; floorplan check passed (worst gate 35.7 um); scan flush passed; the rest of the sign-off not run"
+fix-1,2026-12-26,signoff,10,0.906,0,0.130,,,,,"000135a in a scratch copy (chain ends off the memory channels), whole flow from synthesis: sign-off clocks, slack and electrical passed; floorplan check passed (worst gate 35.7 um); scan flush passed; power check 2.729 mW (goals item failed for the figures of checks not run); the rest of the sign-off not run"
+ci-8,2026-12-26,ci,10,,,,,,,,".ci/run on a clean clone of 5e71d63 with an empty HOME, beside the sign-off and power runs: passed in 36 min 36 s"

@@ -80,7 +80,10 @@ clocks, slack and electrical checks were run on it::
     figures: period_ns=8.695 setup_slack_ns=0.90593 hold_slack_ns=0.13044
 
 The floorplan check passed on the same layout (worst gate 35.7 um from the
-centre of its registers) and so did the scan flush. The rest of the
+centre of its registers) and so did the scan flush. The sign-off's power
+check on it gave 2.729 mW (``--only power,goals``; the goals item failed only
+because the window deadline and outline figures come from checks that were
+not run). The rest of the
 sign-off, the hand-off and the other own checks were not run on it; the open
 item ``full_signoff`` says so. The split of the inferred gates still leaves a
 group of fewer than six bits uncut however far it spreads, so a later layout

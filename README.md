@@ -34,7 +34,7 @@ tree builder had clocked late, stood at scan ports and gave a port skew of
 0.673 ns against 0.5 ns. Commit `000135a` keeps the scan chains' ends off the
 memory channels' registers; on its layout (run fix-1) the sign-off's clocks,
 slack and electrical checks, the floorplan check and the scan flush pass,
-and the rest of the sign-off has not been run. `runs/signoff_release_2_0.rst`
+power reads 2.73 mW, and the rest of the sign-off has not been run. `runs/signoff_release_2_0.rst`
 is the sign-off record, `runs/power.rst` the power record and
 `doc/release.rst` the release note.
 
@@ -54,7 +54,7 @@ is the sign-off record, `runs/power.rst` the power record and
 | spare cells | about 300, spread over the register-heavy units | 330 in 33 groups with 132 tie cells, six groups each at the APB registers and the sequencer | signoff-20-2 |
 | slice registers in place | every one | 1,696 of 1,696 after routing | signoff-20-2 |
 | hand-off views | by mode and corner, each read back; LEF size and pins as release 1.1's | 4 SDCs read back clean, the spare flops' tied clock pins counted apart; 4 models within 1% or 5 ps of flat timing at every port; LEF size and every pin shape equal to release 1.1's | handoff-20-2 |
-| CI | aim of 20 min | 33 min 37 s, set by the locked bench's build of about 31 min; listed open (`ci_time`) | ci-5 |
+| CI | aim of 20 min | 33 min 37 s and 36 min 36 s, set by the locked bench's build of about 31 min; listed open (`ci_time`) | ci-5, ci-8 |
 
 On signoff-20-2's layout the project's own checks (layout and clock gate
 checks, unit gate timing, scan flush through the routed netlist, four-state
