@@ -227,8 +227,8 @@ The ``clk`` tree is built on the gate hierarchy of the RTL (Epinal-ABD
 specification, Clock gating). The part that runs in every cycle reaches only
 the eleven unit gates, the early buffers of the six SRAM clocks, the APB
 registers' part on ``clk`` (12 inferred gates and 8 flops) and the two flops
-of the core reset synchronizer: 40 buffers in release 2.0's routed layout,
-against 293 in release 1.1, where every inferred gate and 441
+of the core reset synchronizer: 47 buffers and inverters in release 2.0's
+routed layout (run signoff-20-3), against 293 in release 1.1, where every inferred gate and 441
 flops hung from the free tree. Each unit gate drives a tree of its own down
 to the inferred gates and flops of its unit, and the tree builder balances
 these trees against each other and against the free branches.
@@ -237,30 +237,28 @@ Each unit gate is a cell of the netlist like any other, and global
 placement puts it at the centre of what it drives, so its tree starts inside
 its unit and only one free branch runs to it. The places and clock arrivals
 below are those of release 2.0's routed layout (``make unit_gate_timing``,
-slow corner, run signoff-20-2), where the registers' mean clock arrival is
-1.80 ns.
+slow corner, run signoff-20-3), where the registers' mean clock arrival is
+2.37 ns.
 
 =====================  =============  =======  =========================================
 unit gate              place (um)     clock    beside
 =====================  =============  =======  =========================================
-``u_gate_capture``     930, 389       0.98 ns  the sample capture's registers
-``u_gate_memory_0-3``  675 to 721,    0.92 ns  the read registers under its memory's
-                       at its memory           pins, in the memory's channel
-``u_gate_memory_4-5``  697 to 705,    1.50 ns  the same, in the lowest channel
-                       at its memory
-``u_gate_sequencer``   1,290, 484     0.70 ns  the sequencer's registers
-``u_gate_detect``      1,433, 714     0.57 ns  the correlator array, the energy unit
+``u_gate_capture``     916, 635       1.25 ns  the sample capture's registers
+``u_gate_memory_0-5``  384 to 424,    1.46 to  the read registers under its memory's
+                       at its memory  1.89 ns  pins, in the memory's channel
+``u_gate_sequencer``   1,281, 367     1.11 ns  the sequencer's registers
+``u_gate_detect``      1,496, 635     0.99 ns  the correlator array, the energy unit
                                                and the peak detector
-``u_gate_candidate``   1,726, 869     0.40 ns  the estimator, equalizer and decoder
-``u_gate_results``     1,360, 87      0.89 ns  the result stream, near the result pins
+``u_gate_candidate``   1,824, 748     0.70 ns  the estimator, equalizer and decoder
+``u_gate_results``     1,322, 91      1.42 ns  the result stream, near the result pins
                                                on the south edge
 =====================  =============  =======  =========================================
 
-A unit gate sees its clock 0.3 to 1.4 ns before the registers of its unit,
+A unit gate sees its clock 0.48 to 1.66 ns before the registers of its unit,
 which takes that time from its enable. Every enable comes from registers of
 ``clk`` near the gate, and the capture gate's also from ``s_axis_tvalid``,
-whose port budget leaves it 5.2 ns. The least enable slack was 2.59 ns (the
-capture gate) at the slow corner in functional mode; ``make
+whose port budget leaves it 5.2 ns. The least enable slack was 2.33 ns (the
+capture gate) at the slow corner in functional mode (run signoff-20-3); ``make
 unit_gate_timing`` reports each gate in both modes at both corners.
 
 The SRAM clocks are taken off the tree while it is built and then hung on a

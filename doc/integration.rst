@@ -52,11 +52,12 @@ Power
 
 On the sustained workload (the testbench run ``test=workload``: six paths at
 the GSM rate, three windows with four bursts in each sector) release 2.0
-takes 2.50 mW at the typical corner (1.2 V, 25 °C), of which 1.14 mW is in
-the clock network, 0.94 mW in the registers' own logic and 0.39 mW in
-combinational logic; leakage is 0.015 mW. Release 1.0 took 7.54 mW and
+takes 2.73 mW at the typical corner (1.2 V, 25 °C), of which 1.37 mW is in
+the clock network, 0.93 mW in the registers' own logic, 0.39 mW in
+combinational logic and 0.03 mW in the SRAMs; 0.015 mW of the whole is
+leakage. Release 1.0 took 7.54 mW and
 release 1.1 7.57 mW. The figure is the sign-off's power check of run
-signoff-20-2: the workload runs on the final netlist, its activity is read
+signoff-20-3: the workload runs on the final netlist, its activity is read
 at every pin, and power is computed with the extracted parasitics at the
 SDC's period. The units' own clocks run only while they have work, so the
 power follows the traffic: between windows, with no sample offered, only the
@@ -77,23 +78,25 @@ and the timing models carry their latency.
 
 The insertion delay below is the rising arrival at the clock pins from an
 ideal edge at the clock port, on release 2.0's final layout with each
-corner's extracted wires and the block's 5% derates (run handoff-20-2, made
+corner's extracted wires and the block's 5% derates (run handoff-20-3, made
 by ``scripts/integration_timing.tcl``). The middle figure is the mean of the
 early and late arrivals; the SRAMs are clocked ahead of their registers on
 purpose. The 66 spare flops have no clock until an ECO takes them.
 Registers behind two clock gates in series arrive later than the rest, so
 the spread is wider than release 1.0's (1.652 to 2.093 ns at the slow
-corner).
+corner). The tree builder kept release 2.0's tree to one buffer family, so
+that the ways from the clock to the registers stay alike, and its arrivals
+are about 0.3 ns later than release 1.0's at the slow corner.
 
 ======  =====================  =====  =========  ==========  =========  =========
 corner  clock, sinks           count  least      middle      mean late  most
 ======  =====================  =====  =========  ==========  =========  =========
-slow    ``clk`` registers      7,765   1.472 ns    1.714 ns   1.800 ns   2.551 ns
-slow    ``clk`` memories           6   1.271 ns    1.678 ns   1.762 ns   1.949 ns
-slow    ``pclk`` registers       185   0.451 ns    0.499 ns   0.524 ns   0.554 ns
-fast    ``clk`` registers      7,765   0.653 ns    0.751 ns   0.788 ns   0.976 ns
-fast    ``clk`` memories           6   0.541 ns    0.705 ns   0.741 ns   0.837 ns
-fast    ``pclk`` registers       185   0.201 ns    0.225 ns   0.236 ns   0.250 ns
+slow    ``clk`` registers      7,765   1.983 ns    2.255 ns   2.367 ns   2.990 ns
+slow    ``clk`` memories           6   1.738 ns    2.077 ns   2.181 ns   2.409 ns
+slow    ``pclk`` registers       185   0.527 ns    0.575 ns   0.604 ns   0.622 ns
+fast    ``clk`` registers      7,765   0.839 ns    0.943 ns   0.990 ns   1.145 ns
+fast    ``clk`` memories           6   0.723 ns    0.868 ns   0.911 ns   0.984 ns
+fast    ``pclk`` registers       185   0.228 ns    0.250 ns   0.263 ns   0.272 ns
 ======  =====================  =====  =========  ==========  =========  =========
 
 
@@ -162,11 +165,11 @@ the latency inside the block.
 =======  =========  ==========
 corner   ``clk``    ``pclk``
 =======  =========  ==========
-slow     1.6540 ns  0.3956 ns
-fast     0.7302 ns  0.1886 ns
+slow     2.1277 ns  0.5157 ns
+fast     0.9070 ns  0.2297 ns
 =======  =========  ==========
 
-These are release 2.0's figures (run handoff-20-2). The sign-off drives the
+These are release 2.0's figures (run handoff-20-3). The sign-off drives the
 clock ports with ``sg13g2_buf_4`` and counts from the register nearest the
 mean, so its budgets start a little later than those of the hand-off: 57 ps
 at the slow corner on release 1.0's layout (run signoff-4).

@@ -7,20 +7,22 @@ Release 2.0
 Release 2.0 is the next base of ``epinal_abd``: a new layout in release 1.0's
 outline, with release 1.1's sector lock in the RTL, unit clock gates and
 gated SRAM read registers that cut the power of the sustained workload from
-7.57 to 2.50 mW, and 330 spare cells for later ECOs. Its function, register
+7.57 to 2.73 mW, and 330 spare cells for later ECOs. Its function, register
 map and ``ID`` (0x41424402) are release 1.1's, every port equals release
 1.1's in every cycle, and its abstract has release 1.1's size, pins and pin
 shapes.
 
-It is not yet signed off. Run signoff-20-2, ``make signoff
-SIGNOFF_ARGS=--record`` at commit ``04fb55d``, passed every check but one:
-the port skew of ``clk`` at the slow corner was 0.673 ns against 0.5 ns, at
-three registers of memory channels 4 and 5 that stood at scan ports. Commit
-``000135a`` keeps the chains' ends off the memory channels, and on its
-layout (run fix-1) the clocks, slack and electrical checks, the floorplan
-check and the scan flush pass. A whole sign-off run of that commit, its
-record and its hand-off views are still to be made
-(``runs/signoff_release_2_0.rst``).
+It was built and signed off in run signoff-20-3, ``make signoff
+SIGNOFF_ARGS=--record`` on a clean checkout of commit ``441cd80``: SIGNOFF
+PASS with every goal met, the record renewed, and every own check of ``make
+signoff`` passing on the final layout. ``make handoff`` then wrote the views
+and passed every hand-off check (run handoff-20-3). Its release commit
+holds that run's record in ``runs/signoff.csv``; it and later commits change
+documents and records only. The two whole runs before it failed, the first
+on the pin places of the abstract and the second on port skew; the sign-off
+record (``runs/signoff_release_2_0.rst``) gives every round. To rebuild it::
+
+    make signoff && make handoff
 
 ====================  ==============================================================
 item                  source
@@ -33,28 +35,30 @@ layout                ``flow/``, every stage from synthesis to GDS, spare cells 
 sign-off              ``signoff/epinal_abd.toml`` with the locked limits, among them
                       the goal of at most 4.5 mW
 views                 ``make handoff``, under ``build/epinal_abd/handoff/``
-records               ``runs/power.rst``, ``runs/signoff_release_2_0.rst``
+records               ``runs/power.rst``, ``runs/signoff_release_2_0.rst``,
+                      ``runs/signoff.csv``
 ====================  ==============================================================
 
 ==================================  =============================================  =============
 figure                              value                                          run
 ==================================  =============================================  =============
-sign-off                            FAIL on port skew alone                        signoff-20-2
-clocks, slack, electrical           pass on the corrected flow                     fix-1
-power, sustained workload, typical  2.50 mW (clock network 1.14 mW)                signoff-20-2
-setup, slow corner, ``func``        +0.929 ns (+0.906 ns on the corrected flow)    signoff-20-2
-hold, slow corner, ``func``         +0.275 ns                                      signoff-20-2
-hold, fast corner, ``func``         +0.132 ns (+0.130 ns on the corrected flow)    signoff-20-2
-placed cells                        59,249, of them 462 spare and tie cells        signoff-20-2
+sign-off                            SIGNOFF PASS, 29 checks                        signoff-20-3
+power, sustained workload, typical  2.73 mW (clock network 1.37 mW)                signoff-20-3
+setup, slow corner, ``func``        +0.906 ns                                      signoff-20-3
+hold, slow corner, ``func``         +0.307 ns                                      signoff-20-3
+hold, fast corner, ``func``         +0.130 ns                                      signoff-20-3
+port skew of ``clk``, slow corner   0.088 ns (at most 0.5 ns)                      signoff-20-3
+placed cells                        57,982, of them 462 spare and tie cells        signoff-20-3
 against release 1.1                 every output equal in every cycle, 12 runs     lockstep check
-abstract against release 1.1        size and every pin shape equal                 handoff-20-2
+abstract against release 1.1        size and every pin shape equal                 handoff-20-3
 CI                                  33 min 37 s, set by the locked bench's build   ci-5
 ==================================  =============================================  =============
 
-Open in release 2.0 (``tb/pending``): the whole sign-off of the corrected
-flow; the CI time, which the locked bench's build sets; the seven equivalent
-survivors of the sign-off's mutant draw; and release 1.1's and release 1.0's
-items that the new base leaves as they were.
+Open in release 2.0 (``tb/pending``): the CI time, which the locked bench's
+build sets; the flow's fast-corner setup at the outputs, 60 ps tighter than
+the sign-off's; the seven equivalent survivors of the sign-off's mutant
+draw; and release 1.1's and release 1.0's items that the new base leaves as
+they were.
 
 Release 1.1
 -----------
@@ -187,8 +191,8 @@ release  commit                 command
 =======  =====================  ==========================================
 1.0      ``010429b``            ``git checkout 010429b && make signoff``
 1.1      ``b5dee27``            ``git checkout b5dee27 && make signoff``
-2.0      not yet released       ``make signoff`` at the commit that
-                                completes its sign-off
+2.0      the commit that        ``make signoff``, then ``make handoff``
+         records signoff-20-3
 =======  =====================  ==========================================
 
 ``make signoff`` builds every stage from the RTL to GDS, runs the whole

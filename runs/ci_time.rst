@@ -52,3 +52,12 @@ replaces the compiler that the sign-off calls for its own checks, and the
 second changes how its simulations run. CI therefore keeps the floor that
 the locked bench sets, and the open item ``ci_time`` gives the figure and this
 cause.
+
+Retried
+-------
+
+The sign-off's version 1.6d was run again on the bench alone (``signoff run
+--only design,bench`` on commit ``441cd80``, run bench-time-21, beside the
+whole sign-off run signoff-20-3): the bench check took 2,015 s and passed,
+nearly all of it again in the build of the same file. The open item
+``ci_time`` keeps the floor and its cause.

@@ -104,20 +104,69 @@ The tree builder was left as it was (sink clusters of eight, the SRAM clocks
 hung on early branches after the tree is built); the gate hierarchy alone
 changed what it builds. The free part of ``clk`` now ends at the unit gates:
 
-========================================  ============  ===============
-free part of ``clk``                      release 1.1   release 2.0
-========================================  ============  ===============
-buffers and inverters                     293           40
-clock gates                               318           23 (11 unit)
-registers                                 441           10
-SRAM clock pins                           6             6
-register clock arrival, slow corner,      1.65 to       1.47 to 2.55 ns
-routed layout (``make handoff``)          2.09 ns       (handoff-20-2)
+========================================  ============  ===============  ===============
+free part of ``clk``                      release 1.1   release 2.0,     release 2.0,
+                                                        power-1 and      signed off
+                                                        handoff-20-2     (signoff-20-3)
+========================================  ============  ===============  ===============
+buffers and inverters                     293           40               47
+clock gates                               318           23 (11 unit)     23 (11 unit)
+registers                                 441           10               10
+SRAM clock pins                           6             6                6
+register clock arrival, slow corner,      1.65 to       1.47 to 2.55 ns  1.98 to 2.99 ns
+routed layout (``make handoff``)          2.09 ns                        (handoff-20-3)
                                           (handoff-1)
-========================================  ============  ===============
+========================================  ============  ===============  ===============
 
 The registers behind two gates in series, and the memory channels 4 and 5,
 arrive latest, so the spread of the register arrivals grew from 0.44 to
 1.08 ns at the slow corner. Setup and hold were met at every corner and mode
 without a change of the repair settings (hold at the fast corner +0.128 ns
 in the flow).
+
+Release 2.0 as signed off
+-------------------------
+
+Run signoff-20-3 (the final flow, scan chains kept off the memory channels'
+registers) took 2.729 mW, 1.374 mW of it in the clock network, against
+2.498 and 1.145 mW in run signoff-20-2, one commit earlier with the same
+netlist. ``make power_breakdown`` on its table::
+
+    level                clock         cells   internal mW  switching mW  total mW  share
+    root and trunk       free          24      0.209        0.204         0.413     15.1%
+    root and trunk       gated         138     0.030        0.034         0.065     2.4%
+    drivers of gates     free          12      0.109        0.199         0.308     11.3%
+    drivers of gates     gated         206     0.049        0.056         0.105     3.9%
+    gates                free          23      0.045        0.001         0.045     1.7%
+    gates                gated         1174    0.091        0.007         0.098     3.6%
+    leaf drivers         free          11      0.033        0.012         0.045     1.6%
+    leaf drivers         gated         1336    0.061        0.066         0.128     4.7%
+    register clock pins  free          10      0.048        0.000         0.049     1.8%
+    register clock pins  gated         7755    0.626        0.063         0.694     25.4%
+    SRAM clock pins      free          6       0.027        0.001         0.030     1.1%
+    pclk tree, gates and registers     234     0.298        0.061         0.359     13.2%
+    logic (scan enable tree included)  45572   0.104        0.280         0.389     14.3%
+
+The same breakdown of run signoff-20-2's table gives the change by level:
+
+========================================  ============  ============  ==========
+level of ``clk``                          signoff-20-2  signoff-20-3  change
+========================================  ============  ============  ==========
+root and trunk, free                      14, 0.272 mW  24, 0.413 mW  +0.141 mW
+drivers of gates, free                    16, 0.226 mW  12, 0.308 mW  +0.082 mW
+leaf drivers, free                        10, 0.058 mW  11, 0.045 mW  -0.013 mW
+gates, registers and SRAMs, free          0.124 mW      0.124 mW      0.000 mW
+gated tree (root, drivers, leaves)        0.281 mW      0.298 mW      +0.017 mW
+gated gates and register clock pins       0.791 mW      0.792 mW      +0.001 mW
+``pclk`` and logic                        0.746 mW      0.748 mW      +0.002 mW
+========================================  ============  ============  ==========
+
+The rise is in the free part of the tree, above the unit gates, and most of
+it is switching power, that is wire and pin load. The new placement gave
+the tree builder another tree: it kept to the ``sg13g2_buf_1`` family so
+that the ways from the clock to the registers stay alike (its message says
+that this adds 26% to the latency), made 1,721 buffers in 13 levels against
+3,154 in 14, and the mean register arrival at the slow corner rose from
+1.80 to 2.37 ns. The goal of 4.5 mW is met with 1.77 mW in hand, so the free part was not
+rebuilt by hand; a trunk of the project's own to the eleven unit gates is
+the next step if power must fall further.

@@ -44,3 +44,6 @@ signoff-20-2,2026-12-25,signoff,10,0.929,0,0.132,,0,,59249,"make signoff --recor
 handoff-20-2,2026-12-25,handoff,10,,,,,,,,"make handoff on signoff-20-2's layout: every SDC read back clean with the spare flops' tied clock pins counted apart, models within 1% or 5 ps, LEF size and every pin shape equal to release 1.1's"
 fix-1,2026-12-26,signoff,10,0.906,0,0.130,,,,,"000135a in a scratch copy (chain ends off the memory channels), whole flow from synthesis: sign-off clocks, slack and electrical passed; floorplan check passed (worst gate 35.7 um); scan flush passed; power check 2.729 mW (goals item failed for the figures of checks not run); the rest of the sign-off not run"
 ci-8,2026-12-26,ci,10,,,,,,,,".ci/run on a clean clone of 5e71d63 with an empty HOME, beside the sign-off and power runs: passed in 36 min 36 s"
+bench-time-21,2026-12-26,bench,10,,,,,,,,"signoff run --only design,bench on 441cd80 with the sign-off's version 1.6d, beside run signoff-20-3: 2,015 s, the locked bench's build again nearly all of it; all runs passed"
+signoff-20-3,2026-12-26,signoff,10,0.906,0,0.130,,0,1021200,57982,"make signoff --record on a clean checkout of 441cd80 (the flow of 000135a), empty HOME: SIGNOFF PASS, 29 checks; power 2.729 mW, clock network 1.374 mW; port skew 0.088 ns; every own check of make signoff passed (floorplan worst gate 35.7 um, unit gate timing, scan flush, reset and gate x checks, lockstep, proof); 6,533 s with the flow"
+handoff-20-3,2026-12-26,handoff,10,,,,,,,,"make handoff on signoff-20-3's layout: every SDC read back clean with the spare flops' tied clock pins counted apart, models within 1% or 5 ps, LEF size and every pin shape equal to release 1.1's; 231 s"

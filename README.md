@@ -9,7 +9,7 @@ slow corner, with six 512x64 single-port SRAMs.
 
 ![routed layout of release 2.0](runs/layout_release_2_0.png)
 
-The picture shows the routed design of release 2.0 as run signoff-20-2 signed
+The picture shows the routed design of release 2.0 as run signoff-20-3 signed
 it off: the
 three SRAM pairs on the west edge with their channels, the correlator
 accumulators and the equalizer metrics in their bit-sliced columns, and the
@@ -20,56 +20,59 @@ gates and the 33 groups of spare cells are drawn in red.
 
 Release 2.0 is the next base of the block, a new layout in release 1.0's
 outline. It takes release 1.1's sector lock into the RTL, cuts the power of
-the sustained workload from 7.57 to 2.50 mW with unit clock gates at the
+the sustained workload from 7.57 to 2.73 mW with unit clock gates at the
 root of each unit's part of the clock tree and SRAM read registers that load
 only after a read, and carries 330 spare cells for later ECOs. Its function,
 register map and `ID` (`0x41424402`) are release 1.1's, and every port in
 every cycle equals release 1.1's.
 
-Release 2.0 is not yet signed off. Its figures come from run signoff-20-2,
-`make signoff SIGNOFF_ARGS=--record` at commit `04fb55d`, and the hand-off
-views from run handoff-20-2 on that layout. That run passed every check of
-the sign-off but one: three registers of memory channels 4 and 5, which the
-tree builder had clocked late, stood at scan ports and gave a port skew of
-0.673 ns against 0.5 ns. Commit `000135a` keeps the scan chains' ends off the
-memory channels' registers; on its layout (run fix-1) the sign-off's clocks,
-slack and electrical checks, the floorplan check and the scan flush pass,
-power reads 2.73 mW, and the rest of the sign-off has not been run. `runs/signoff_release_2_0.rst`
-is the sign-off record, `runs/power.rst` the power record and
-`doc/release.rst` the release note.
+Release 2.0 is signed off by run signoff-20-3: `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of commit `441cd80` gave SIGNOFF
+PASS with every goal met, and every own check that `make signoff` runs
+passed on the final layout; `make handoff` on it then wrote the views, and
+every hand-off check passed (run handoff-20-3). The first two whole runs
+failed (signoff-20-1 on the pin places, signoff-20-2 on port skew);
+`runs/signoff_release_2_0.rst` is the sign-off record with every round,
+`runs/power.rst` the power record and `doc/release.rst` the release note.
 
 | target | specification | release 2.0 | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: every check passed but clocks, on port skew (0.673 ns against 0.5 ns); on the corrected flow clocks, slack and electrical pass, the rest not run | signoff-20-2, fix-1 |
-| power, sustained workload, typical corner | at most 4.5 mW | 2.50 mW, 1.14 mW of it in the clock network (release 1.1: 7.57 and 4.45 mW) | signoff-20-2 |
-| core clock, slow corner | 8.695 ns (115 MHz) | +0.929 ns setup, +0.275 ns hold | signoff-20-2 |
-| setup margin for later changes | at least 0.2 ns at the slow corner | +0.929 ns | signoff-20-2 |
-| hold, fast corner | 50 ps uncertainty | +0.132 ns | signoff-20-2 |
-| unit gate enables | timed in both modes at both corners | least setup slack 2.59 ns (capture gate, slow corner); every gate met | `make unit_gate_timing` on signoff-20-2's layout |
-| flow against sign-off | within about 50 ps at each corner | 9 ps at slow setup, 22 ps at fast setup, 1 and 4 ps at slow and fast hold | signoff-20-2 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; lock, frozen, rebuilt, levels and record not applicable | signoff-20-3 |
+| power, sustained workload, typical corner | at most 4.5 mW | 2.73 mW, 1.37 mW of it in the clock network (release 1.1: 7.57 and 4.45 mW) | signoff-20-3 |
+| core clock, slow corner | 8.695 ns (115 MHz) | +0.906 ns setup, +0.307 ns hold | signoff-20-3 |
+| setup margin for later changes | at least 0.2 ns at the slow corner | +0.906 ns | signoff-20-3 |
+| hold, fast corner | 50 ps uncertainty | +0.130 ns | signoff-20-3 |
+| port skew, slow corner | at most 0.5 ns (`clk`) and 0.6 ns (`pclk`) | 0.088 ns and 0.017 ns | signoff-20-3 |
+| unit gate enables | timed in both modes at both corners | least setup slack 2.33 ns (capture gate, slow corner); every gate met | `make unit_gate_timing` in signoff-20-3 |
+| flow against sign-off | within about 50 ps at each corner | 0 ps at slow setup and hold and at fast hold; 60 ps at fast setup, the flow the tighter, at an output (listed open) | signoff-20-3 |
 | window deadline | at most 14,375 cycles | 7,558 cycles, worst window | bench run `test=workload` |
-| function against release 1.1 | every port in every cycle | equal in every cycle of both clocks in all twelve runs | `make lockstep` |
-| outline | release 1.0's | 2,382.72 x 1,701.00 um, notch 714.72 x 597.24 um; the frozen netlist fills 53.05% of the notched core, release 2.0's netlist 50.5%, its placed cells 54.1% | signoff-20-2 |
-| size | about 32,000 placed cells first estimated; about 68,000 at LANES = 10 by the trial synthesis | 59,249 placed: 58,787 of the function and 462 spare and tie cells; 46,447 synthesized | signoff-20-2 |
-| spare cells | about 300, spread over the register-heavy units | 330 in 33 groups with 132 tie cells, six groups each at the APB registers and the sequencer | signoff-20-2 |
-| slice registers in place | every one | 1,696 of 1,696 after routing | signoff-20-2 |
-| hand-off views | by mode and corner, each read back; LEF size and pins as release 1.1's | 4 SDCs read back clean, the spare flops' tied clock pins counted apart; 4 models within 1% or 5 ps of flat timing at every port; LEF size and every pin shape equal to release 1.1's | handoff-20-2 |
+| function against release 1.1 | every port in every cycle | equal in every cycle of both clocks in all twelve runs | `make lockstep` in signoff-20-3 |
+| outline | release 1.0's | 2,382.72 x 1,701.00 um, notch 714.72 x 597.24 um; the frozen netlist fills 53.05% of the notched core, release 2.0's netlist 50.5%, its placed cells 53.9% | signoff-20-3 |
+| size | about 32,000 placed cells first estimated; about 68,000 at LANES = 10 by the trial synthesis | 57,982 placed: 57,520 of the function and 462 spare and tie cells; 46,447 synthesized | signoff-20-3 |
+| spare cells | about 300, spread over the register-heavy units | 330 in 33 groups with 132 tie cells, six groups each at the APB registers and the sequencer | signoff-20-3 |
+| slice registers in place | every one | 1,696 of 1,696 after routing | signoff-20-3 |
+| hand-off views | by mode and corner, each read back; LEF size and pins as release 1.1's | 4 SDCs read back clean, the spare flops' tied clock pins counted apart; 4 models within 1% or 5 ps of flat timing at every port; LEF size and every pin shape equal to release 1.1's | handoff-20-3 |
 | CI | aim of 20 min | 33 min 37 s and 36 min 36 s, set by the locked bench's build of about 31 min; listed open (`ci_time`) | ci-5, ci-8 |
 
-On signoff-20-2's layout the project's own checks (layout and clock gate
-checks, unit gate timing, scan flush through the routed netlist, four-state
-reset checks of the RTL and the routed netlist, a four-state run of the
-sustained workload on the routed netlist, the lockstep check against release
-1.1, proof of the routed netlist against the RTL) passed, and the floorplan
-check failed on one rule: an inferred clock gate of the channel estimator
-stood 120.9 um from the centre of its four registers, against the
-specification's 100 um, since its registers lay 430 um apart and a group
-below six bits is never cut. On fix-1's layout the floorplan check passed
-(worst 35.7 um). Open items stand in `tb/pending` with their
-figures and causes, among them the CI time, which the locked bench's build
-sets (about 31 min for one compiled function), and the seven surviving
-mutants of the sign-off's draw, each equivalent by the reason in
-`doc/verification.rst`.
+On signoff-20-3's layout the project's own checks passed: the floorplan,
+layout and clock gate checks (each inferred gate within 35.7 um of the
+centre of its registers), unit gate timing, the scan flush through the
+routed netlist, the four-state reset checks of the RTL and the routed
+netlist, a four-state run of the sustained workload on the routed netlist,
+the lockstep check against release 1.1 and the proof of the routed netlist
+against the RTL. Open items stand in `tb/pending` with their figures and
+causes: the CI time, which the locked bench's build sets (about 31 min for
+one compiled function, measured again with the sign-off's version 1.6d in
+run bench-time-21); the flow's fast-corner setup at the outputs, which reads
+60 ps tighter than the sign-off's; and the seven surviving mutants of the
+sign-off's draw, each equivalent by the reason in `doc/verification.rst`.
+Two weaknesses are known and not open items: the split of the inferred
+gates never cuts a group of fewer than six bits, so that a later layout can
+put such a gate over 100 um from its registers, as run signoff-20-2 did
+(120.9 um); and the tree builder's result moves with small changes of the
+placement, which took the mean register clock arrival at the slow corner
+from 1.80 ns (signoff-20-2) to 2.37 ns and the clock network from 1.14 to
+1.37 mW between two layouts of the same netlist.
 
 Release 1.0's and 1.1's figures below stay as they were signed off. Each
 release is rebuilt from its release commit: `git checkout 010429b && make
