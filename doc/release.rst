@@ -17,12 +17,12 @@ SIGNOFF_ARGS=--record`` on a clean checkout of commit ``441cd80``: SIGNOFF
 PASS with every goal met, the record renewed, and every own check of ``make
 signoff`` passing on the final layout. ``make handoff`` then wrote the views
 and passed every hand-off check (run handoff-20-3). Its release commit
-holds that run's record in ``runs/signoff.csv``; it and later commits change
-documents and records only. The two whole runs before it failed, the first
+``4aa0851`` holds that run's record in ``runs/signoff.csv``; it and later
+commits change documents and records only. The two whole runs before it failed, the first
 on the pin places of the abstract and the second on port skew; the sign-off
 record (``runs/signoff_release_2_0.rst``) gives every round. To rebuild it::
 
-    make signoff && make handoff
+    git checkout 4aa0851 && make signoff && make handoff
 
 ====================  ==============================================================
 item                  source
@@ -191,8 +191,8 @@ release  commit                 command
 =======  =====================  ==========================================
 1.0      ``010429b``            ``git checkout 010429b && make signoff``
 1.1      ``b5dee27``            ``git checkout b5dee27 && make signoff``
-2.0      the commit that        ``make signoff``, then ``make handoff``
-         records signoff-20-3
+2.0      ``4aa0851``            ``git checkout 4aa0851 && make signoff``,
+                                then ``make handoff``
 =======  =====================  ==========================================
 
 ``make signoff`` builds every stage from the RTL to GDS, runs the whole

@@ -75,7 +75,8 @@ from 1.80 ns (signoff-20-2) to 2.37 ns and the clock network from 1.14 to
 1.37 mW between two layouts of the same netlist.
 
 Release 1.0's and 1.1's figures below stay as they were signed off. Each
-release is rebuilt from its release commit: `git checkout 010429b && make
+release is rebuilt from its release commit: `git checkout 4aa0851 && make
+signoff && make handoff` for release 2.0, `git checkout 010429b && make
 signoff` for release 1.0, and `git checkout b5dee27 && make signoff` for
 release 1.1, which builds release 1.0 and then the ECO.
 
