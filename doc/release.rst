@@ -18,7 +18,11 @@ PASS with every goal met, the record renewed, and every own check of ``make
 signoff`` passing on the final layout. ``make handoff`` then wrote the views
 and passed every hand-off check (run handoff-20-3). Its release commit
 ``4aa0851`` holds that run's record in ``runs/signoff.csv``; it and later
-commits change documents and records only. The two whole runs before it failed, the first
+commits change documents and records only. A clean checkout of commit
+``16f2ffd`` (the release commit and a document change) rebuilt it with
+``make signoff`` and ``make handoff``: SIGNOFF PASS, the record check holding
+all 17 figures to signoff-20-3's, and every own and hand-off check passed
+(run rebuild-20). The two whole runs before it failed, the first
 on the pin places of the abstract and the second on port skew; the sign-off
 record (``runs/signoff_release_2_0.rst``) gives every round. To rebuild it::
 
@@ -43,6 +47,7 @@ records               ``runs/power.rst``, ``runs/signoff_release_2_0.rst``,
 figure                              value                                          run
 ==================================  =============================================  =============
 sign-off                            SIGNOFF PASS, 29 checks                        signoff-20-3
+rebuild from the release commit     SIGNOFF PASS, record 17 of 17                  rebuild-20
 power, sustained workload, typical  2.73 mW (clock network 1.37 mW)                signoff-20-3
 setup, slow corner, ``func``        +0.906 ns                                      signoff-20-3
 hold, slow corner, ``func``         +0.307 ns                                      signoff-20-3
@@ -51,7 +56,7 @@ port skew of ``clk``, slow corner   0.088 ns (at most 0.5 ns)                   
 placed cells                        57,982, of them 462 spare and tie cells        signoff-20-3
 against release 1.1                 every output equal in every cycle, 12 runs     lockstep check
 abstract against release 1.1        size and every pin shape equal                 handoff-20-3
-CI                                  33 min 37 s, set by the locked bench's build   ci-5
+CI                                  34 min 59 s, set by the locked bench's build   ci-9
 ==================================  =============================================  =============
 
 Open in release 2.0 (``tb/pending``): the CI time, which the locked bench's

@@ -47,3 +47,5 @@ ci-8,2026-12-26,ci,10,,,,,,,,".ci/run on a clean clone of 5e71d63 with an empty 
 bench-time-21,2026-12-26,bench,10,,,,,,,,"signoff run --only design,bench on 441cd80 with the sign-off's version 1.6d, beside run signoff-20-3: 2,015 s, the locked bench's build again nearly all of it; all runs passed"
 signoff-20-3,2026-12-26,signoff,10,0.906,0,0.130,,0,1021200,57982,"make signoff --record on a clean checkout of 441cd80 (the flow of 000135a), empty HOME: SIGNOFF PASS, 29 checks; power 2.729 mW, clock network 1.374 mW; port skew 0.088 ns; every own check of make signoff passed (floorplan worst gate 35.7 um, unit gate timing, scan flush, reset and gate x checks, lockstep, proof); 6,533 s with the flow"
 handoff-20-3,2026-12-26,handoff,10,,,,,,,,"make handoff on signoff-20-3's layout: every SDC read back clean with the spare flops' tied clock pins counted apart, models within 1% or 5 ps, LEF size and every pin shape equal to release 1.1's; 231 s"
+ci-9,2026-12-26,ci,10,,,,,,,,".ci/run on a clean clone of 16f2ffd with an empty HOME, beside run rebuild-20: passed in 34 min 59 s, the bench check 1,997 s of it"
+rebuild-20,2026-12-26,signoff,10,0.906,0,0.130,,0,1021200,57982,"make signoff then make handoff on a clean checkout of 16f2ffd (release 2.0's commit 4aa0851 and a document change), without --record: SIGNOFF PASS, 30 checks, the record check 17 of 17 against signoff-20-3's figures; every own check passed; every hand-off check passed; 7,155 s in all"

@@ -166,3 +166,22 @@ tighter than the sign-off's at ``m_axis_tdata``, since the layout tool leaves
 out the reference pin latency of the port budgets at the fast corner
 (Epinal-ABD Tools, Layout), and the latency is larger; the open item
 ``flow_fast_setup`` gives the figure.
+
+Run rebuild-20
+--------------
+
+``make signoff`` and then ``make handoff``, without ``--record``, on a clean
+checkout of commit ``16f2ffd`` (release 2.0's commit ``4aa0851`` with a
+change of the README and the release note), with an empty ``HOME``. The
+flow gave the same layout, and the record check compared every figure with
+signoff-20-3's::
+
+    PASS  record       17 of 17 items passed, 0 s
+    figures: power_mw=2.7289 period_ns=8.695 setup_slack_ns=0.90593 hold_slack_ns=0.13044 synth_cells=46447
+    SIGNOFF PASS epinal_abd: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+Every own check of ``make signoff`` passed again (floorplan, layout and clock
+gate checks, unit gate timing, reset and gate x checks, scan flush, lockstep,
+proof of the routed netlist), and so did every hand-off check, the pin check
+against release 1.1's abstract among them. The sign-off took 6,930 s with
+the flow and the hand-off 225 s, beside a CI run (ci-9, 34 min 59 s).

@@ -30,14 +30,17 @@ Release 2.0 is signed off by run signoff-20-3: `make signoff
 SIGNOFF_ARGS=--record` on a clean checkout of commit `441cd80` gave SIGNOFF
 PASS with every goal met, and every own check that `make signoff` runs
 passed on the final layout; `make handoff` on it then wrote the views, and
-every hand-off check passed (run handoff-20-3). The first two whole runs
+every hand-off check passed (run handoff-20-3). A clean checkout of the
+release commit then rebuilt it with `make signoff` and `make handoff`: SIGNOFF
+PASS with the record check holding every figure to signoff-20-3's, and every
+own and hand-off check passed again (run rebuild-20). The first two whole runs
 failed (signoff-20-1 on the pin places, signoff-20-2 on port skew);
 `runs/signoff_release_2_0.rst` is the sign-off record with every round,
 `runs/power.rst` the power record and `doc/release.rst` the release note.
 
 | target | specification | release 2.0 | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; lock, frozen, rebuilt, levels and record not applicable | signoff-20-3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; lock, frozen, rebuilt, levels and record not applicable; rebuilt from the release commit with the record compared, 30 passed | signoff-20-3, rebuild-20 |
 | power, sustained workload, typical corner | at most 4.5 mW | 2.73 mW, 1.37 mW of it in the clock network (release 1.1: 7.57 and 4.45 mW) | signoff-20-3 |
 | core clock, slow corner | 8.695 ns (115 MHz) | +0.906 ns setup, +0.307 ns hold | signoff-20-3 |
 | setup margin for later changes | at least 0.2 ns at the slow corner | +0.906 ns | signoff-20-3 |
@@ -52,7 +55,7 @@ failed (signoff-20-1 on the pin places, signoff-20-2 on port skew);
 | spare cells | about 300, spread over the register-heavy units | 330 in 33 groups with 132 tie cells, six groups each at the APB registers and the sequencer | signoff-20-3 |
 | slice registers in place | every one | 1,696 of 1,696 after routing | signoff-20-3 |
 | hand-off views | by mode and corner, each read back; LEF size and pins as release 1.1's | 4 SDCs read back clean, the spare flops' tied clock pins counted apart; 4 models within 1% or 5 ps of flat timing at every port; LEF size and every pin shape equal to release 1.1's | handoff-20-3 |
-| CI | aim of 20 min | 33 min 37 s and 36 min 36 s, set by the locked bench's build of about 31 min; listed open (`ci_time`) | ci-5, ci-8 |
+| CI | aim of 20 min | 33 min 37 s, 36 min 36 s and 34 min 59 s, set by the locked bench's build of about 31 min; listed open (`ci_time`) | ci-5, ci-8, ci-9 |
 
 On signoff-20-3's layout the project's own checks passed: the floorplan,
 layout and clock gate checks (each inferred gate within 35.7 um of the
