@@ -93,9 +93,10 @@ equivalence: $(NETLIST) $(SYNTH_NETLIST)
 	$(prove_equivalence)
 
 # continuous integration
-# The locked bench builds for longer than all other checks together, so the two parts run side by side.
+# The locked bench and release 2.1's patched bench each build for longer than all other checks together, so
+# the three parts run side by side.
 ci:
-	$(MAKE) -j 2 ci_bench ci_layout
+	$(MAKE) -j 3 ci_bench ci_layout ci_eco
 
 ci_bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
@@ -107,6 +108,11 @@ ci_layout:
 	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_clock_gates.tcl
 	$(MAKE) equivalence
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def --out build/signoff/$(DESIGN)_early
+
+ci_eco:
+	$(MAKE) eco_sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(DESIGN)_eco_bench
+	$(MAKE) eco_lockstep eco_lockstep_broken
 
 # feed points of the drop analysis, from the routed layout
 signoff/$(DESIGN).power.toml: $(BUILD_DIR)/finish.def scripts/power_sources.tcl
@@ -138,16 +144,17 @@ power_breakdown_broken: scripts/power_breakdown.py
 
 # unit clock gates: clock arrival and enable slack in both modes at both corners, with each corner's wires
 UNIT_GATE_TIMING_DIR = $(BUILD_DIR)/unit_gate_timing
+UNIT_GATE_TIMING_LAYOUT ?= $(BUILD_DIR)
 
 UNIT_GATE_TIMING_SDC ?= $(SDC)
 UNIT_GATE_TIMING_MODES ?= func shift
 
-unit_gate_timing: $(BUILD_DIR)/finish.def scripts/unit_gate_timing.tcl
+unit_gate_timing: $(UNIT_GATE_TIMING_LAYOUT)/finish.def scripts/unit_gate_timing.tcl
 	mkdir -p $(UNIT_GATE_TIMING_DIR)
 	for mode in $(UNIT_GATE_TIMING_MODES); do for corner in slow fast; do \
 	    libs="$(SLOW_LIBS)"; if [ $$corner = fast ]; then libs="$(FAST_LIBS)"; fi; \
-	    GATE_TIMING_MODE=$$mode GATE_TIMING_CORNER=$$corner SDC=$(UNIT_GATE_TIMING_SDC) LAYOUT_DEF=$(BUILD_DIR)/finish.def \
-	    LAYOUT_SPEF=$(BUILD_DIR)/finish_$$corner.spef CORNER_LIBS="$$libs" \
+	    GATE_TIMING_MODE=$$mode GATE_TIMING_CORNER=$$corner SDC=$(UNIT_GATE_TIMING_SDC) LAYOUT_DEF=$(UNIT_GATE_TIMING_LAYOUT)/finish.def \
+	    LAYOUT_SPEF=$(UNIT_GATE_TIMING_LAYOUT)/finish_$$corner.spef CORNER_LIBS="$$libs" \
 	    GATE_TIMING_FILE=$(UNIT_GATE_TIMING_DIR)/$${mode}_$$corner.txt \
 	    openroad -no_splash -exit scripts/unit_gate_timing.tcl > $(UNIT_GATE_TIMING_DIR)/$${mode}_$$corner.log 2>&1 \
 	    || { grep FAIL $(UNIT_GATE_TIMING_DIR)/$${mode}_$$corner.log; tail -3 $(UNIT_GATE_TIMING_DIR)/$${mode}_$$corner.log; exit 1; }; \
@@ -164,7 +171,7 @@ unit_gate_timing_broken: $(BUILD_DIR)/finish.def scripts/unit_gate_timing.tcl
 	    UNIT_GATE_TIMING_SDC=$(BUILD_DIR)/unit_gate_timing_broken/late_tvalid.sdc
 
 # the whole sign-off, from a clean checkout: every stage to GDS, the sign-off command, then the project's
-# own checks on the final layout
+# own checks on the final layout; then release 2.1 by the ECO on that layout, with its own sign-off and checks
 signoff: $(BUILD_DIR)/finish.odb signoff/$(DESIGN).power.toml
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) power_breakdown
@@ -172,6 +179,7 @@ signoff: $(BUILD_DIR)/finish.odb signoff/$(DESIGN).power.toml
 	$(MAKE) checks SCAN_NETLIST=$(BUILD_DIR)/finish.v
 	$(MAKE) lockstep
 	$(MAKE) equivalence NETLIST=$(BUILD_DIR)/finish.v
+	$(MAKE) eco_signoff
 
 .PHONY: ci ci_bench ci_layout signoff layout_checks unit_gate_timing unit_gate_timing_broken power_breakdown power_breakdown_broken
 

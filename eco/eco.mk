@@ -1,39 +1,36 @@
-# eco stage
-# a functional change after the layout is released is copied into the routed database of the current build
-# instead of going through the flow again. the changed rtl comes from ECO_RTL_DIR, which holds every rtl file
-# of design.json by its name under rtl/. make signoff and make ci never run this stage.
+# eco stage: release 2.1
+# A functional change after the layout is released is made in the metal layers of the current build's routed
+# database, with its spare cells. The patches in eco/ are applied to a copy of the RTL, model and testbench,
+# which stay as they are; the model and testbench are the locked ones.
 ECO_DIR = build/$(DESIGN)_eco
-ECO_RTL_DIR ?=
-ECO_RTL_FILES = $(if $(ECO_RTL_DIR),$(RTL_FILES:rtl/%=$(ECO_RTL_DIR)/%))
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch)
+ECO_RTL_FILES = $(RTL_FILES:%=$(ECO_SRC)/%)
 ECO_SYNTH_NETLIST = $(ECO_DIR)/synth.v
 ECO_SIGNOFF_CONFIG ?= signoff/$(DESIGN)_eco.toml
-
-# Without the changed rtl the stage stops before anything is made, since its first prerequisites would
-# otherwise synthesize and lay out the current rtl.
-ifneq ($(filter eco eco_%,$(MAKECMDGOALS)),)
-ifeq ($(ECO_RTL_DIR),)
-$(error the ECO stage needs ECO_RTL_DIR, the folder of the changed RTL)
-endif
-endif
 
 $(ECO_DIR):
 	mkdir -p $@
 
-# fingerprint of the changed rtl, rewritten only when its content changes
-$(ECO_DIR)/rtl.sum: FORCE | $(ECO_DIR)
-	@if [ -z '$(ECO_RTL_DIR)' ]; then echo "the ECO stage needs ECO_RTL_DIR, the folder of the changed RTL"; exit 1; fi
-	@for file in $(ECO_RTL_FILES); do \
-	    [ -f $$file ] || { echo "$$file is missing: ECO_RTL_DIR must hold every RTL file of design.json"; exit 1; }; \
+# the patched copy; rtl.sum and sources.sum hold the fingerprints of the patched files, so that later stages
+# follow their content
+$(ECO_DIR)/sources.key: $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) $(ECO_PATCHES) FORCE | $(ECO_DIR)
+	$(call write_key,eco sources)
+
+$(ECO_DIR)/sources.sum $(ECO_DIR)/rtl.sum &: $(ECO_DIR)/sources.key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -N -d $(ECO_SRC) < $$patch || exit 1; done
+	cd $(ECO_SRC) && sha256sum rtl/*.sv > $(CURDIR)/$(ECO_DIR)/rtl.sum.new
+	cd $(ECO_SRC) && sha256sum rtl/*.sv model/*.sv tb/*.sv > $(CURDIR)/$(ECO_DIR)/sources.sum.new
+	for sum in rtl sources; do \
+	    if cmp -s $(ECO_DIR)/$$sum.sum.new $(ECO_DIR)/$$sum.sum; then rm $(ECO_DIR)/$$sum.sum.new; \
+	    else mv $(ECO_DIR)/$$sum.sum.new $(ECO_DIR)/$$sum.sum; fi; \
 	done
-	@sha256sum $(ECO_RTL_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	touch $(ECO_DIR)/sources.sum $(ECO_DIR)/rtl.sum
 
-# design description of the changed rtl, for its sign-off configuration
-$(ECO_DIR)/design.json: design.json $(ECO_DIR)/rtl.sum
-	python3 -c 'import json, sys; design = json.load(open("design.json")); design["files"] = sys.argv[1:]; \
-	    print(json.dumps(design, indent=1))' $(ECO_RTL_FILES) > $@
-
-eco_sources: $(ECO_DIR)/rtl.sum $(ECO_DIR)/design.json
+eco_sources: $(ECO_DIR)/sources.sum
 
 # synthesis of the changed rtl
 $(ECO_DIR)/synth.key: $(ECO_DIR)/rtl.sum $(SDC) tools/synthesis.tcl FORCE | $(ECO_DIR)
@@ -65,54 +62,63 @@ eco: $(ECO_DIR)/finish.odb
 
 .PHONY: eco
 
-# The ECO netlist is proved against the changed rtl in two steps, through the change's synthesized netlist,
-# because it is the old logic with the new cones copied in, which the stages of neither synthesis describe. A
-# proof against the rtl in one step found no relation between the registers within the hour.
+# The ECO netlist is proved against the patched RTL in two steps: the patch's synthesized netlist against the
+# RTL, then the ECO netlist against that netlist. The ECO netlist is the released logic with the patch in spare
+# cells, which the stages of neither synthesis describe. The spare flops that the patch takes keep their names
+# in the layout, so the second proof reads a copy of the ECO netlist with them renamed after their registers
+# (eco_map.txt).
 ECO_NETLIST ?= $(ECO_DIR)/finish.v
+ECO_MAP ?= $(ECO_DIR)/eco_map.txt
 ECO_EQUIVALENCE_DIR ?= $(ECO_DIR)/equivalence_layout
 
 eco_equivalence: $(ECO_NETLIST) $(ECO_SYNTH_NETLIST)
 	$(call prove_equivalence_files,$(ECO_RTL_FILES),$(ECO_SYNTH_NETLIST),$(ECO_DIR)/synth_stages,$(ECO_DIR)/equivalence)
 	$(MAKE) eco_equivalence_layout
 
-eco_equivalence_layout: $(ECO_NETLIST) $(ECO_SYNTH_NETLIST)
-	$(call prove_netlist_equivalence,$(ECO_SYNTH_NETLIST),$(ECO_NETLIST),$(ECO_EQUIVALENCE_DIR))
+eco_equivalence_layout: $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_MAP) eco/rename_registers.py
+	mkdir -p $(ECO_EQUIVALENCE_DIR)_netlist
+	python3 eco/rename_registers.py $(ECO_NETLIST) $(ECO_MAP) $(ECO_EQUIVALENCE_DIR)_netlist/finish.v
+	$(call prove_netlist_equivalence,$(ECO_SYNTH_NETLIST),$(ECO_EQUIVALENCE_DIR)_netlist/finish.v,$(ECO_EQUIVALENCE_DIR))
 
-# must fail: the second proof on a copy of the ECO netlist with its first new NAND gate turned into a NOR
+# must fail: the second proof on a copy of the ECO netlist with the first spare NAND gate that the patch took as a
+# NAND turned into a NOR (as an inverter, with its inputs joined, it would read the same)
 eco_equivalence_broken: $(ECO_NETLIST) $(ECO_SYNTH_NETLIST)
 	mkdir -p $(ECO_DIR)/broken
-	awk '!done && /sg13g2_nand2_1 \\[^ ]*\.eco/ {sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1} {print}' \
-	    $(ECO_NETLIST) > $(ECO_DIR)/broken/finish.v
+	spare=$$(awk '$$1 ~ /_nand2_[0-9]+:$$/ && !/\(as / {sub(":", "", $$1); print $$1; exit}' $(ECO_DIR)/eco_changes.txt); \
+	[ -n "$$spare" ] && awk -v spare="$$spare" '!done && $$1 == "sg13g2_nand2_1" && $$2 == spare \
+	    {sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1} {print}' $(ECO_NETLIST) > $(ECO_DIR)/broken/finish.v
 	! cmp -s $(ECO_NETLIST) $(ECO_DIR)/broken/finish.v
 	! $(MAKE) eco_equivalence_layout ECO_NETLIST=$(ECO_DIR)/broken/finish.v ECO_EQUIVALENCE_DIR=$(ECO_DIR)/equivalence_broken
 
 .PHONY: eco_equivalence eco_equivalence_layout eco_equivalence_broken
 
-# the project's own checks on the change: the four-state reset of the changed rtl, then the reset, scan and
-# clock gate checks and the layout checks on the ECO's netlist and layout
+# the project's own checks on the change: the four-state reset of the patched RTL, then the reset, scan and
+# gate checks of the ECO netlist under the patched testbench, and the layout checks on the ECO's layout
 ECO_CHECKS_DIR = build/checks_eco
 
-eco_checks: $(ECO_DIR)/finish.def $(ECO_DIR)/finish.v $(ECO_DIR)/rtl.sum
-	$(MAKE) checks RTL_FILES="$(ECO_RTL_FILES)" SCAN_NETLIST=$(ECO_DIR)/finish.v CHECKS_DIR=$(ECO_CHECKS_DIR)
-	$(MAKE) layout_checks LAYOUT_CHECK_DEF=$(ECO_DIR)/finish.def
+eco_checks: $(ECO_DIR)/finish.def $(ECO_DIR)/finish.v $(ECO_DIR)/sources.sum
+	$(MAKE) checks RTL_FILES="$(ECO_RTL_FILES)" SCAN_NETLIST=$(ECO_DIR)/finish.v GATE_DESIGN=eco/design.json \
+	    CHECKS_DIR=$(ECO_CHECKS_DIR)
+	$(MAKE) layout_checks LAYOUT_CHECK_DEF=$(ECO_DIR)/finish.def UNIT_GATE_TIMING_LAYOUT=$(ECO_DIR) \
+	    UNIT_GATE_TIMING_DIR=$(ECO_DIR)/unit_gate_timing
 
 .PHONY: eco_checks
 
-# the frozen check's exceptions in the change's sign-off configuration against what the ECO changed
+# the names in the change's sign-off configuration against the ECO's: the frozen check's exceptions and the
+# crossing entries of the spare flops that became registers
 eco_frozen_list: $(ECO_DIR)/finish.def
-	python3 eco/check_frozen_list.py $(ECO_SIGNOFF_CONFIG) $(ECO_DIR)/eco_frozen.txt
+	python3 eco/check_frozen_list.py $(ECO_SIGNOFF_CONFIG) $(ECO_DIR)/eco_frozen.txt $(ECO_MAP)
 
-# must fail: the same with one removed cell left out of the ECO's list
+# must fail: the same with one spare flop left out of the ECO's map
 eco_frozen_list_broken: $(ECO_DIR)/finish.def
-	! python3 eco/check_frozen_list.py $(ECO_SIGNOFF_CONFIG) $(ECO_DIR)/eco_frozen.txt \
-	    --drop $$(awk '$$1 == "removed" {print $$2; exit}' $(ECO_DIR)/eco_frozen.txt)
+	! python3 eco/check_frozen_list.py $(ECO_SIGNOFF_CONFIG) $(ECO_DIR)/eco_frozen.txt $(ECO_MAP) \
+	    --drop $$(awk '{print $$1; exit}' $(ECO_MAP))
 
 .PHONY: eco_frozen_list eco_frozen_list_broken
 
-# hand-off views of the change, from the ECO's final layout; the pin check also holds its abstract to the
-# current build's
-eco_handoff: $(ECO_DIR)/finish.odb | $(HANDOFF_DIR)/$(DESIGN).lef
-	$(MAKE) handoff HANDOFF_SOURCE=$(ECO_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_PIN_SAME_AS=$(HANDOFF_DIR)/$(DESIGN).lef
+# hand-off views of the change, from the ECO's final layout, with the pin check against the released pin table
+eco_handoff: $(ECO_DIR)/finish.odb
+	$(MAKE) handoff HANDOFF_SOURCE=$(ECO_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff
 
 .PHONY: eco_handoff
 
@@ -120,9 +126,12 @@ eco_handoff: $(ECO_DIR)/finish.odb | $(HANDOFF_DIR)/$(DESIGN).lef
 ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco
 ECO_SIGNOFF_ARGS ?=
 
-eco_signoff: $(ECO_DIR)/finish.odb $(ECO_DIR)/design.json
+eco_signoff: $(ECO_DIR)/finish.odb $(ECO_DIR)/sources.sum
 	@[ -f $(ECO_SIGNOFF_CONFIG) ] || { echo "the ECO's sign-off configuration $(ECO_SIGNOFF_CONFIG) is missing"; exit 1; }
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS)
-	$(MAKE) eco_frozen_list eco_frozen_list_broken eco_checks eco_equivalence
+	$(MAKE) eco_frozen_list eco_frozen_list_broken eco_lockstep eco_lockstep_broken eco_checks eco_equivalence
 
 .PHONY: eco_signoff
+
+# lockstep of release 2.0 against release 2.1
+include tests/eco_lockstep.mk

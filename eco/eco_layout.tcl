@@ -13,27 +13,55 @@ proc report_slack {title} {
     }
 }
 
-# release 1.0 as it stands
-set start_places {}
-set start_status {}
+# the released layout as it stands
+set start_cells {}
 foreach inst [$block getInsts] {
-    dict set start_places [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-    dict set start_status [$inst getName] [$inst getPlacementStatus]
+    dict set start_cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 file copy -force $::env(START_SPEF) $build_dir/start.spef
 read_corner_parasitics $build_dir/start.spef
-report_slack "release 1.0"
+report_slack "released layout"
 
 global_route -start_incremental
 
-# the patch
-# Cells of the patch take the unit's name with an eco_ prefix, and their nets are new. Registers keep their
-# names and become scan flops, as every register of release 1.0 did.
+# spares in reach
+# The groups are numbered in the order of the units in the floorplan's settings. The patch takes spares of
+# the groups of these units only.
+set spare_reach {u_registers u_sequencer}
+set group_unit {}
+set index 0
+foreach {unit groups} $spare_units {
+    for {set count 0} {$count < $groups} {incr count} {
+        dict set group_unit $index $unit
+        incr index
+    }
+}
+set free {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_g([0-9]+)_} [$inst getName] -> group] || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[dict get $group_unit $group] in $spare_reach} {
+        dict lappend free [[$inst getMaster] getName] $inst
+    }
+}
+
+set stream [open $build_dir/eco_spares.txt w]
+foreach kind [lsort [dict keys $free]] {
+    puts $stream [format "%4d %s in reach" [llength [dict get $free $kind]] $kind]
+}
+close $stream
+
+# Kinds that stand in for another when none is left in reach: an inverter from a NAND, NOR or AOI gate with
+# its inputs joined (the AOI's second pair stays tied low).
+set stand_ins {
+    sg13g2_inv_1 {sg13g2_nand2_1 {A B} sg13g2_nor2_1 {A B} sg13g2_a22oi_1 {A1 A2}}
+}
+
 set touched {}
-set removed_loads {}
-set plan_cells {}
-set new_cells {}
-set new_registers {}
+set taken {}
+set taken_kinds {}
+set roles {}
 set net_count 0
 
 proc touch {net} {
@@ -42,44 +70,183 @@ proc touch {net} {
     }
 }
 
-proc new_name {name} {
-    if {[regexp {^(.*)\.([^.]+)$} $name -> unit leaf]} {
-        return "$unit.eco[string trimleft $leaf _]"
+proc cell_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {first second} {
+    expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
+# the nearest free spare of a kind or of a kind that stands in for it: {inst pins}
+proc take_spare {kind centre purpose} {
+    set options [list $kind {}]
+    if {[dict exists $::stand_ins $kind]} {
+        lappend options {*}[dict get $::stand_ins $kind]
     }
-    return "eco_[string trimleft $name _]"
-}
-
-proc new_net {} {
-    incr ::net_count
-    return [odb::dbNet_create $::block "eco_net_$::net_count"]
-}
-
-# the layout keeps the brackets of a register's name escaped, as read from the netlist
-proc eco_new_register {name master} {
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::scan_master] \
-        [string map {[ \\[ ] \\]} $name]]
-    dict set ::new_registers $name $inst
-    dict set ::plan_cells $name $inst
-    dict set ::new_cells [$inst getName] $inst
-}
-
-proc eco_new_cell {name master} {
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] [new_name $name]]
-    if {$inst eq "NULL"} {
-        error "eco: cannot create [new_name $name] of $master"
+    set best ""
+    foreach {master pins} $options {
+        if {![dict exists $::free $master]} {
+            continue
+        }
+        foreach inst [dict get $::free $master] {
+            set gap [distance [cell_centre $inst] $centre]
+            if {$best eq "" || $gap < [lindex $best 0]} {
+                set best [list $gap $inst $master $pins]
+            }
+        }
     }
-    dict set ::plan_cells $name $inst
-    dict set ::new_cells [$inst getName] $inst
+    if {$best ne ""} {
+        lassign $best gap inst master pins
+        dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $inst]
+        $inst setDoNotTouch 0
+        dict set ::taken [$inst getName] $purpose
+        dict incr ::taken_kinds $master
+        return [list $inst $pins]
+    }
+    error "eco: no spare $kind left in reach for $purpose"
 }
 
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        set net [new_net]
+        set net [odb::dbNet_create $::block "eco_net_[incr ::net_count]"]
         $iterm connect $net
     }
     return $net
+}
+
+# Takes a pin off its net, which may be held against repair; a tie net of a taken spare is held again
+# afterwards, as the spares on it that stay are.
+proc release_pin {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return
+    }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $net setDoNotTouch $held
+    touch $net
+}
+
+# connects a load to a net that may be held against repair
+proc join_net {iterm net} {
+    release_pin $iterm
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+    touch $net
+}
+
+# the patch
+# The plan's commands are taken down first and carried out once every cell of the patch has a spare.
+set registers {}
+set cells {}
+set connections {}
+set sinks {}
+set joins {}
+proc eco_new_register {name master} {
+    lappend ::registers $name
+}
+proc eco_new_cell {name master} {
+    lappend ::cells $name $master
+}
+proc eco_connect_new {name pin source} {
+    lappend ::connections $name $pin $source
+}
+proc eco_connect_sink {name pin source} {
+    lappend ::sinks $name $pin $source
+}
+proc eco_join {name pin partners constant} {
+    lappend ::joins $name $pin $partners $constant
+}
+proc eco_drive_port {name source} {
+    error "eco: the patch drives port $name anew, which this stage does not take"
+}
+source $::env(ECO_PLAN)
+
+# places wanted
+# Each cell of the patch is wanted at the centre of the layout's cells that its data pins meet, then of its
+# neighbours in the patch.
+proc source_place {source} {
+    lassign $source kind name pin
+    switch $kind {
+        pin - sinknet {
+            return [cell_centre [$::block findInst $name]]
+        }
+        copy - new {
+            if {[dict exists $::wanted $name]} {
+                return [dict get $::wanted $name]
+            }
+        }
+    }
+    return {}
+}
+
+set neighbours {}
+foreach {name pin source} $connections {
+    dict lappend neighbours $name $source
+    lassign $source kind other
+    if {$kind in {copy new}} {
+        dict lappend neighbours $other [list copy $name Y]
+    }
+}
+foreach {name pin source} $sinks {
+    dict lappend neighbours [lindex $source 1] [list pin $name D]
+}
+set wanted {}
+set waiting [concat $registers [dict keys $cells]]
+while {[llength $waiting] > 0} {
+    set left {}
+    set found {}
+    foreach name $waiting {
+        set places {}
+        foreach source [dict get $neighbours $name] {
+            set place [source_place $source]
+            if {$place ne ""} {
+                lappend places $place
+            }
+        }
+        if {[llength $places] == 0} {
+            lappend left $name
+            continue
+        }
+        set xs 0
+        set ys 0
+        foreach place $places {
+            incr xs [lindex $place 0]
+            incr ys [lindex $place 1]
+        }
+        dict set found $name [list [expr {$xs / [llength $places]}] [expr {$ys / [llength $places]}]]
+    }
+    if {[dict size $found] == 0} {
+        error "eco: [llength $left] cells of the patch meet no cell of the layout, such as [lindex $left 0]"
+    }
+    set wanted [dict merge $wanted $found]
+    set waiting $left
+}
+
+# spares taken
+# Registers first, since they are the fewest, then the logic in the plan's order.
+set spare_of {}
+set stand_in_pins {}
+foreach name $registers {
+    lassign [take_spare $scan_master [dict get $wanted $name] register] inst pins
+    dict set spare_of $name $inst
+    dict set roles [$inst getName] $name
+}
+foreach {name master} $cells {
+    lassign [take_spare $master [dict get $wanted $name] logic] inst pins
+    dict set spare_of $name $inst
+    dict set stand_in_pins $name $pins
+    dict set roles [$inst getName] $name
+    if {[[$inst getMaster] getName] ne $master} {
+        dict set roles [$inst getName] "$name (as $master)"
+    }
 }
 
 proc source_net {source} {
@@ -91,6 +258,9 @@ proc source_net {source} {
                 error "eco: the layout has no cell $name"
             }
             return [output_net $inst $pin]
+        }
+        sinknet {
+            return [dict get $::sink_nets "$name/$pin"]
         }
         port {
             # inputs are read behind their port buffers, as every other load reads them
@@ -107,395 +277,251 @@ proc source_net {source} {
             }
             return $net
         }
-        copy -
+        copy {
+            set inst [dict get $::spare_of $name]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    return [output_net $inst [[$iterm getMTerm] getName]]
+                }
+            }
+        }
         new {
-            return [output_net [dict get $::plan_cells $name] $pin]
-        }
-        const {
-            set tie [odb::dbInst_create $::block [[ord::get_db] findMaster \
-                [expr {$name ? "sg13g2_tiehi" : "sg13g2_tielo"}]] "eco_tie_[incr ::net_count]"]
-            dict set ::new_cells [$tie getName] $tie
-            return [output_net $tie [expr {$name ? "L_HI" : "L_LO"}]]
+            return [output_net [dict get $::spare_of $name] $pin]
         }
     }
-    error "eco: unknown source $source"
+    error "eco: the patch needs $source, which no spare or net of the layout gives"
 }
 
-proc eco_connect_new {name pin source} {
+# the nets that the changed pins have now, which the patch reads
+set sink_nets {}
+foreach {name pin source} $sinks {
+    set net [[[$block findInst $name] findITerm $pin] getNet]
+    dict set sink_nets "$name/$pin" $net
+}
+
+# the patch's own pins; an inverter that a NAND, NOR or AOI gate stands in for takes the input on each pin
+# of its list
+foreach {name pin source} $connections {
+    set inst [dict get $spare_of $name]
     set net [source_net $source]
-    [[dict get $::plan_cells $name] findITerm $pin] connect $net
-    touch $net
-}
-
-# a pin of release 1.0 that the patch drives anew; its old net may die
-proc eco_connect_sink {name pin source} {
-    set iterm [[$::block findInst $name] findITerm $pin]
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        $iterm disconnect
-        touch $old
-        lappend ::removed_loads $old
+    set pins $pin
+    if {[dict exists $stand_in_pins $name] && [dict get $stand_in_pins $name] ne ""} {
+        set pins [dict get $stand_in_pins $name]
     }
-    set net [source_net $source]
-    $iterm connect $net
-    touch $net
+    foreach each $pins {
+        join_net [$inst findITerm $each] $net
+    }
 }
 
-# clock and reset pins of new registers are joined later, once the registers have a place
-set joins {}
-proc eco_join {name pin partners} {
-    lappend ::joins $name $pin $partners
+# pins of the layout that the patch drives anew
+foreach {name pin source} $sinks {
+    join_net [[$block findInst $name] findITerm $pin] [source_net $source]
 }
 
-source $::env(ECO_PLAN)
-
-# dead logic
-# A cell of release 1.0 whose outputs now drive nothing is removed, and so on back through its inputs.
-# Registers, clock gates, macros and ties are kept whatever they drive.
-set removed {}
-set antenna_master [[ord::get_db] findMaster $antenna_cell]
-set candidates $removed_loads
-while {[llength $candidates] > 0} {
-    set next {}
-    foreach net $candidates {
-        if {[catch {$net getName}]} {
+# Splits a net that would pass the fanout limit: a spare buffer near the loads takes the new loads and the
+# nearest old one, so that the net keeps its count.
+set splits {}
+proc split_net {net loads purpose} {
+    set centre [cell_centre [[lindex $loads 0] getInst]]
+    lassign [take_spare sg13g2_buf_2 $centre $purpose] buffer pins
+    set old ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || $iterm in $loads} {
             continue
         }
-        set loads 0
-        set drivers {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend drivers [$iterm getInst]
-            } elseif {[[$iterm getInst] getMaster] ne $antenna_master} {
-                incr loads
-            }
-        }
-        if {$loads > 0 || [llength [$net getBTerms]] > 0} {
-            continue
-        }
-        foreach inst $drivers {
-            set master [$inst getMaster]
-            if {[$master isSequential] || [$master getType] ne "CORE" || [string match sg13g2_tie* [$master getName]]
-                || [dict exists $::new_cells [$inst getName]]} {
-                continue
-            }
-            set busy 0
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                    set other [$iterm getNet]
-                    foreach load [$other getITerms] {
-                        if {![$load isOutputSignal] && [[$load getInst] getMaster] ne $::antenna_master} {
-                            set busy 1
-                        }
-                    }
-                    if {[llength [$other getBTerms]] > 0} {
-                        set busy 1
-                    }
-                }
-            }
-            if {$busy} {
-                continue
-            }
-            foreach iterm [$inst getITerms] {
-                set other [$iterm getNet]
-                if {$other ne "NULL" && ![$other isSpecial]} {
-                    touch $other
-                    if {![$iterm isOutputSignal]} {
-                        lappend next $other
-                    }
-                }
-            }
-            lappend removed [$inst getName] [[$inst getMaster] getName]
-            odb::dbInst_destroy $inst
-        }
-        # diodes of a dead net go with it
-        set diodes {}
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getInst] getMaster] eq $antenna_master} {
-                lappend diodes [$iterm getInst]
-            }
-        }
-        if {[llength $diodes] == [llength [$net getITerms]]} {
-            foreach diode $diodes {
-                lappend removed [$diode getName] [[$diode getMaster] getName]
-                odb::dbInst_destroy $diode
-            }
-        }
-        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-            dict unset touched [$net getName]
-            odb::dbNet_destroy $net
+        set gap [distance [cell_centre [$iterm getInst]] [cell_centre $buffer]]
+        if {$old eq "" || $gap < $old_gap} {
+            set old $iterm
+            set old_gap $gap
         }
     }
-    set candidates $next
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set output [odb::dbNet_create $::block "eco_split_[incr ::net_count]"]
+    foreach iterm [concat $loads [list $old]] {
+        release_pin $iterm
+        $iterm connect $output
+    }
+    release_pin [$buffer findITerm A]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $net setDoNotTouch $held
+    $output setDoNotTouch $held
+    touch $net
+    touch $output
+    lappend ::splits [$buffer getName] [$net getName] [expr {[llength $loads] + 1}]
+    return $output
 }
 
-# places
-# Each new cell starts at the centre of the cells of release 1.0 that it connects to, then at that of its
-# new neighbours, and is legalized with every cell of release 1.0 locked. Fill gives way and comes back after.
-proc cell_centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc neighbour_centre {inst placed} {
-    set xs 0
-    set ys 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
-            continue
-        }
-        foreach other [$net getITerms] {
-            set neighbour [$other getInst]
-            if {$neighbour eq $inst || ![dict exists $placed [$neighbour getName]]} {
-                continue
-            }
-            lassign [dict get $placed [$neighbour getName]] x y
-            incr xs $x
-            incr ys $y
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
             incr count
         }
     }
-    if {$count == 0} {
-        return {}
-    }
-    return [list [expr {$xs / $count}] [expr {$ys / $count}]]
+    return $count
 }
 
-set placed {}
-foreach inst [$block getInsts] {
-    if {![dict exists $new_cells [$inst getName]] && [$inst isPlaced]} {
-        dict set placed [$inst getName] [cell_centre $inst]
-    }
-}
-set waiting [dict values $new_cells]
-while {[llength $waiting] > 0} {
-    set left {}
-    set found {}
-    foreach inst $waiting {
-        set centre [neighbour_centre $inst $placed]
-        if {$centre eq ""} {
-            lappend left $inst
-        } else {
-            dict set found [$inst getName] $centre
-        }
-    }
-    if {[dict size $found] == 0} {
-        error "eco: [llength $left] new cells connect to no placed cell, such as [[lindex $left 0] getName]"
-    }
-    foreach {name centre} $found {
-        set inst [$block findInst $name]
-        lassign $centre x y
-        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-        $inst setPlacementStatus PLACED
-        dict set placed $name $centre
-    }
-    set waiting $left
-}
-
-# A leaf that is full gets a sibling: a copy of its driver on the same branch net, which takes the new
-# registers of that leaf.
-set siblings {}
-proc leaf_with_room {net} {
-    set name [$net getName]
-    if {[dict exists $::siblings $name]} {
-        set sibling [dict get $::siblings $name]
-        if {[llength [$sibling getITerms]] <= $::clock_fanout} {
-            return $sibling
-        }
-    }
-    if {[llength [$net getITerms]] <= $::clock_fanout} {
-        return $net
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    set copy [odb::dbInst_create $::block [$driver getMaster] "clkbuf_leaf_eco_[incr ::net_count]"]
-    dict set ::new_cells [$copy getName] $copy
-    set sibling [odb::dbNet_create $::block "clknet_leaf_eco_$::net_count"]
-    $sibling setSigType CLOCK
-    foreach iterm [$driver getITerms] {
-        set other [$iterm getNet]
-        if {$other eq "NULL" || [$other isSpecial]} {
-            continue
-        }
-        if {[$iterm isOutputSignal]} {
-            [$copy findITerm [[$iterm getMTerm] getName]] connect $sibling
-        } else {
-            [$copy findITerm [[$iterm getMTerm] getName]] connect $other
-            touch $other
-        }
-    }
-    $copy setLocation {*}[$driver getLocation]
-    $copy setPlacementStatus PLACED
-    dict set ::placed [$copy getName] [cell_centre $copy]
-    dict set ::siblings $name $sibling
-    touch $sibling
-    return $sibling
-}
-
-# clock and reset of new registers
-# Each joins the leaf net of the nearest register that shares the pin's net in the patch, so that it hangs on
-# the same clock gate or the same branch of the reset tree.
-set joined {}
+# clock, reset and scan of the new registers
+# A new register takes the leaf of the nearest register that shares its clock in the patch and whose leaf has
+# room under the fanout limit. With no such leaf in reach, a spare of the leaf driver's polarity joins the
+# branch net beside it and takes the new register: the leaves of this tree are buffers, so a spare inverter
+# there would invert the clock.
 set clock_partner {}
-foreach {name pin partners} $joins {
-    set inst [dict get $plan_cells $name]
-    lassign [cell_centre $inst] x y
-    set best ""
-    set best_distance 0
+set leaf_drivers {}
+set joined {}
+foreach {name pin partners constant} $joins {
+    set inst [dict get $spare_of $name]
+    if {$pin eq "RESET_B" && $constant} {
+        lappend joined $name $pin "its own tie cell" "" 0
+        continue
+    }
+    set centre [cell_centre $inst]
+    set ranked {}
     foreach partner $partners {
         set other [$block findInst $partner]
-        lassign [cell_centre $other] px py
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $other
-            set best_distance $distance
+        lappend ranked [list [distance [cell_centre $other] $centre] $other]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set choice ""
+    foreach pair $ranked {
+        lassign $pair gap other
+        set net [[$other findITerm $pin] getNet]
+        if {[load_count $net] < $clock_fanout} {
+            set choice $other
+            break
         }
     }
-    set net [[$best findITerm $pin] getNet]
-    if {$pin eq "CLK"} {
-        set net [leaf_with_room $net]
+    if {$choice eq ""} {
+        lassign [lindex $ranked 0] gap choice
+        set net [[$choice findITerm $pin] getNet]
+        if {$pin eq "CLK"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            set kind [expr {[string match sg13g2_inv* [[$driver getMaster] getName]] ? "sg13g2_inv_4" : "sg13g2_buf_2"}]
+            lassign [take_spare $kind [cell_centre $driver] "leaf driver"] sibling pins
+            set leaf [odb::dbNet_create $block "clknet_leaf_eco_[incr net_count]"]
+            $leaf setSigType CLOCK
+            foreach iterm [$sibling getITerms] {
+                if {[$iterm isInputSignal]} {
+                    join_net $iterm [[$driver findITerm A] getNet]
+                } elseif {[$iterm isOutputSignal]} {
+                    $iterm connect $leaf
+                }
+            }
+            lappend leaf_drivers [$sibling getName] [$driver getName]
+            set net $leaf
+        } else {
+            set net [split_net $net [list [$inst findITerm $pin]] "$pin split"]
+        }
     }
-    [$inst findITerm $pin] connect $net
-    touch $net
-    lappend joined $name $pin [$best getName] [$net getName] [expr {$best_distance / double($dbu)}]
-    # a new register stands by the register whose clock leaf it joins, so that the leaf's wire grows little
+    if {[$inst findITerm $pin] ni [$net getITerms]} {
+        join_net [$inst findITerm $pin] $net
+    }
+    set gap [distance [cell_centre $choice] $centre]
+    lappend joined $name $pin [$choice getName] [$net getName] [expr {$gap / double($dbu)}]
     if {$pin eq "CLK"} {
-        dict set clock_partner $name [$best getName]
-        $inst setLocation {*}[$best getLocation]
+        dict set clock_partner $name $choice
     }
 }
 
-# scan
-# A new register goes into the chain just ahead of the register whose clock leaf it joined: it takes that
-# register's scan input and test enable, and drives its scan input in turn. Both hang on one leaf, so the
-# shift paths into and out of the new register see the skew that the old one did.
+# A new register goes into the chain just ahead of the register whose leaf it joined, and takes that
+# register's test enable; an enable net that would pass the limit is split.
 set stitched {}
-foreach {name inst} $new_registers {
-    set best [$block findInst [dict get $clock_partner $name]]
-    if {[$best findITerm SCD] eq "NULL" || [[$best findITerm SCD] getNet] eq "NULL"} {
-        error "eco: [$best getName] is on no chain"
+set enable_loads {}
+foreach name $registers {
+    set inst [dict get $spare_of $name]
+    set partner [dict get $clock_partner $name]
+    set scan_in [[$partner findITerm SCD] getNet]
+    if {$scan_in eq "NULL"} {
+        error "eco: [$partner getName] is on no chain"
     }
-    set scan_in [[$best findITerm SCD] getNet]
-    [$inst findITerm SCD] connect $scan_in
-    # the enable tree is held against repair, and takes the new pin by hand
-    set enable [[$best findITerm SCE] getNet]
-    set held [$enable isDoNotTouch]
-    $enable setDoNotTouch 0
-    [$inst findITerm SCE] connect $enable
-    $enable setDoNotTouch $held
-    [$best findITerm SCD] disconnect
-    [$best findITerm SCD] connect [output_net $inst Q]
-    touch $scan_in
-    touch $enable
+    join_net [$inst findITerm SCD] $scan_in
+    [$partner findITerm SCD] disconnect
+    join_net [$partner findITerm SCD] [output_net $inst Q]
     touch [[$inst findITerm Q] getNet]
-    lappend stitched $name [$best getName]
+    set enable [[$partner findITerm SCE] getNet]
+    dict lappend enable_loads [$enable getName] [$inst findITerm SCE]
+    lappend stitched $name [$partner getName]
+}
+foreach {net_name loads} $enable_loads {
+    set net [$block findNet $net_name]
+    if {[load_count $net] + [llength $loads] > $clock_fanout} {
+        set net [split_net $net $loads "scan enable split"]
+    } else {
+        foreach iterm $loads {
+            join_net $iterm $net
+        }
+    }
 }
 
-# fanout
-# Nets of release 1.0 that took new loads past the Liberty fanout limit give the new loads, and as many
-# of their nearest old ones as it takes, to a buffer of their own.
-set fanout_limit 8
-set fanout_buffer sg13g2_buf_2
-set split 0
+# other nets that the patch took past the limit
 foreach net [dict values $touched] {
     if {[catch {$net getName}] || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
         continue
     }
-    set loads {}
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } else {
-            lappend loads $iterm
-        }
-    }
-    set excess [expr {[llength $loads] + [llength [$net getBTerms]] - $fanout_limit}]
-    if {$driver eq "" || $excess <= 0} {
+    set excess [expr {[load_count $net] - $clock_fanout}]
+    if {$excess <= 0} {
         continue
     }
-    set moved {}
-    foreach iterm $loads {
-        if {[dict exists $new_cells [[$iterm getInst] getName]]} {
-            lappend moved $iterm
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [dict exists $taken [[$iterm getInst] getName]]} {
+            lappend new_loads $iterm
         }
     }
-    lassign [cell_centre [$driver getInst]] dx dy
-    set old_loads {}
-    foreach iterm $loads {
-        if {$iterm ni $moved} {
-            lassign [cell_centre [$iterm getInst]] x y
-            lappend old_loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
-        }
-    }
-    foreach pair [lsort -decreasing -integer -index 0 $old_loads] {
-        if {[llength $moved] > $excess} {
-            break
-        }
-        lappend moved [lindex $pair 1]
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $fanout_buffer] "eco_fanout_[incr split]"]
-    dict set new_cells [$buffer getName] $buffer
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$buffer findITerm A] connect $net
-    set output [new_net]
-    [$buffer findITerm X] connect $output
-    foreach iterm $moved {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    $net setDoNotTouch $held
-    $output setDoNotTouch $held
-    set centre [neighbour_centre $buffer $placed]
-    if {$centre eq ""} {
-        set centre [cell_centre [$driver getInst]]
-    }
-    $buffer setLocation {*}$centre
-    $buffer setPlacementStatus PLACED
-    touch $output
+    split_net $net $new_loads "fanout split"
 }
 
-# legal places
-remove_fillers
-foreach inst [$block getInsts] {
-    if {![dict exists $new_cells [$inst getName]] && [$inst isPlaced] && ![$inst isFixed]} {
-        $inst setPlacementStatus LOCKED
+# tie cells without loads
+# They stay in place on their nets, which lose their wires. A tie cell with no net at all reads as removed in
+# the sign-off's netlist.
+set idle_ties {}
+foreach net [dict values $touched] {
+    if {[catch {$net getName}] || ![string match spare_g*_tie_*_net [$net getName]] || [load_count $net] > 0} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        lappend idle_ties [[$iterm getInst] getName]
     }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_status $name]} {
-        $inst setPlacementStatus [dict get $start_status $name]
-    }
-}
-global_connect
 
-# no cell of release 1.0 may have moved
-set moved 0
+# no cell may be added, removed, moved or resized
+set changes 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $start_places $name] &&
-        [lrange [dict get $start_places $name] 0 1] ne [list [$inst getLocation] [$inst getOrient]]} {
-        incr moved
-        puts "eco: $name moved from [lrange [dict get $start_places $name] 0 1] to [list [$inst getLocation] [$inst getOrient]], [$inst getPlacementStatus]"
+    if {![dict exists $start_cells $name]} {
+        puts "eco: $name was added"
+        incr changes
+    } elseif {[dict get $start_cells $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+        puts "eco: $name moved or was resized"
+        incr changes
     }
 }
-if {$moved > 0} {
-    error "eco: $moved cells of release 1.0 moved"
+if {[llength [$block getInsts]] != [dict size $start_cells]} {
+    puts "eco: [expr {[dict size $start_cells] - [llength [$block getInsts]]}] cells were removed"
+    incr changes
+}
+if {$changes > 0} {
+    error "eco: the change is not in the metal layers alone"
 }
 
 # wires of every net whose pins changed
+set rerouted 0
+set stream [open $build_dir/eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+    puts $stream [string map {\\ {}} $name]
+}
+close $stream
 foreach net [dict values $touched] {
     if {![catch {$net getWire} wire] && $wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    incr rerouted
 }
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -504,85 +530,16 @@ global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.
 estimate_parasitics -global_routing
 report_slack "global route"
 
-repair_antennas $antenna_cell
-check_placement
 lassign $signal_layers bottom_layer top_layer
 detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $build_dir/eco_antennas.rpt]
 puts "eco: $violations router violations, $antennas antenna violations"
-
-# hold
-# The new registers and the wires of the clock leaves that they joined can cost hold slack on paths nearby.
-# Such endpoints get delay cells of their own, placed in free sites with every other cell locked, and
-# their nets are routed again.
-extract_corners eco_routed
-report_slack "routed, before repair"
-set hold_missed 0
-foreach corner $corners {
-    if {[sta::worst_slack -min -corner $corner] < 0} {
-        set hold_missed 1
-    }
-}
-set repair_cells {}
-if {$hold_missed} {
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-        if {[$inst isPlaced] && ![$inst isFixed]} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin_ns -skip_pin_swap
-    detailed_placement
-    set repaired {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] &&
-            [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            continue
-        }
-        if {![dict exists $before $name]} {
-            dict set new_cells $name $inst
-            lappend repair_cells $name
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set repaired [$net getName] $net
-                touch $net
-            }
-        }
-    }
-    foreach net [dict values $repaired] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $start_status $name]} {
-            $inst setPlacementStatus [dict get $start_status $name]
-        } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-    set violations [detailed_route_num_drvs]
-    set antennas [check_antennas -report_file $build_dir/eco_antennas.rpt]
-    puts "eco: hold repair added [llength $repair_cells] cells; $violations router violations, $antennas antenna violations"
-}
-
-# fill
-filler_placement $fill_cells
-check_placement
 global_connect
 
 # views
-# They take the names of the final stage, so that the hand-off and the checks read release 1.1 as they read
-# release 1.0.
+# They take the names of the final stage, so that the hand-off and the checks read the ECO as they read the
+# released layout.
 write_db $build_dir/finish.odb
 write_def $build_dir/finish.def
 write_verilog -remove_cells $fill_cells $build_dir/finish.v
@@ -590,29 +547,37 @@ exec python3 [file join $flow_dir .. scripts merge_gds.py] $build_dir/finish.def
     --lef $::env(TECH_LEF) --lef $::env(CELL_LEF) --lef $::env(SRAM_LEF) \
     --layout $::env(CELL_GDS) --layout $::env(SRAM_GDS) \
     --map $::env(PLATFORM_DIR)/sg13g2.map --top $design >@ stdout 2>@ stderr
-exec python3 [file join $flow_dir .. scripts layout_picture.py] $build_dir/finish.def $build_dir/finish.png >@ stdout 2>@ stderr
 
 extract_corners finish
 report_slack "routed"
 
 # record
 set stream [open $build_dir/eco_changes.txt w]
-set kinds {}
-foreach {name inst} $new_cells {
-    dict incr kinds [[$inst getMaster] getName]
+puts $stream "spares taken: [dict size $taken]"
+foreach kind [lsort [dict keys $taken_kinds]] {
+    set left [expr {[dict exists $free $kind] ? [llength [dict get $free $kind]] : 0}]
+    puts $stream [format "  %4d %s (%d left in reach)" [dict get $taken_kinds $kind] $kind $left]
 }
-puts $stream "cells added: [dict size $new_cells]"
-foreach kind [lsort [dict keys $kinds]] {
-    puts $stream [format "  %4d %s" [dict get $kinds $kind] $kind]
+foreach name [lsort [dict keys $taken]] {
+    set role [expr {[dict exists $roles $name] ? [dict get $roles $name] : [dict get $taken $name]}]
+    puts $stream "  $name: $role"
 }
-puts $stream "cells removed: [expr {[llength $removed] / 2}]"
-foreach {name master} $removed {
-    puts $stream "  $name $master"
+puts $stream "tie cells left without loads: [llength $idle_ties]"
+foreach name $idle_ties {
+    puts $stream "  $name"
 }
-puts $stream "nets routed again: [dict size $touched]"
+puts $stream "nets routed again: $rerouted"
 puts $stream "clock and reset joins:"
-foreach {name pin partner net distance} $joined {
-    puts $stream [format "  %s %s: net %s of %s, %.1f um" $name $pin $net $partner $distance]
+foreach {name pin partner net gap} $joined {
+    puts $stream [format "  %s %s: %s %s, %.1f um" $name $pin $partner $net $gap]
+}
+puts $stream "leaf drivers added beside a full leaf: [expr {[llength $leaf_drivers] / 2}]"
+foreach {sibling driver} $leaf_drivers {
+    puts $stream "  $sibling beside $driver"
+}
+puts $stream "splits:"
+foreach {buffer net loads} $splits {
+    puts $stream "  $buffer on $net, $loads loads"
 }
 puts $stream "scan: each new register ahead of the register whose clock leaf it joined"
 foreach {name flop} $stitched {
@@ -621,19 +586,17 @@ foreach {name flop} $stitched {
 puts $stream "router violations: $violations; antenna violations: $antennas"
 close $stream
 
-# what the sign-off's frozen check must except: removed cells and the registers that joined the tree
+# the names that the proofs and the crossing rules must know, and what the frozen check must except
+set stream [open $build_dir/eco_map.txt w]
+foreach name $registers {
+    puts $stream "[[dict get $spare_of $name] getName] [string map {\\ {}} $name]"
+}
+close $stream
 set stream [open $build_dir/eco_frozen.txt w]
-foreach {name master} $removed {
-    puts $stream "removed [string map {\\ {}} $name]"
+foreach name $registers {
+    puts $stream "clock_tree [[dict get $spare_of $name] getName]"
 }
-foreach name [dict keys $new_registers] {
-    puts $stream "added [string map {\\ {}} $name]"
-}
-foreach {leaf net} $siblings {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            puts $stream "added [[$iterm getInst] getName]"
-        }
-    }
+foreach {sibling driver} $leaf_drivers {
+    puts $stream "clock_tree $sibling"
 }
 close $stream
