@@ -14,9 +14,6 @@ import subprocess
 import sys
 import time
 
-TOP = "lockstep_tb"
-HARNESS = "tests/lockstep_tb.sv"
-PREFIX = "reference_"
 DECLARATION = re.compile(r"^\s*(module|package)\s+(\w+)", re.M)
 
 
@@ -29,7 +26,7 @@ def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs)
 
 
-def reference_copy(sources, top, folder):
+def reference_copy(sources, top, folder, prefix):
     """Copies the reference RTL with every module and package name prefixed, so that it can sit beside the RTL."""
     texts = {}
     names = set()
@@ -43,15 +40,15 @@ def reference_copy(sources, top, folder):
     os.makedirs(folder)
     copies = []
     for source in sources:
-        text = pattern.sub(lambda match: PREFIX + match.group(1), texts[source])
-        left = [name for kind, name in DECLARATION.findall(text) if not name.startswith(PREFIX)]
+        text = pattern.sub(lambda match: prefix + match.group(1), texts[source])
+        left = [name for kind, name in DECLARATION.findall(text) if not name.startswith(prefix)]
         if left:
             fail(f"{source} still declares {', '.join(left)} after the renaming")
         copy = os.path.join(folder, os.path.basename(source))
         with open(copy, "w") as handle:
             handle.write(text)
         copies.append(copy)
-    print(f"reference copy: {len(sources)} files, {len(names)} modules and packages renamed {PREFIX}*")
+    print(f"reference copy: {len(sources)} files, {len(names)} modules and packages renamed {prefix}*")
     return copies
 
 
@@ -65,8 +62,8 @@ def top_outputs(sources, top):
     fail(f"no module {top} in the RTL")
 
 
-def simulate(command, files, log_path, timeout):
-    words = [word.replace("@FILES@", files).replace("@TOP@", TOP) for word in shlex.split(command)]
+def simulate(command, files, top, log_path, timeout):
+    words = [word.replace("@FILES@", files).replace("@TOP@", top) for word in shlex.split(command)]
     start = time.time()
     try:
         with open(log_path, "w") as log:
@@ -82,8 +79,11 @@ def main():
     parser = argparse.ArgumentParser(description="the RTL and a reference release in lockstep")
     parser.add_argument("--reference", required=True, help="file naming the reference's sources, one a line")
     parser.add_argument("--rtl", nargs="+", help="sources of the RTL under test (default: design.json's)")
+    parser.add_argument("--harness", default="tests/lockstep_tb.sv",
+                        help="top of the simulation, holding the bench and the reference")
+    parser.add_argument("--prefix", default="reference_", help="prefix of the reference's module names")
     parser.add_argument("--broken", action="store_true",
-                        help="the RTL carries a fault: pass only when a run reports a mismatch")
+                        help="one side carries a fault: pass only when a run reports a mismatch")
     parser.add_argument("--build", default="build/lockstep", help="build folder of the check")
     parser.add_argument("--runs", nargs="*", help="only these runs of the bench, by +test name")
     parser.add_argument("--timeout", type=int, default=900, help="seconds each simulation may take")
@@ -111,21 +111,26 @@ def main():
         f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v",
         f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
     ]
-    for source in rtl + reference + design["bench"]["files"] + models + [HARNESS]:
+    for source in rtl + reference + design["bench"]["files"] + models + [args.harness]:
         if not os.path.isfile(source):
             fail(f"missing {source}")
+    with open(args.harness) as handle:
+        harness = handle.read()
+    top = DECLARATION.search(harness)
+    if not top or top.group(1) != "module":
+        fail(f"{args.harness} declares no module")
+    top = top.group(2)
 
     # A port that the harness leaves out would pass unseen.
-    with open(HARNESS) as handle:
-        compared = set(re.findall(r'compare\(clock_name, "(\w+)"', handle.read()))
+    compared = set(re.findall(r'compare\(clock_name, "(\w+)"', harness))
     outputs = top_outputs(rtl, design["top"])
     missing = [port for port in outputs if port not in compared]
     if missing:
-        fail(f"{HARNESS} compares no {', '.join(missing)}")
+        fail(f"{args.harness} compares no {', '.join(missing)}")
 
     shutil.rmtree(args.build, ignore_errors=True)
     os.makedirs(args.build)
-    copies = reference_copy(reference, design["top"], os.path.join(args.build, "reference"))
+    copies = reference_copy(reference, design["top"], os.path.join(args.build, "reference"), args.prefix)
 
     # one simulation a run
     results = []
@@ -134,12 +139,13 @@ def main():
         files = os.path.join(args.build, f"{name}.f")
         with open(files, "w") as handle:
             words = plusargs + ["+define+FUNCTIONAL"] + rtl + copies + models
-            handle.write("\n".join(words + design["bench"]["files"] + [HARNESS]) + "\n")
+            handle.write("\n".join(words + design["bench"]["files"] + [args.harness]) + "\n")
         log_path = os.path.join(args.build, f"{name}.log")
-        status, seconds = simulate(command, files, log_path, args.timeout)
+        status, seconds = simulate(command, files, top, log_path, args.timeout)
         with open(log_path) as log:
             lines = log.read().splitlines()
         summary = [line for line in lines if line.startswith("lockstep: ") and "cycles compared" in line]
+        allowed = [line[len("lockstep: "):] for line in lines if line.startswith("lockstep: allowed")]
         verdict = [line for line in lines if re.match(r"lockstep: (PASS|FAIL)", line)]
         mismatches = [line for line in lines if line.startswith("lockstep: mismatch")]
         problems = []
@@ -154,7 +160,7 @@ def main():
         if "BENCH PASS" not in lines:
             problems.append("the bench did not pass")
         print(f"run {name}: {seconds:.0f} s, {summary[-1][len('lockstep: '):] if summary else 'nothing compared'}"
-              f"{'; ' + '; '.join(problems) if problems else ''}")
+              f"{'; ' + '; '.join(allowed + problems) if allowed or problems else ''}")
         for line in mismatches[:3]:
             print(f"  {line}")
         results.append((name, problems, mismatches))
