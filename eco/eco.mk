@@ -135,3 +135,13 @@ eco_signoff: $(ECO_DIR)/finish.odb $(ECO_DIR)/sources.sum
 
 # lockstep of release 2.0 against release 2.1
 include tests/eco_lockstep.mk
+
+# picture of the ECO's layout with the spares that it took in red
+ECO_PICTURE ?= runs/layout_release_2_1.png
+
+eco_picture: $(ECO_DIR)/finish.def
+	taken=$$(awk '$$1 ~ /^spare_g[0-9]+_[a-z0-9_]+:$$/ {sub(":", "", $$1); printf "%s%s", sep, $$1; sep = "|"}' \
+	    $(ECO_DIR)/eco_changes.txt); \
+	[ -n "$$taken" ] && python3 scripts/layout_picture.py $(ECO_DIR)/finish.def $(ECO_PICTURE) --mark "^($$taken)$$"
+
+.PHONY: eco_picture

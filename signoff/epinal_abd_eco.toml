@@ -123,3 +123,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The change rewires 81 nets. The router also moved one neighbouring net in the first round (eco-1), so the
+# ceiling is those nets and that one.
+[[goal]]
+figure = "nets_rerouted"
+max = 82
