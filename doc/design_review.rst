@@ -9,9 +9,11 @@ from a second review of the plan after the specification was written, C1
 to C10 from a review of the clock gating against the requirements and the
 specification, K1 to K8 from a review of release 1.1's sector lock
 against the requirements, the specification and the RTL patch alone, P1 to
-P5 from a review of the plan of release 2.0, and G1 onwards from a review of
+P5 from a review of the plan of release 2.0, G1 onwards from a review of
 release 2.0's power change against the requirements, the specification and
-the change alone. Every
+the change alone, E1 to E10 from a review of the plan of release 2.1's
+metal-only change, and M1 onwards from a review of release 2.1's change
+against the requirements, the specification and the patch alone. Every
 fix is now part of the Epinal-ABD specification and interface description.
 
 A finding is serious when it loses or corrupts results in service or breaks
@@ -326,8 +328,10 @@ sign-off, and minor otherwise. Tests are named by the testbench run
      - None in release 1.1: a field in ``STATUS`` or in the end-of-window
        word would change more RTL than the lock itself. Software
        knows the lock in effect from its own commit and ``COMMIT_PENDING``
-       (K1).
-     - open
+       (K1). Closed in release 2.1: ``LOCKED`` in ``STATUS`` bits 6:4 gives the
+       lock of the window that the core last started to process.
+     - ``test=locked_in_process``, ``test=locked_resets``,
+       ``test=locked_close`` (release 2.1's bench)
    * - P1
      - A lockstep against release 1.1's RTL taken from its release commit
        alone gets release 1.0, whose ``ID`` and lock runs differ, and a
@@ -440,3 +444,146 @@ sign-off, and minor otherwise. Tests are named by the testbench run
      - They apply to the inferred gates; each unit gate drives a tree of its
        own, and the flow never splits a unit gate.
      - clock gate and floorplan checks
+   * - E1
+     - A new flop's scan enable pin joins a leaf of the enable tree that
+       already drives eight loads and breaks the fanout limit of 8; a reset
+       net likewise.
+     - serious
+     - Such a net is split by a spare ``buf_2`` that takes the new pins and the
+       nearest old one, so the net keeps its count. Release 2.1 split four
+       scan enable nets and two data nets; every reset net that it joined had
+       room.
+     - sign-off ``electrical`` check of release 2.1; the ECO's change list
+   * - E2
+     - A new flop on a full clock leaf breaks the fanout limit, and a sibling
+       leaf driver of the other polarity inverts the clock.
+     - serious
+     - A new flop takes the nearest leaf of its clock with room. Where none is
+       in reach, a spare of the leaf driver's polarity joins the branch net.
+       Every leaf of release 2.0's tree is driven by a buffer, so the sibling
+       is a spare ``buf_2`` and the group's ``inv_4`` would invert the clock.
+       Release 2.1 needed one, beside the status word's leaf; it and the six
+       flops are excepted from the frozen clock tree.
+     - sign-off ``clocks``, ``electrical`` and ``frozen`` checks; clock gate
+       check of release 2.1's layout
+   * - E3
+     - A lockstep that masks differences only during reads misses the held
+       ``apb_prdata`` after a write to ``ID``, and one that masks whole words
+       hides a shifted field.
+     - serious
+     - Only ``apb_prdata`` bits 6:4 after a setup phase at ``STATUS`` and bit 0
+       after one at ``ID`` may differ, each until the next setup phase, reads
+       and writes alike; every other bit of every port is compared.
+     - ``make eco_lockstep``; ``make eco_lockstep_broken`` (``LOCKED`` one
+       bit higher fails it)
+   * - E4
+     - A ceiling on rerouted nets equal to the nets whose pins changed is
+       broken by the router's moves of neighbouring wires.
+     - serious
+     - The ceiling is the 81 nets whose pins changed and the one neighbouring
+       net that the router moved in the first round. Holding that net by
+       routing the change in a scratch copy with every other net made special
+       was not done for one net.
+     - sign-off ``frozen`` check and ``nets_rerouted`` goal; the ECO's mask
+       record
+   * - E5
+     - The spare flops that carry the new bits keep their names, which the
+       crossing entry of the status handshake does not list, so the crossing
+       check finds an unlisted crossing.
+     - minor
+     - The entry names the six spare flops beside the status word and
+       snapshot, and a check holds the sign-off configuration's names to the
+       ECO's map.
+     - sign-off ``crossings`` check; ``make eco_frozen_list`` and
+       ``make eco_frozen_list_broken``
+   * - E6
+     - A proof of the ECO netlist against the patched RTL in one step did not
+       finish in release 1.1.
+     - minor
+     - Two steps: the patched RTL against its synthesized netlist, then that
+       netlist against a copy of the ECO netlist with the taken flops renamed
+       after their registers.
+     - ``make eco_equivalence``; ``make eco_equivalence_broken``; sign-off
+       ``equiv`` and ``rtl`` checks
+   * - E7
+     - The new flops lengthen two scan chains, so ``scan_out`` differs from
+       release 2.0's in ``shift``.
+     - minor
+     - The claim of equal outputs is for ``func``. The integration notes give
+       the new chain lengths and say that test patterns change with them.
+     - scan flush of release 2.1's netlist
+   * - E8
+     - The power grid is Metal1 rails, Metal5 and TopMetal1 straps and their
+       vias; TopMetal2 is not in the block, so holding it proves nothing.
+     - minor
+     - The frozen table holds TopMetal1 and its vias and the base layers; the
+       ECO's record counts the shapes that change on each mask and in the
+       supply nets.
+     - sign-off ``frozen`` check; the ECO's mask record
+   * - E9
+     - The patched bench adds a build of about 31 minutes to CI.
+     - minor
+     - It runs beside the locked bench's build, and the CI time item keeps its
+       measured figure.
+     - CI run of the release
+   * - E10
+     - The specification said that ``ID`` is the only difference from release
+       1.0, and gave no reset outcome for ``LOCKED``.
+     - minor
+     - The specification states each release's differences and ``LOCKED``
+       after each reset alone and both together.
+     - ``test=locked_resets`` and ``test=locked_transfer_resets`` (release
+       2.1's bench)
+   * - M1
+     - Release 2.0's testbench expects ``ID`` 0x41424402 and reads no
+       ``STATUS`` bit 6:4, so it fails on release 2.1, and a mutant that swaps
+       or clears ``LOCKED`` survives.
+     - serious
+     - The testbench is patched with the RTL: every ``STATUS`` read is checked
+       against the model's ``LOCKED``, and four runs reach the lock cases of
+       the table of requests that meet, each reset alone and both together,
+       the reset in each cycle of a status transfer and a read in the first
+       cycle after each reset.
+     - release 2.1's bench: ``test=locked_close``, ``test=locked_in_process``,
+       ``test=locked_resets``, ``test=locked_transfer_resets``; the sign-off's
+       mutant draw on release 2.1
+   * - M2
+     - The patch adds six flops and says nothing of the scan chains: left off
+       them, six flops go untested; put at a chain's end, a ``scan_out`` bit
+       changes in ``func``.
+     - serious
+     - Each new flop enters the chain of its clock next to a register on the
+       same leaf, mid-chain. The specification says so and the integration
+       notes give the new chain lengths.
+     - floorplan check and scan flush of release 2.1's layout and netlist
+   * - M3
+     - The text said in one place that ``LOCKED`` changes at the next close
+       after a commit, and elsewhere only at a close that starts a window,
+       which differ when that close is an overrun.
+     - minor
+     - One rule everywhere: ``LOCKED`` changes only at a close that starts a
+       window.
+     - ``test=locked_in_process`` (overrun close after a commit)
+   * - M4
+     - "A core that was enabled adopts it at once" read as taking the reset
+       set's lock at once after ``presetn``, against "the core keeps its lock".
+     - minor
+     - The core adopts the enable at once; the rest of the set waits for a
+       close that starts a window.
+     - ``test=locked_resets``
+   * - M5
+     - After ``presetn`` alone ``LOCKED`` was said to read as before the reset,
+       but a close while the APB side is in reset can start a window with the
+       set received before it.
+     - minor
+     - The text names the lock of the last window that the core started,
+       which a close during the reset can have changed.
+     - ``test=locked_resets``, ``test=locked_transfer_resets``
+   * - M6
+     - "Up to one status transfer late" gives no bound, and a close just after
+       the status word is loaded waits for a whole transfer and part of the
+       next.
+     - minor
+     - The specification bounds the delay at 16 cycles of each clock after
+       the close (about 460 ns), which the model allows for on every read.
+     - release 2.1's bench, every ``STATUS`` read

@@ -339,17 +339,27 @@ A flop named ``spare_*`` whose clock pin is on a tie cell is on no scan
 chain. The floorplan check and the scan shift check count these flops apart;
 any other flop off the chains fails them, a spare flop on a clock included.
 
-When an ECO takes a spare, the dont-touch of the spare and of its tie net is
-cleared first.
-The inputs of a gate move from the tie net to the nets of the change and its
-output is joined to its loads. For a flop, ``CLK`` moves from the tie net to
-the leaf net of the nearest register that shares its clock. Where that leaf
-is full and driven by an inverter, the group's ``inv_4`` is joined to the
-leaf's branch net and takes the flop, as a copy of the leaf driver would.
-The flop then enters the scan chain next to its place, just ahead of that
-register: it takes the register's ``SCD`` and ``SCE`` nets and drives its
-``SCD``. ``D`` and ``RESET_B`` are joined to the change, and a tie cell whose
-last input has gone is removed.
+When an ECO takes a spare, the dont-touch of the spare is cleared, and that
+of its tie net while the spare's pins leave it. The inputs of a gate move from
+the tie net to the nets of the change and its output is joined to its loads;
+an input that the change leaves unused stays tied. For a flop, ``CLK`` moves
+from the tie net to the leaf net of the nearest register that shares its
+clock and whose leaf has room under the fanout limit. Where no such leaf is
+in reach, a spare of the leaf driver's polarity is joined to the leaf's
+branch net and takes the flop. Every leaf of release 2.0's tree is driven by
+a buffer (785 ``buf_4``, 421 ``buf_2``, 130 ``buf_8``, 18 ``buf_16`` and 14
+``buf_1``), so there the group's ``buf_2`` serves and the ``inv_4`` would
+invert the clock. The flop then enters the scan chain next to its place, just
+ahead of that register: it takes the register's ``SCD`` and ``SCE`` nets and
+drives its ``SCD``. A scan enable or reset net that would pass eight loads is
+split by a spare ``buf_2``, which takes the new pins and the nearest old one.
+``D`` and ``RESET_B`` are joined to the change; a flop without a reset in the
+RTL keeps its tie to ``RESET_B``.
+
+A change in the metal layers adds, removes, moves and resizes no cell. A tie
+cell whose last load has gone therefore stays in place on its net, which
+keeps no wire. A layout that goes through placement again removes such tie
+cells.
 
 Floorplan check
 ---------------

@@ -100,6 +100,35 @@ fast    ``pclk`` registers       185   0.228 ns    0.250 ns   0.263 ns   0.272 n
 ======  =====================  =====  =========  ==========  =========  =========
 
 
+Scan chains
+-----------
+
+Eight chains run from ``scan_in`` to ``scan_out``, one bit each. Chains 0 to
+6 hold the ``clk`` flops and chain 7 the ``pclk`` flops. Release 2.1 puts its
+three new ``clk`` flops into chain 6 and its three new ``pclk`` flops into
+chain 7, each just ahead of a register on the same clock leaf, so those two
+chains are three flops longer than in release 2.0. Test patterns made for
+release 2.0 must be made again for release 2.1. In ``func`` the ports of the
+two releases differ only in the ``STATUS`` and ``ID`` bits (Epinal-ABD
+specification, Sector lock).
+
+=====  =====  ===========  ===========
+chain  clock  release 2.0  release 2.1
+=====  =====  ===========  ===========
+0      clk    1,109        1,109
+1      clk    1,109        1,109
+2      clk    1,109        1,109
+3      clk    1,110        1,110
+4      clk    1,109        1,109
+5      clk    1,109        1,109
+6      clk    1,110        1,113
+7      pclk   185          188
+=====  =====  ===========  ===========
+
+The lengths are traced by the floorplan check on each release's routed
+layout, and the scan flush of each routed netlist shifts a pattern through
+every chain at its length.
+
 Hand-off views
 --------------
 

@@ -98,9 +98,12 @@ address  name         reset        fields
 0x008    THRESHOLD    0x00000000   7:0 factor ``T``, four fraction bits (shadow)
 0x00C    LIMIT        0x00000000   3:0 candidate limit, above 12 acts as 12 (shadow)
 0x010    STATUS       0x00000000   0: COMMIT_PENDING; 1: CORE_RUNNING; 2: BAD_PATH;
-                                   3: ACTIVE_ENABLE; 15:8 OVERRUNS; 23:16 TRUNCATIONS
+                                   3: ACTIVE_ENABLE; 6:4 LOCKED, one bit a sector,
+                                   bit 4 is sector 0 (release 2.1); 15:8 OVERRUNS;
+                                   23:16 TRUNCATIONS
 0x014    WINDOWS      0x00000000   15:0 windows closed since the core reset
-0x018    ID           0x41424402   constant (0x41424401 in release 1.0)
+0x018    ID           0x41424403   constant: 0x41424403 in release 2.1, 0x41424402 in
+                                   releases 1.1 and 2.0, 0x41424401 in release 1.0
 =======  ===========  ===========  ===============================================
 
 The shadow registers read back what was written. A write with ``COMMIT`` set
@@ -131,6 +134,16 @@ core. ``BAD_PATH`` is sticky in the core until the core reset. ``OVERRUNS``
 and ``TRUNCATIONS`` count windows since the core reset, modulo 256. While
 ``CORE_RUNNING`` is low every core field reads 0.
 
+``LOCKED`` (release 2.1) is the sector lock of the window that the core last
+started to process, which changes only at a close that starts a window
+(Epinal-ABD specification, Sector lock). It reaches ``STATUS`` in the
+snapshot with the other core fields, within 16 cycles of each clock after
+that close. ``LOCK`` reads back the shadow, while ``LOCKED`` shows
+the lock that the core works with. Before release 2.1 bits 6:4 of ``STATUS``
+are reserved and read 0, and the only other change of release 2.1 is the
+value of ``ID``. After each reset ``LOCKED`` reads as given in the Epinal-ABD
+specification, Clocks and resets.
+
 Requests that meet
 ------------------
 
@@ -147,15 +160,15 @@ Requests that meet
    * - commit at a window close
      - the close uses the set active before it; the committed set applies from the next close
    * - commit of ``LOCK`` at a window close
-     - as any commit at a close: that window runs with the sectors locked before it; the new lock applies from the next close
+     - as any commit at a close: that window runs with the sectors locked before it; the new lock applies from the next close. After that close ``LOCKED`` (release 2.1) still shows the lock before the commit, and from the next close that starts a window the new lock
    * - commit of ``LOCK`` while a window is in process
-     - the window in process keeps the lock that it started with, for all three sectors; the new lock applies from the next close that is not an overrun
+     - the window in process keeps the lock that it started with, for all three sectors; the new lock applies from the next close that is not an overrun. ``LOCKED`` shows the lock of the window in process until that close
    * - commit of ``LOCK`` within the transfer time before a close
-     - the close uses the lock before the commit or the new one, never a mix; every close after ``COMMIT_PENDING`` reads 0 uses the new one
+     - the close uses the lock before the commit or the new one, never a mix; every close after ``COMMIT_PENDING`` reads 0 uses the new one. ``LOCKED`` shows the lock that the window took
    * - commit that changes ``ENABLE`` and ``LOCK`` while a window is in process
-     - the enable takes effect at once; the window in process is finished with its own lock, and the new lock applies from the first close after the enable rises again
+     - the enable takes effect at once; the window in process is finished with its own lock, and the new lock applies from the first close after the enable rises again. ``LOCKED`` shows the lock of that window, also while the core is disabled, until that close
    * - window close while a window is in process
-     - overrun: not processed, its end-of-window word follows the window in process
+     - overrun: not processed, its end-of-window word follows the window in process. ``LOCKED`` does not change
    * - result backpressure
      - results wait in the queue; the sequencer waits for room; see truncation
    * - backpressure beyond 480 words of writes
@@ -165,8 +178,8 @@ Requests that meet
    * - reset in any cycle of a configuration transfer
      - the other side returns to idle; the transfer is sent again after the reset ends
    * - reset in any cycle of a status transfer
-     - the APB side shows zeros until the next snapshot after the core runs again
+     - the APB side shows zeros until the first snapshot after the reset ends (after ``rst_n``, once the core runs again). From that snapshot on, ``LOCKED`` shows the core's lock, which after ``rst_n`` is 0 until the next close that starts a window, and after ``presetn`` alone is the lock of the last window that the core started, which a close during the reset can have changed
    * - access in the first cycle after ``rst_n`` rises
-     - ``s_axis_tready`` rises within four ``clk`` cycles, once the synchronized reset is released; no sample is taken before
+     - ``s_axis_tready`` rises within four ``clk`` cycles, once the synchronized reset is released; no sample is taken before. A read of ``STATUS`` shows ``CORE_RUNNING`` and every core field, ``LOCKED`` included, as 0
    * - access in the first cycle after ``presetn`` rises
-     - ``apb_pready`` rises within four ``pclk`` cycles; registers read their reset values
+     - ``apb_pready`` rises within four ``pclk`` cycles; registers read their reset values, so ``STATUS`` reads 0

@@ -235,10 +235,28 @@ The ranking and the candidate limit act on the candidates of the unlocked
 sectors alone, as if the locked sector had found none: the first
 ``min(LIMIT, 12, N)`` of the ``N`` candidates of the unlocked sectors are
 processed, in the order of the ranking above. While ``LOCK`` has been written
-with 0 only since the APB reset, the block behaves, at every port and in
-every cycle, as release 1.0 did; the only difference is the value of ``ID``.
+only with 0 since the APB reset, and the core has received only sets with
+``LOCK`` = 0 since the core reset, the block behaves, at every port and in
+every cycle, as release 1.0 did, except for the value of ``ID``. Both
+conditions are needed, because the core keeps the lock that it had before an
+APB reset until a later close.
 A locked sector can end its detection earlier, since its list stays empty,
 so a window with a lock can finish sooner than the same window unlocked.
+
+From release 2.1 the lock of the window that the core last started to
+process can be read in ``STATUS`` as ``LOCKED`` (Epinal-ABD interface,
+Registers). The sequencer loads it with the rest of the window's set at a
+close that starts a window, and at no other time: an overrun starts none and
+leaves it, and a set that the core receives changes it only at the next close
+that starts a window. It reaches ``STATUS`` in the status snapshot, so a read
+shows a change within 16 cycles of each clock after that close (about 460 ns
+at 115 and 50 MHz), the time of two status transfers with their
+synchronizers.
+
+In release 2.1 the new flops are spare flops of release 2.0's layout. Each
+enters the scan chain of its clock next to a register on the same clock
+leaf: chain 6 takes the three ``clk`` flops and chain 7 the three ``pclk``
+flops (Epinal-ABD integration notes, Scan chains).
 
 Candidate processing
 --------------------
@@ -431,12 +449,24 @@ A reset of one domain clears only that domain:
   and received configuration and the core's status. While it is low,
   ``s_axis_tready`` and ``m_axis_tvalid`` are low. APB transfers still
   complete; a read of ``STATUS`` returns ``CORE_RUNNING = 0`` and zero in every
-  field that the core reports.
+  field that the core reports. The sequencer's lock is cleared too, so in
+  release 2.1 ``LOCKED`` reads 0 until the first close after the reset, which
+  takes the lock of the set sent again or of a later commit.
 * ``presetn`` clears the APB registers to their reset values and reloads the
   transfer register from them, which is then sent to the core without setting
   ``COMMIT_PENDING``. That set has the enable low, so a core that was enabled
-  adopts it at once and stops pairing; a window already closed is finished.
-  Software must write and commit its configuration again.
+  adopts its enable at once and stops pairing; a window already closed is
+  finished, and the rest of the set waits for a close that starts a window.
+  Software must write and commit its configuration again. The core keeps its
+  lock, so in release 2.1 ``LOCKED`` reads 0 until the first snapshot after
+  ``presetn`` rises and then the lock of the window that the core last
+  started. A close while the APB side is in reset can still start a window
+  with the set received before it, and that window's lock is the one read.
+  Once the set
+  sent after the reset has arrived, no window closes before a commit enables
+  the core again, and that close takes the committed lock.
+* Both resets together clear both domains. In release 2.1 ``LOCKED`` reads 0
+  until the first close after a commit that enables the core.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -615,3 +645,11 @@ die bounding box                           2,382.72 x 1,701.00 um
 notch (north-east corner)                  714.72 x 597.24 um
 die area                                   3,626,147 um2
 =========================================  ========================
+
+Release 2.1 adds ``LOCKED`` to ``STATUS`` (see Sector lock) and sets ``ID``
+to 0x41424403. At every other output bit and in every cycle it equals release
+2.0. The change is a patch on release 2.0's RTL, made in the layout as a
+metal-only ECO on release 2.0's routed database with its spare cells. The
+patch touches apb_registers (three more bits in the status transfer, the read
+multiplexer and ``ID``) and the top level, which takes the sequencer's lock to
+it.
