@@ -52,10 +52,13 @@ foreach kind [lsort [dict keys $free]] {
 }
 close $stream
 
-# Kinds that stand in for another when none is left in reach: an inverter from a NAND, NOR or AOI gate with
-# its inputs joined (the AOI's second pair stays tied low).
+# Kinds that stand in for another once none of it is left in reach: an inverter from a NAND, NOR or AOI gate
+# that takes the input on one pin, with the other input of its term tied high from the group's tie cell and
+# the rest left tied low. The stand-ins' arcs depend on the state of their other inputs, which the layout
+# tool's timer, and so the timing models, read more slowly than the sign-off's: a register fed by one showed
+# up to 10.5 ps of hold time less in the models than in flat timing.
 set stand_ins {
-    sg13g2_inv_1 {sg13g2_nand2_1 {A B} sg13g2_nor2_1 {A B} sg13g2_a22oi_1 {A1 A2}}
+    sg13g2_inv_1 {sg13g2_nand2_1 {A B} sg13g2_nor2_1 {A {}} sg13g2_a22oi_1 {A1 A2}}
 }
 
 set touched {}
@@ -79,14 +82,17 @@ proc distance {first second} {
     expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
 }
 
-# the nearest free spare of a kind or of a kind that stands in for it: {inst pins}
+# the nearest free spare of a kind, else the nearest of a kind that stands in for it: {inst pins}
 proc take_spare {kind centre purpose} {
-    set options [list $kind {}]
+    set options [list [list $kind {}]]
     if {[dict exists $::stand_ins $kind]} {
-        lappend options {*}[dict get $::stand_ins $kind]
+        foreach {master pins} [dict get $::stand_ins $kind] {
+            lappend options [list $master $pins]
+        }
     }
     set best ""
-    foreach {master pins} $options {
+    foreach option $options {
+        lassign $option master pins
         if {![dict exists $::free $master]} {
             continue
         }
@@ -95,6 +101,9 @@ proc take_spare {kind centre purpose} {
             if {$best eq "" || $gap < [lindex $best 0]} {
                 set best [list $gap $inst $master $pins]
             }
+        }
+        if {$master eq $kind && $best ne ""} {
+            break
         }
     }
     if {$best ne ""} {
@@ -299,18 +308,18 @@ foreach {name pin source} $sinks {
     dict set sink_nets "$name/$pin" $net
 }
 
-# the patch's own pins; an inverter that a NAND, NOR or AOI gate stands in for takes the input on each pin
-# of its list
+# the patch's own pins; a stand-in takes the input on its first pin and ties its second high
 foreach {name pin source} $connections {
     set inst [dict get $spare_of $name]
     set net [source_net $source]
-    set pins $pin
     if {[dict exists $stand_in_pins $name] && [dict get $stand_in_pins $name] ne ""} {
-        set pins [dict get $stand_in_pins $name]
+        lassign [dict get $stand_in_pins $name] pin high
+        if {$high ne ""} {
+            regexp {^(spare_g[0-9]+)_} [$inst getName] -> group
+            join_net [$inst findITerm $high] [$block findNet ${group}_tie_hi_net]
+        }
     }
-    foreach each $pins {
-        join_net [$inst findITerm $each] $net
-    }
+    join_net [$inst findITerm $pin] $net
 }
 
 # pins of the layout that the patch drives anew
