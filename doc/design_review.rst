@@ -480,10 +480,10 @@ sign-off, and minor otherwise. Tests are named by the testbench run
      - A ceiling on rerouted nets equal to the nets whose pins changed is
        broken by the router's moves of neighbouring wires.
      - serious
-     - The ceiling is the 81 nets whose pins changed and the one neighbouring
-       net that the router moved in the first round. Holding that net by
-       routing the change in a scratch copy with every other net made special
-       was not done for one net.
+     - The ceiling is the 81 nets whose pins changed and the four neighbouring
+       nets that the router moved in the round that set the spares. Holding
+       them, by routing the change in a scratch copy with every other net made
+       special and splicing the wiring back, was not done.
      - sign-off ``frozen`` check and ``nets_rerouted`` goal; the ECO's mask
        record
    * - E5

@@ -428,6 +428,93 @@ four clamps of reads that cannot pass an array's end (Epinal-ABD
 specification, RTL freeze), which no reachable state takes. The mutant draw
 caught 27 of 30 and 16 of 20, with the seven equivalent survivors above.
 
+Release 2.1
+-----------
+
+Release 2.1 adds ``LOCKED`` to ``STATUS`` and sets ``ID`` to 0x41424403 as a
+patch on release 2.0's RTL, with patches on the locked model and testbench
+(``eco/model.patch``, ``eco/tb.patch``). The patched testbench checks ``ID``
+and checks every ``STATUS`` read on the bus against the model's ``LOCKED``.
+The model allows any lock that the core held within 16 cycles of each clock
+before the read, the bound of the specification, and counts a close as
+either lock until its end-of-window word shows whether it was an overrun. It
+requires 0 whenever ``CORE_RUNNING`` reads 0 and allows 0 after an APB reset
+until the first snapshot. Of about 1,656 ``STATUS`` reads in the twelve runs,
+about 95% allow exactly one value. Four runs are added, each after a run of
+release 2.0 in one simulation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - stimulus and checks
+   * - ``locked_close``
+     - Commits of ``LOCK`` at a close and just before one; ``LOCKED`` is read
+       while the window is in process, after it and after the next window.
+   * - ``locked_in_process``
+     - A commit during processing, an overrun close that must leave
+       ``LOCKED`` as it was, and ``ENABLE`` low with lock 110 until the
+       enable rises again.
+   * - ``locked_resets``
+     - ``rst_n`` alone, ``presetn`` alone and both, each while a locked
+       window is in process and the next one arrives. ``STATUS`` is read
+       during ``rst_n``, in the first ``pclk`` cycle after each release, and
+       before and after the next close.
+   * - ``locked_transfer_resets``
+     - For each reset and both together, 36 tries: a ``presetn`` pulse puts
+       the status handshake at a known point and the reset under test
+       follows 0 to 35 ``clk`` cycles later, which reaches all ten states of
+       the four-phase handshake for each kind.
+
+The patched testbench fails on release 2.0's RTL in all twelve runs (``ID``,
+and ``LOCKED`` in six), on a copy with ``LOCKED``'s bits swapped in five runs,
+on one that reads the received lock in six, on one that leaves ``LOCKED``
+ungated by ``CORE_RUNNING`` in two, and on a lost reset of the sequencer's
+lock in all twelve. A copy that reads the core's lock directly, past the
+snapshot, passes every run: it differs for at most a ``pclk`` cycle after
+``presetn`` and around changes, within the model's allowance. Every run
+passed in the simulator and in the sign-off's bench check (13.6 s of runs in
+all). The sign-off's build of the patched bench took 2,738 s on a loaded
+machine, against 1,889 and 2,015 s for the locked bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - check
+     - what it shows
+     - broken copy that fails it
+   * - lockstep
+     - ``make eco_lockstep``: each of the twelve runs of the locked bench
+       drives release 2.0's RTL as the testbench's DUT with release 2.1's
+       patched RTL beside it, and every output is compared halfway through
+       every ``clk`` and ``pclk`` cycle. Only ``apb_prdata`` bits 6:4 after a
+       setup phase at ``STATUS`` and bit 0 after one at ``ID`` may differ,
+       each until the next setup phase, and a run fails unless ``ID``
+       differs. The five lock runs show ``LOCKED`` set in their reads. The
+       allowed bits are not checked for their value here; the patched bench
+       does that.
+     - ``LOCKED`` one bit higher (``make eco_lockstep_broken``): a mismatch in
+       four of the twelve runs, those with the top sector locked
+   * - proof
+     - ``make eco_equivalence``: the patched RTL against its synthesized
+       netlist, then that netlist against a copy of the ECO netlist with the
+       taken spare flops renamed after their registers.
+     - a NAND gate of the patch turned into a NOR
+       (``make eco_equivalence_broken``)
+   * - names
+     - ``make eco_frozen_list``: the frozen check's exceptions are the cells
+       that joined the clock tree, and the crossing entry of the status
+       handshake names each taken spare flop beside its register.
+     - one spare flop left out of the ECO's map
+       (``make eco_frozen_list_broken``)
+
+The four-state reset check of the patched RTL, and the reset, scan flush and
+gate x checks of the ECO netlist under the patched bench, run in ``make
+eco_checks``, with the floorplan, layout, clock gate and unit gate timing
+checks of the ECO's layout.
+
 Building
 --------
 
