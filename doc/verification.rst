@@ -515,6 +515,11 @@ gate x checks of the ECO netlist under the patched bench, run in ``make
 eco_checks``, with the floorplan, layout, clock gate and unit gate timing
 checks of the ECO's layout.
 
+The sign-off's mutant draw on release 2.1's configuration (run rebuild-21)
+caught 27 of 30 and 16 of 20, with the same seven survivors as release 2.0's
+(``tb/pending``). No mutant of the draw fell on the lines of the patch; the
+broken copies above stand in for them.
+
 Building
 --------
 

@@ -61,3 +61,15 @@ The sign-off's version 1.6d was run again on the bench alone (``signoff run
 whole sign-off run signoff-20-3): the bench check took 2,015 s and passed,
 nearly all of it again in the build of the same file. The open item
 ``ci_time`` keeps the floor and its cause.
+
+Release 2.1
+-----------
+
+Release 2.1's patched bench is the locked bench with its patch, so its build
+has the same floor. CI builds the two side by side with the other checks
+(``make ci`` in three parts). On a clean clone of commit ``a404a70``, beside
+the whole sign-off of release 2.1 (run rebuild-21), ``.ci/run`` passed in
+42 min 30 s (run ci-10). The locked bench's check took 2,090 s and the
+patched bench's 2,508 s; the lockstep check of release 2.0 against release
+2.1 and its failing variant took under two minutes after the patched
+bench's check.

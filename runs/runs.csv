@@ -49,3 +49,8 @@ signoff-20-3,2026-12-26,signoff,10,0.906,0,0.130,,0,1021200,57982,"make signoff 
 handoff-20-3,2026-12-26,handoff,10,,,,,,,,"make handoff on signoff-20-3's layout: every SDC read back clean with the spare flops' tied clock pins counted apart, models within 1% or 5 ps, LEF size and every pin shape equal to release 1.1's; 231 s"
 ci-9,2026-12-26,ci,10,,,,,,,,".ci/run on a clean clone of 16f2ffd with an empty HOME, beside run rebuild-20: passed in 34 min 59 s, the bench check 1,997 s of it"
 rebuild-20,2026-12-26,signoff,10,0.906,0,0.130,,0,1021200,57982,"make signoff then make handoff on a clean checkout of 16f2ffd (release 2.0's commit 4aa0851 and a document change), without --record: SIGNOFF PASS, 30 checks, the record check 17 of 17 against signoff-20-3's figures; every own check passed; every hand-off check passed; 7,155 s in all"
+eco-1,2026-12-26,eco,10,0.906,0,0.097,,0,1021200,57976,"release 2.1's first whole ECO layout on release 2.0's routed database: 24 cells of the patch in 31 spares, 72 nets rerouted; sign-off frozen, crossings, electrical, slack and clocks passed (run eco-try-1) but cells_removed 6 (tie cells left with no net); the proof of the ECO netlist failed at apb_prdata[4..6] (a product of three nets found on the patterns)"
+eco-2,2026-12-26,eco,10,0.906,0,0.097,,0,1021200,57976,"idle tie cells stay on their nets: no cell removed (run eco-try-2)"
+eco-3,2026-12-26,eco,10,0.906,0,0.096,,0,1021200,57976,"the patch takes the terms of the synthesized cone: 19 gates and 6 flops in 33 spares, 81 nets changed, 82 rerouted; the proof passed; sign-off logic, layout and timing checks passed (run eco-layout-1, 21 checks, 31 min); own checks passed; the hand-off model check then failed at 14 ports by up to 7.8 ps (stand-in AOI inverters)"
+eco-4,2026-12-26,eco,10,0.906,0,0.099,,0,1021200,57976,"true inverters first: 32 spares taken, 81 nets changed and 4 neighbours rerouted; own checks passed; hand-off views passed every check, models within 1.2 ps of flat timing"
+ci-10,2026-12-26,ci,10,,,,,,,,".ci/run on a clean clone of a404a70 with an empty HOME, beside run rebuild-21: passed in 42 min 30 s; bench checks 2,090 s (locked) and 2,508 s (release 2.1's patched bench) side by side"
