@@ -159,6 +159,44 @@ that served as an inverter, with its inputs joined, where both read the
 same, and the proof rightly passed. It now takes a NAND gate that the patch
 took as a NAND.
 
+Sign-off
+--------
+
+Run rebuild-21 signed release 2.1 off from a clean checkout. ``make
+signoff`` on commit ``ad235e3`` built release 2.0 from the RTL to GDS, whose
+routed DEF equals signoff-20-3's byte for byte, and gave SIGNOFF PASS with
+the record check 17 of 17; every own check passed (115 min 41 s). The
+checkout was then brought to commit ``91e3e23``, which changes no file that
+release 2.0 is built from, and ``make eco_signoff
+ECO_SIGNOFF_ARGS=--record`` made release 2.1 by the ECO (its layout equal
+byte for byte to eco-4's) and signed it off::
+
+    PASS  frozen       10 of 10 items passed, 167 s
+    PASS  equiv        6 of 6 items passed, 2466 s
+    PASS  crossings    8 of 8 items passed, 2503 s
+    PASS  electrical   19 of 19 items passed, 2529 s
+    PASS  slack        39 of 39 items passed, 2530 s
+    PASS  clocks       16 of 16 items passed, 2686 s
+    PASS  bench        16 of 16 items passed, 2733 s
+    PASS  mutants      2 of 2 items passed, 3119 s
+    PASS  drc          3 of 3 items passed, 4227 s
+    PASS  power        4 of 4 items passed, 5502 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS epinal_abd_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The goals were no cell added, removed, moved or resized, at most 85
+rerouted nets (85), and the locked power, window, size and die goals. No
+fault is planted in release 2.1's configuration: the planted fault of
+release 2.0 patches ``rtl/``, which release 2.1's copy does not read, and
+the broken copies of the lockstep check and the patched bench stand in.
+``make eco_signoff`` then ran the name check and its failing variant, the
+lockstep check against release 2.0 and its failing variant, the checks of
+the ECO's netlist and layout, and the two proofs, and each passed. The hand-off views
+of the same layout (``make eco_handoff``, run handoff-21) passed every
+check.
+
 Timing
 ------
 
@@ -168,13 +206,19 @@ figure                            release 2.0     release 2.1
 setup, slow, ``func``             +0.906 ns       +0.906 ns
 hold, slow, ``func``              +0.307 ns       +0.307 ns
 setup, fast, ``func``             +3.269 ns       +3.269 ns
-hold, fast, ``func``              +0.130 ns       +0.096 ns
-hold, slow, ``shift``             +0.364 ns       +0.362 ns
-hold, fast, ``shift``             +0.130 ns       +0.096 ns
+hold, fast, ``func``              +0.130 ns       +0.099 ns
+hold, slow, ``shift``             +0.364 ns       +0.364 ns
+hold, fast, ``shift``             +0.130 ns       +0.099 ns
 port skew, ``clk``, slow          0.088 ns        0.089 ns
+power, sustained workload         2.729 mW        2.742 mW
+clock network power               1.374 mW        1.378 mW
 ================================  ==============  ==============
 
-The least hold slack is the new path from the sequencer's ``lock[0]`` to
-``spare_g8_flop_1`` (``status_word[34]``) at the fast corner, +0.096 ns, met
-by its wire alone; the flop stands in a sequencer group beside the lock
-register and is clocked 0.15 ns after it. No hold repair was needed.
+Release 2.0's figures are from the first part of rebuild-21, and release
+2.1's from its second. The least hold slack is the new path from the
+sequencer's ``lock[0]`` to ``spare_g8_flop_1`` (``status_word[34]``) at the
+fast corner, met by its wire alone; the flop stands in a sequencer group
+beside the lock register. No hold repair was needed, and the ECO stage has
+none of its own: a hold miss would stop at the sign-off's slack check. The
+new status word bits load on every status transfer and the snapshot bits on
+every copy, which adds 0.013 mW to the sustained workload.

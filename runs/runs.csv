@@ -54,3 +54,5 @@ eco-2,2026-12-26,eco,10,0.906,0,0.097,,0,1021200,57976,"idle tie cells stay on t
 eco-3,2026-12-26,eco,10,0.906,0,0.096,,0,1021200,57976,"the patch takes the terms of the synthesized cone: 19 gates and 6 flops in 33 spares, 81 nets changed, 82 rerouted; the proof passed; sign-off logic, layout and timing checks passed (run eco-layout-1, 21 checks, 31 min); own checks passed; the hand-off model check then failed at 14 ports by up to 7.8 ps (stand-in AOI inverters)"
 eco-4,2026-12-26,eco,10,0.906,0,0.099,,0,1021200,57976,"true inverters first: 32 spares taken, 81 nets changed and 4 neighbours rerouted; own checks passed; hand-off views passed every check, models within 1.2 ps of flat timing"
 ci-10,2026-12-26,ci,10,,,,,,,,".ci/run on a clean clone of a404a70 with an empty HOME, beside run rebuild-21: passed in 42 min 30 s; bench checks 2,090 s (locked) and 2,508 s (release 2.1's patched bench) side by side"
+rebuild-21,2026-12-26,signoff,10,0.906,0,0.099,,0,1021200,57976,"clean checkout of ad235e3: make signoff built release 2.0 (routed DEF equal to signoff-20-3's) and gave SIGNOFF PASS, 30 checks, record 17 of 17, every own check passed (115 min 41 s); then the checkout at 91e3e23 (no file of release 2.0 changed): make eco_signoff --record built release 2.1 by the ECO and gave SIGNOFF PASS, 29 checks, goals 8 of 8 (0 cells added, removed, moved, resized; 85 nets rerouted), power 2.742 mW, hold +0.099 ns fast; every own check of make eco_signoff passed"
+handoff-21,2026-12-26,handoff,10,,,,,,,,"make eco_handoff on release 2.1's layout (byte for byte rebuild-21's): 4 SDCs read back clean, 4 models within 1.2 ps of flat timing at every port, LEF size and every pin shape equal to the pin table; 4 min 9 s"
