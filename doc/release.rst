@@ -1,6 +1,67 @@
 Epinal-ABD releases
 ===================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the sector lock in effect readable in
+``STATUS`` bits 6:4 (``LOCKED``) and ``ID`` 0x41424403 (Epinal-ABD
+specification, Sector lock). It is made in the metal layers of release 2.0's
+routed database with its spare cells, and no cell of release 2.0 is added,
+removed, moved or resized. In ``func`` every other output bit equals release
+2.0's in every cycle; in ``shift`` chains 6 and 7 are three flops longer
+(Epinal-ABD integration notes, Scan chains). Its abstract has release 2.0's
+size, pins and pin shapes.
+
+It was signed off in run rebuild-21. A clean checkout of commit ``ad235e3``
+built and signed off release 2.0 with ``make signoff`` (SIGNOFF PASS, the
+record check 17 of 17 against signoff-20-3, every own check passed, the
+routed layout equal to signoff-20-3's). The checkout was then brought to
+commit ``91e3e23``, which changes no file that release 2.0 is built from,
+and ``make eco_signoff ECO_SIGNOFF_ARGS=--record`` made release 2.1 by the
+ECO and gave SIGNOFF PASS with the frozen checks and goals; every own check
+of ``make eco_signoff`` passed. ``make eco_handoff`` wrote and checked the
+views (run handoff-21). Its release commit ``8b6f63a`` holds that run's
+record in ``runs/signoff.csv``. To rebuild it::
+
+    git checkout 8b6f63a && make signoff && make handoff eco_handoff
+
+====================  ==============================================================
+item                  source
+====================  ==============================================================
+RTL                   ``rtl/`` (release 2.0) with ``eco/rtl.patch``
+model and testbench   ``model/`` and ``tb/`` (locked) with ``eco/model.patch`` and
+                      ``eco/tb.patch``; ``eco/design.json`` names the copies
+layout                ``make eco``: ``eco/eco_cones.py`` plans the patch in spare
+                      kinds from the two synthesized netlists, and
+                      ``eco/eco_layout.tcl`` takes it into spares of release 2.0's
+                      ``finish.odb``
+sign-off              ``signoff/epinal_abd_eco.toml``: the locked limits, the frozen
+                      layout of release 2.0, and goals of no cell added, removed,
+                      moved or resized and at most 85 rerouted nets
+views                 ``make eco_handoff``, under ``build/epinal_abd_eco/handoff/``
+record                ``runs/eco_release_2_1.rst``
+====================  ==============================================================
+
+==================================  =============================================  =============
+figure                              value                                          run
+==================================  =============================================  =============
+sign-off                            SIGNOFF PASS, 29 checks passed                 rebuild-21
+cells added, removed, moved         0, 0, 0, and none resized                      rebuild-21
+nets rerouted                       85 (81 changed, 4 beside them)                 rebuild-21
+spares taken                        32 of 330                                      rebuild-21
+power, sustained workload, typical  2.74 mW (clock network 1.38 mW)                rebuild-21
+setup, slow corner, ``func``        +0.906 ns                                      rebuild-21
+hold, fast corner, ``func``         +0.099 ns                                      rebuild-21
+against release 2.0                 every other output bit equal in every cycle    lockstep check
+abstract against release 2.0        size and every pin shape equal                 handoff-21
+CI                                  42 min 30 s, two benches side by side          ci-10
+==================================  =============================================  =============
+
+Open in release 2.1 (``tb/pending``): the CI time; release 2.0's and earlier
+items as they were. Release 1.1's open item on the lock in effect closes
+with ``LOCKED``.
+
 Release 2.0
 -----------
 
@@ -198,6 +259,8 @@ release  commit                 command
 1.1      ``b5dee27``            ``git checkout b5dee27 && make signoff``
 2.0      ``4aa0851``            ``git checkout 4aa0851 && make signoff``,
                                 then ``make handoff``
+2.1      ``8b6f63a``            ``git checkout 8b6f63a && make signoff``,
+                                then ``make handoff eco_handoff``
 =======  =====================  ==========================================
 
 ``make signoff`` builds every stage from the RTL to GDS, runs the whole
@@ -205,7 +268,8 @@ sign-off, whose record check holds the figures to ``runs/signoff.csv`` within
 2%, and then the project's own checks on the final layout. At release 1.1's
 commit it builds and signs off release 1.0 first and then makes release 1.1
 by the ECO on release 1.0's routed database, with its own sign-off and
-checks. ``make handoff``, and at release 1.1's commit also ``make
+checks, and at release 2.1's commit likewise release 2.0 and then release
+2.1. ``make handoff``, and at release 1.1's and 2.1's commits also ``make
 eco_handoff``, then write and check the views. Every stage is redone only
 when the content of its inputs changes, so the views reuse the layout of the
 sign-off.
@@ -213,21 +277,28 @@ sign-off.
 ECO stage
 ---------
 
-A functional change after the layout is released can be made, as release 1.1
-was, by an ECO on the routed database of the current build. The changed RTL
-is placed in a folder that holds every RTL file of ``design.json`` under its
-name in ``rtl/``, and the folder is given as ``ECO_RTL_DIR`` (for example
-``make eco ECO_RTL_DIR=build/change/rtl``). The changed RTL is synthesized
-with the flow's settings, ``eco/eco_cones.py`` plans the cones that differ
-from the current synthesized netlist, and ``eco/eco_layout.tcl`` copies them
-into the current ``finish.odb`` with every existing cell locked. The results
-are written to ``build/epinal_abd_eco/``.
+A functional change after the layout is released is made, as release 2.1
+was, in the metal layers of the routed database of the current build. The
+change is ``eco/rtl.patch``, with ``eco/model.patch`` and ``eco/tb.patch``
+for the model and testbench, which ``make eco_sources`` applies to copies
+under ``build/epinal_abd_eco/src/``. ``make eco`` synthesizes the patched RTL
+with the flow's settings, ``eco/eco_cones.py`` finds the register inputs that
+differ from the current synthesized netlist and maps the terms that the
+layout lacks onto the spare kinds, and ``eco/eco_layout.tcl`` takes them into
+the nearest spares of the groups in reach, joins new flops to the clock tree
+and the scan chains, splits nets that would pass the fanout limit with spare
+buffers, and reroutes the nets whose pins changed. It stops if any cell was
+added, removed, moved or resized. The results are written to
+``build/epinal_abd_eco/``: the layout's views, ``eco_changes.txt`` (spares
+taken and their roles), ``eco_map.txt`` (the registers that spare flops
+became), ``eco_nets.txt`` and ``eco_frozen.txt``. ``eco/mask_changes.py``
+counts the shapes that each mask gained and lost against the released DEF.
 
 The change is signed off with a configuration of its own
-(``ECO_SIGNOFF_CONFIG``, by default ``signoff/epinal_abd_eco.toml``), which
-reads ``build/epinal_abd_eco/design.json`` and the ECO's layout and lists
-in its frozen check every cell that the ECO removed or added. ``make
-eco_signoff`` runs that sign-off, the check of the frozen list, the project's
-own checks on the ECO's netlist and layout, and the proof of the ECO netlist
-against the changed RTL in two steps. ``make eco_handoff`` writes the views.
-Neither ``make signoff`` nor ``make ci`` runs the stage.
+(``signoff/epinal_abd_eco.toml``), which reads ``eco/design.json`` and the
+ECO's layout, keeps the released layout frozen and names the taken spare
+flops in the crossing entries. ``make eco_signoff`` runs that sign-off, the
+check of its names against the ECO's map, the lockstep check against the
+released RTL, the project's own checks on the ECO's netlist and layout, and
+the proof of the ECO netlist in two steps. ``make eco_handoff`` writes the
+views. ``make signoff`` runs the stage after the current build's sign-off.

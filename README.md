@@ -7,14 +7,66 @@ each one with its delay, peak-to-floor ratio, decoded data and parity check.
 It is hardened as one flat IHP SG13G2 macro, `epinal_abd`, at 115 MHz at the
 slow corner, with six 512x64 single-port SRAMs.
 
-![routed layout of release 2.0](runs/layout_release_2_0.png)
+![routed layout of release 2.1](runs/layout_release_2_1.png)
 
-The picture shows the routed design of release 2.0 as run signoff-20-3 signed
-it off: the
-three SRAM pairs on the west edge with their channels, the correlator
-accumulators and the equalizer metrics in their bit-sliced columns, and the
-north-east notch left free for the uplink channel filter. The unit clock
-gates and the 33 groups of spare cells are drawn in red.
+The picture shows the routed design of release 2.1 as run rebuild-21 signed
+it off: the three SRAM pairs on the west edge with their channels, the
+correlator accumulators and the equalizer metrics in their bit-sliced
+columns, and the north-east notch left free for the uplink channel filter.
+The 32 spare cells that release 2.1 took are drawn in red, in the
+south-east by the APB registers and the sequencer. Release 2.0's picture,
+with its unit clock gates and spare groups, is
+`runs/layout_release_2_0.png`.
+
+## Release 2.1
+
+Release 2.1 makes the sector lock in effect readable: `STATUS` bits 6:4 are
+`LOCKED`, the lock of the window that the core last started to process, and
+`ID` reads `0x41424403`. It is made as the next respin of a released block
+would be, in the metal layers of release 2.0's routed database with its
+spare cells (`make eco`), and release 2.0 is rebuilt unchanged beside it.
+The change is `eco/rtl.patch` with `eco/model.patch` and `eco/tb.patch`,
+applied by make to copies of `rtl/`, `model/` and `tb/`. In `func` every
+other output bit equals release 2.0's in every cycle; in `shift` chains 6
+and 7 are three flops longer.
+
+Release 2.1 is signed off by run rebuild-21: on a clean checkout, `make
+signoff` built and signed off release 2.0 (SIGNOFF PASS, record 17 of 17
+against signoff-20-3) and its own checks passed, and after the checkout was
+brought to the ECO's commit, which changes no file of release 2.0, `make
+eco_signoff ECO_SIGNOFF_ARGS=--record` built release 2.1 by the ECO and
+gave SIGNOFF PASS with the frozen checks and goals, and every own check on
+the ECO's layout passed. `make eco_handoff` wrote release 2.1's views, and
+every hand-off check passed (run handoff-21). Its release commit `8b6f63a`
+holds the record in `runs/signoff.csv`. `runs/eco_release_2_1.rst` is the
+ECO's record with every round, and `doc/release.rst` the release note.
+
+| target | specification | release 2.1 | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | rebuild-21 |
+| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | rebuild-21 |
+| nets rerouted | the 81 whose pins changed and the 4 neighbours measured (85) | 85 | rebuild-21 |
+| base layers, placement, pins, outline, clock tree | release 2.0's | unchanged, the 6 taken flops and 1 leaf buffer of the clock tree excepted; TopMetal1 and its vias unchanged | rebuild-21 |
+| spare cells | taken from release 2.0's 330 | 32 taken (6 flops, 19 gates of the patch, 7 buffers for splits and a leaf), 298 left | rebuild-21 |
+| power, sustained workload, typical corner | at most 4.5 mW | 2.74 mW, 1.38 mW of it in the clock network (release 2.0: 2.73 and 1.37 mW) | rebuild-21 |
+| core clock, slow corner | 8.695 ns (115 MHz) | +0.906 ns setup, +0.307 ns hold | rebuild-21 |
+| hold, fast corner | 50 ps uncertainty | +0.099 ns | rebuild-21 |
+| port skew, slow corner | at most 0.5 ns (`clk`) | 0.089 ns | rebuild-21 |
+| `LOCKED` and `ID` | as the specification's Sector lock and Clocks and resets | every `STATUS` read of the twelve runs checked against the model, four runs added | release 2.1's bench in rebuild-21 |
+| function against release 2.0 | every other output bit in every cycle in `func` | equal in every cycle of both clocks in all twelve runs; only `apb_prdata` 6:4 after a `STATUS` setup phase and bit 0 after an `ID` one differ | `make eco_lockstep` in rebuild-21 |
+| hand-off views | release 2.0's size and pins | 4 SDCs read back clean; 4 models within 1.2 ps of flat timing at every port; LEF size and every pin shape equal to the pin table | handoff-21 |
+| CI | aim of 20 min | 42 min 30 s, set by the two benches' builds side by side; listed open (`ci_time`) | ci-10 |
+
+Open items stand in `tb/pending`. Known weaknesses: a copy of the RTL that
+reads `LOCKED` from the core's lock directly, past the snapshot, passes every
+run of release 2.1's bench, since it differs for at most a `pclk` cycle
+within the model's allowance; the lockstep check allows any value in the
+changed bits, whose values the patched bench checks; the router moved four
+nets beside the changed ones, which the ECO does not hold; the ECO stage has
+no hold repair of its own, so a hold miss would stop at the sign-off; and
+release 2.1's sign-off plants no fault (its `faults` check is not
+applicable), since release 2.0's planted fault patches `rtl/`, which the
+patched copy does not read.
 
 ## Release 2.0
 
@@ -77,11 +129,13 @@ placement, which took the mean register clock arrival at the slow corner
 from 1.80 ns (signoff-20-2) to 2.37 ns and the clock network from 1.14 to
 1.37 mW between two layouts of the same netlist.
 
-Release 1.0's and 1.1's figures below stay as they were signed off. Each
-release is rebuilt from its release commit: `git checkout 4aa0851 && make
-signoff && make handoff` for release 2.0, `git checkout 010429b && make
-signoff` for release 1.0, and `git checkout b5dee27 && make signoff` for
-release 1.1, which builds release 1.0 and then the ECO.
+Release 2.0's, 1.0's and 1.1's figures stay as they were signed off. Each
+release is rebuilt from its release commit: `git checkout 8b6f63a && make
+signoff && make handoff eco_handoff` for release 2.1, which builds and signs
+off release 2.0 and then the ECO; `git checkout 4aa0851 && make signoff &&
+make handoff` for release 2.0; `git checkout 010429b && make signoff` for
+release 1.0; and `git checkout b5dee27 && make signoff` for release 1.1,
+which builds release 1.0 and then its ECO.
 
 ## Release 1.1
 
@@ -171,8 +225,8 @@ table is `runs/runs.csv`.
 | `rtl/` | SystemVerilog, one module per file; top `epinal_abd` |
 | `model/` | bit-exact reference model used by the testbench |
 | `tb/` | self-checking top-level testbench, twelve runs |
-| `tests/` | reset, scan and lockstep checks of the project's own, their fixed inputs (`tests/cases/`) and the sign-off's planted fault |
-| `eco/` | the ECO stage for a functional change on a routed layout: cone comparison, layout session, check of the frozen list |
+| `tests/` | reset, scan and lockstep checks of the project's own, their fixed inputs (`tests/cases/`), the sign-off's planted fault and the lockstep check's broken patch |
+| `eco/` | release 2.1: the patches, and the ECO stage that takes them into release 2.0's layout in spare cells (patch planning, layout session, the check of its names, the record of its masks) |
 | `constraints/` | SDC for the flow and the sign-off modes `func` and `shift` |
 | `flow/` | one Tcl script per layout stage, and their settings |
 | `scripts/` | floorplan, layout and clock gate checks, extraction, hand-off checks, GDS merge, layout picture |
@@ -183,10 +237,13 @@ table is `runs/runs.csv`.
 ## Building and testing
 
 The test command is `make ci` (the CI entry `.ci/run` calls it). It runs the
-sign-off's lock, design, bench, coverage and mutant checks, and beside them
-the lockstep check against release 1.1, the flow through detailed placement,
+sign-off's lock, design, bench, coverage and mutant checks; beside them the
+lockstep check against release 1.1, the flow through detailed placement,
 the floorplan and clock gate checks, the proof of the placed netlist against
-the RTL, and the sign-off's early check on the placed layout. The lockstep
+the RTL, and the sign-off's early check on the placed layout; and beside
+those release 2.1's patched bench (the sign-off's lock, design and bench
+checks of its configuration) and the lockstep check of release 2.0 against
+release 2.1 with its failing variant. The lockstep
 check builds release 1.1's RTL from the history (commit `b5dee27` with its
 ECO patch), so the clone must hold it; `.ci/run` fetches it into a shallow
 clone.
@@ -196,14 +253,20 @@ whole sign-off, writes the power breakdown by clock tree level and unit, then
 runs the project's own checks on the final layout: floorplan, layout, clock
 gate and unit gate timing checks, the scan flush, reset and gate x checks on
 the routed netlist, the lockstep check and the proof of the routed netlist.
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make handoff` writes the
+It then makes release 2.1 by the ECO on that layout and runs `make
+eco_signoff`: release 2.1's sign-off (`signoff/epinal_abd_eco.toml`), the
+check of its names against the ECO's map, the lockstep check against release
+2.0, the project's own checks on the ECO's netlist and layout, and the proof
+of the ECO netlist in two steps. `SIGNOFF_ARGS=--record` renews release
+2.0's rows of `runs/signoff.csv` and `ECO_SIGNOFF_ARGS=--record` release
+2.1's. `make handoff` writes the
 hand-off views under `build/epinal_abd/handoff/` (LEF, GDS, netlist, SPEF at
 the slow and fast corners, and an SDC and a timing model for each mode at
 each of them), reads each SDC back, compares each model with flat timing,
 checks the LEF's pins against the GDS, the netlist and release 1.1's pin
 table, and measures the clock insertion delay; `doc/integration.rst`
-describes them. `make eco ECO_RTL_DIR=...` runs the ECO stage for a later
-change (`doc/release.rst`, ECO stage).
+describes them. `make eco_handoff` writes release 2.1's views under
+`build/epinal_abd_eco/handoff/` and checks them the same way.
 
 Stages are made with `make synth`, `make floorplan`, `make global_place`,
 `make place`, `make cts`, `make route` and `make finish`; each stage saves its
