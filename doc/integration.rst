@@ -142,6 +142,14 @@ chip can take release 2.0 in place of either with no change of its floorplan
 or routing. Release 2.0 behaves as release 1.1 at every port; its timing
 models and clock latencies are its own and must be read again.
 
+Release 2.1's views are written by ``make eco_handoff`` from the ECO's
+layout, under ``build/epinal_abd_eco/handoff/``, and pass the same checks
+(run handoff-21). Its abstract equals release 2.0's shape for shape, and its
+timing models and clock latencies are its own: the six new flops hang on
+existing leaves and one new leaf buffer. The sign-off's arrival at the port
+registers moved by 0.2 ps for ``clk`` and 1.8 ps for ``pclk`` at the slow
+corner (run rebuild-21, against its release 2.0 part).
+
 =============================  ============  ======  ======  ==============================
 file                           view          mode    corner  RC
 =============================  ============  ======  ======  ==============================

@@ -142,10 +142,11 @@ eco-4
   the models gave ``apb_paddr[5]`` to ``[11]`` up to 7.8 ps less hold time
   at the slow corner than flat timing. The shortest paths from these ports
   now end at ``prdata[0]`` through an ``a22oi_1`` that stood in for an
-  inverter with its inputs joined. The layout tool's timer, which writes the
-  models, took a slew of 0.090 ns at the register for that gate where the
-  sign-off's timer takes 0.059 ns, from the arcs for the other inputs' states.
-  Tying the stand-in's second input high instead made it 10.5 ps (18 ports).
+  inverter with its inputs joined. Tying the stand-in's second input high
+  instead made it 10.5 ps (18 ports). On that try the layout tool's timer,
+  which writes the models, took a slew of 0.090 ns at the register from the
+  stand-in, where the sign-off's timer takes 0.059 ns, since the two read the
+  arcs of the other inputs' states differently.
   With a true ``inv_1`` for every inverter, taken first wherever one is in
   reach, the models agree with flat timing within 1.2 ps at every port. The
   longer wires to three sequencer groups moved four neighbouring nets in
