@@ -440,8 +440,8 @@ before the read, the bound of the specification, and counts a close as
 either lock until its end-of-window word shows whether it was an overrun. It
 requires 0 whenever ``CORE_RUNNING`` reads 0 and allows 0 after an APB reset
 until the first snapshot. Of about 1,656 ``STATUS`` reads in the twelve runs,
-about 95% allow exactly one value. Four runs are added, each after a run of
-release 2.0 in one simulation:
+about 95% allowed exactly one value (run tb-21). Four runs are added, each
+after a run of release 2.0 in one simulation:
 
 .. list-table::
    :header-rows: 1
@@ -471,12 +471,12 @@ The patched testbench fails on release 2.0's RTL in all twelve runs (``ID``,
 and ``LOCKED`` in six), on a copy with ``LOCKED``'s bits swapped in five runs,
 on one that reads the received lock in six, on one that leaves ``LOCKED``
 ungated by ``CORE_RUNNING`` in two, and on a lost reset of the sequencer's
-lock in all twelve. A copy that reads the core's lock directly, past the
-snapshot, passes every run: it differs for at most a ``pclk`` cycle after
-``presetn`` and around changes, within the model's allowance. Every run
-passed in the simulator and in the sign-off's bench check (13.6 s of runs in
-all). The sign-off's build of the patched bench took 2,738 s on a loaded
-machine, against 1,889 and 2,015 s for the locked bench.
+lock in all twelve (run tb-21). A copy that reads the core's lock directly,
+past the snapshot, passes every run: it differs for at most a ``pclk`` cycle
+after ``presetn`` and around changes, within the model's allowance. Every run
+passed in the simulator (run tb-21) and in the sign-off's bench check of run
+rebuild-21, which took 2,733 s, nearly all of it the build, against 1,889 s
+for the locked bench alone (run bench-time-20).
 
 .. list-table::
    :header-rows: 1
