@@ -55,7 +55,7 @@ setup, slow corner, ``func``        +0.906 ns                                   
 hold, fast corner, ``func``         +0.099 ns                                      rebuild-21
 against release 2.0                 every other output bit equal in every cycle    lockstep check
 abstract against release 2.0        size and every pin shape equal                 handoff-21
-CI                                  42 min 30 s, two benches side by side          ci-10
+CI                                  44 min 25 s, two benches side by side          ci-11
 ==================================  =============================================  =============
 
 Open in release 2.1 (``tb/pending``): the CI time; release 2.0's and earlier

@@ -72,4 +72,6 @@ the whole sign-off of release 2.1 (run rebuild-21), ``.ci/run`` passed in
 42 min 30 s (run ci-10). The locked bench's check took 2,090 s and the
 patched bench's 2,508 s; the lockstep check of release 2.0 against release
 2.1 and its failing variant took under two minutes after the patched
-bench's check.
+bench's check. A second clean clone, of commit ``391511a``, passed alone
+in 44 min 25 s (run ci-11), with 2,115 s and 2,621 s for the two bench
+checks.

@@ -57,3 +57,4 @@ ci-10,2026-12-26,ci,10,,,,,,,,".ci/run on a clean clone of a404a70 with an empty
 rebuild-21,2026-12-26,signoff,10,0.906,0,0.099,,0,1021200,57976,"clean checkout of ad235e3: make signoff built release 2.0 (routed DEF equal to signoff-20-3's) and gave SIGNOFF PASS, 30 checks, record 17 of 17, every own check passed (115 min 41 s); then the checkout at 91e3e23 (no file of release 2.0 changed): make eco_signoff --record built release 2.1 by the ECO and gave SIGNOFF PASS, 29 checks, goals 8 of 8 (0 cells added, removed, moved, resized; 85 nets rerouted), power 2.742 mW, hold +0.099 ns fast; every own check of make eco_signoff passed"
 handoff-21,2026-12-26,handoff,10,,,,,,,,"make eco_handoff on release 2.1's layout (byte for byte rebuild-21's): 4 SDCs read back clean, 4 models within 1.2 ps of flat timing at every port, LEF size and every pin shape equal to the pin table; 4 min 9 s"
 tb-21,2026-12-26,bench,10,,,,,,,,"release 2.1's patched bench on the patched RTL in the simulator and in signoff --only design,bench: all twelve runs passed; about 1,656 STATUS reads, about 95% with exactly one allowed LOCKED; fails on release 2.0's RTL (12 of 12), LOCKED bits swapped (5), LOCKED from the received lock (6), LOCKED not gated by CORE_RUNNING (2), a lost reset of the sequencer's lock (12); a copy reading the core's lock past the snapshot passes every run"
+ci-11,2026-12-26,ci,10,,,,,,,,".ci/run on a clean clone of 391511a with an empty HOME, alone: passed in 44 min 25 s; bench checks 2,115 s (locked) and 2,621 s (release 2.1's patched bench) side by side; lockstep checks against release 1.1 and release 2.0 passed, the broken variant failed as it must"

@@ -55,7 +55,7 @@ ECO's record with every round, and `doc/release.rst` the release note.
 | `LOCKED` and `ID` | as the specification's Sector lock and Clocks and resets | every `STATUS` read of the twelve runs checked against the model, four runs added | release 2.1's bench in rebuild-21 |
 | function against release 2.0 | every other output bit in every cycle in `func` | equal in every cycle of both clocks in all twelve runs; only `apb_prdata` 6:4 after a `STATUS` setup phase and bit 0 after an `ID` one differ | `make eco_lockstep` in rebuild-21 |
 | hand-off views | release 2.0's size and pins | 4 SDCs read back clean; 4 models within 1.2 ps of flat timing at every port; LEF size and every pin shape equal to the pin table | handoff-21 |
-| CI | aim of 20 min | 42 min 30 s, set by the two benches' builds side by side; listed open (`ci_time`) | ci-10 |
+| CI | aim of 20 min | 42 min 30 s and 44 min 25 s, set by the two benches' builds side by side; listed open (`ci_time`) | ci-10, ci-11 |
 
 Open items stand in `tb/pending`. Known weaknesses: a copy of the RTL that
 reads `LOCKED` from the core's lock directly, past the snapshot, passes every
