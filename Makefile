@@ -93,10 +93,9 @@ equivalence: $(NETLIST) $(SYNTH_NETLIST)
 	$(prove_equivalence)
 
 # continuous integration
-# The locked bench and release 2.1's patched bench each build for longer than all other checks together, so
-# the three parts run side by side.
+# The bench builds for longer than all other checks together, so the two parts run side by side.
 ci:
-	$(MAKE) -j 3 ci_bench ci_layout ci_eco
+	$(MAKE) -j 2 ci_bench ci_layout
 
 ci_bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
@@ -108,11 +107,6 @@ ci_layout:
 	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_clock_gates.tcl
 	$(MAKE) equivalence
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def --out build/signoff/$(DESIGN)_early
-
-ci_eco:
-	$(MAKE) eco_sources
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(DESIGN)_eco_bench
-	$(MAKE) eco_lockstep eco_lockstep_broken
 
 # feed points of the drop analysis, from the routed layout
 signoff/$(DESIGN).power.toml: $(BUILD_DIR)/finish.def scripts/power_sources.tcl
@@ -171,7 +165,7 @@ unit_gate_timing_broken: $(BUILD_DIR)/finish.def scripts/unit_gate_timing.tcl
 	    UNIT_GATE_TIMING_SDC=$(BUILD_DIR)/unit_gate_timing_broken/late_tvalid.sdc
 
 # the whole sign-off, from a clean checkout: every stage to GDS, the sign-off command, then the project's
-# own checks on the final layout; then release 2.1 by the ECO on that layout, with its own sign-off and checks
+# own checks on the final layout
 signoff: $(BUILD_DIR)/finish.odb signoff/$(DESIGN).power.toml
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) power_breakdown
@@ -179,7 +173,6 @@ signoff: $(BUILD_DIR)/finish.odb signoff/$(DESIGN).power.toml
 	$(MAKE) checks SCAN_NETLIST=$(BUILD_DIR)/finish.v
 	$(MAKE) lockstep
 	$(MAKE) equivalence NETLIST=$(BUILD_DIR)/finish.v
-	$(MAKE) eco_signoff
 
 .PHONY: ci ci_bench ci_layout signoff layout_checks unit_gate_timing unit_gate_timing_broken power_breakdown power_breakdown_broken
 
@@ -255,7 +248,7 @@ $(HANDOFF_DIR)/timing_%.txt: $(HANDOFF_LAYOUT_VIEWS) scripts/integration_timing.
 	done
 	cat $(HANDOFF_DIR)/work/timing_$*_clocks.txt $(HANDOFF_DIR)/work/timing_$*_inputs.txt | tee $@
 
-# release 2.0 keeps the size and pins of release 1.1's abstract
+# the abstract keeps the size and pins of release 1.1's
 HANDOFF_PIN_SAME_AS ?= tests/cases/abstract_pins_release_1_1.tsv
 HANDOFF_PIN_CHECK = python3 scripts/check_abstract_pins.py --lef $(HANDOFF_DIR)/$(DESIGN).lef \
     --gds $(HANDOFF_DIR)/$(DESIGN).gds --netlist $(HANDOFF_DIR)/$(DESIGN).v --top $(DESIGN) --map $(PLATFORM_DIR)/sg13g2.map \
@@ -276,8 +269,5 @@ handoff: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(DESIGN).gds $(foreach view,$(H
 
 .PHONY: handoff handoff_check_broken
 
-# ECO stage for a functional change after the layout is released
-include eco/eco.mk
-
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_DIR)
+	rm -rf $(BUILD_DIR)

@@ -58,14 +58,14 @@
   "plusargs": [
    "+test=workload",
    "+test=backpressure,lock_backpressure",
-   "+test=hold,lock_in_process",
+   "+test=hold,lock_in_process,locked_in_process",
    "+test=delays",
    "+test=ranking,lock_sectors",
    "+test=threshold",
    "+test=malformed",
-   "+test=resets,lock_resets",
-   "+test=reset_lengths",
-   "+test=config,lock_close",
+   "+test=resets,lock_resets,locked_resets",
+   "+test=reset_lengths,locked_transfer_resets",
+   "+test=config,lock_close,locked_close",
    "+test=stall",
    "+test=random +seed=1"
   ],

@@ -27,7 +27,8 @@ module apb_registers (
     input  logic        status_active_enable,
     input  logic [7:0]  status_overruns,
     input  logic [7:0]  status_truncations,
-    input  logic [15:0] status_windows
+    input  logic [15:0] status_windows,
+    input  logic [2:0]  status_lock
 );
 
     localparam logic [11:0] ADDRESS_CONTROL   = 12'h000;
@@ -37,14 +38,14 @@ module apb_registers (
     localparam logic [11:0] ADDRESS_STATUS    = 12'h010;
     localparam logic [11:0] ADDRESS_WINDOWS   = 12'h014;
     localparam logic [11:0] ADDRESS_ID        = 12'h018;
-    localparam logic [31:0] ID_VALUE          = 32'h41424402;
+    localparam logic [31:0] ID_VALUE          = 32'h41424404;
 
-    // configuration word: sector lock (release 1.1, above the bits of release 1.0), enable, color codes,
-    // threshold, limit
+    // configuration word: sector lock, enable, color codes, threshold, limit
     localparam int CONFIG_WIDTH = 34;
 
-    // status word: bad path, active enable, overruns, truncations, windows
-    localparam int STATUS_WIDTH = 34;
+    // status word: sector lock of the window in process, bad path, active enable, overruns, truncations,
+    // windows
+    localparam int STATUS_WIDTH = 37;
 
     // handshake levels and their synchronized copies
     logic config_request;
@@ -189,8 +190,10 @@ module apb_registers (
     logic config_resend;
     logic [CONFIG_WIDTH-1:0] transfer_word;
 
+    // The transfer register is held through this side's reset, since the core can still see the request high
+    // and copy the register for two of its cycles after the request falls with the reset.
     assign config_idle = !config_request && !config_acknowledge_seen;
-    assign config_load = config_idle && (reload_waiting || commit_waiting);
+    assign config_load = apb_reset_n && config_idle && (reload_waiting || commit_waiting);
     assign config_resend = config_idle && !config_load && resend_waiting;
     assign core_started = core_running_seen && !core_running_before;
 
@@ -232,7 +235,7 @@ module apb_registers (
         end
     end
 
-    // held data: no reset, loaded only while both levels are low
+    // held data: no reset, loaded only while both levels are low and the reset is released
     always_ff @(posedge pclk) begin
         if (config_load) begin
             transfer_word <= committed_word;
@@ -283,7 +286,8 @@ module apb_registers (
     logic status_load;
     logic [STATUS_WIDTH-1:0] status_word;
 
-    assign status_load = !status_request && !status_acknowledge_seen;
+    // the status word is held through the core's reset, for the same reason as the transfer register
+    assign status_load = core_reset_n && !status_request && !status_acknowledge_seen;
 
     always_ff @(posedge clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
@@ -297,7 +301,8 @@ module apb_registers (
 
     always_ff @(posedge clk) begin
         if (status_load) begin
-            status_word <= {status_bad_path, status_active_enable, status_overruns, status_truncations, status_windows};
+            status_word <= {status_lock, status_bad_path, status_active_enable, status_overruns, status_truncations,
+                            status_windows};
         end
     end
 
@@ -339,6 +344,7 @@ module apb_registers (
             status_value[1] = 1'b1;
             status_value[2] = status_snapshot[33];
             status_value[3] = status_snapshot[32];
+            status_value[6:4] = status_snapshot[36:34];
             status_value[15:8] = status_snapshot[31:24];
             status_value[23:16] = status_snapshot[23:16];
             windows_value[15:0] = status_snapshot[15:0];

@@ -164,6 +164,8 @@ module epinal_abd #(
     logic [7:0]  status_overruns;
     logic [7:0]  status_truncations;
     logic [15:0] status_windows;
+    // sector lock of the window in process, from the sequencer
+    logic [2:0]  lock;
 
     apb_registers u_registers (
         .pclk                 (pclk),
@@ -191,7 +193,8 @@ module epinal_abd #(
         .status_active_enable (status_active_enable),
         .status_overruns      (status_overruns),
         .status_truncations   (status_truncations),
-        .status_windows       (status_windows)
+        .status_windows       (status_windows),
+        .status_lock          (lock)
     );
 
     // capture
@@ -332,7 +335,6 @@ module epinal_abd #(
     logic        sector_begin;
     logic [1:0]  sector_index;
     logic [7:0]  threshold;
-    logic [2:0]  lock;
     logic        sector_finished;
     logic        rank_start;
     logic        rank_done;

@@ -64,7 +64,7 @@ module sample_capture
         any_late = 1'b0;
         for (int p = 0; p < PATHS; p++) begin
             all_complete = all_complete & complete[p];
-            any_late = any_late | (complete[p] & (since_end[p] == 6'(CLOSE_SAMPLES)));
+            any_late = any_late | (complete[p] & complete_accepted[p] & (since_end[p] == 6'(CLOSE_SAMPLES)));
         end
     end
 

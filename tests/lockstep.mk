@@ -1,43 +1,27 @@
-# the RTL against release 1.1
+# the RTL against a copy of itself with every unit clock gate open
 # Included by the top Makefile after tools/checks_tools.mk, which names the simulator.
-REFERENCE_COMMIT = b5dee27
-REFERENCE_PATCH = eco/rtl.patch
-REFERENCE_DIR = build/release_1_1
+OPEN_GATE = tests/cases/clock_gate_open.sv
 LOCKSTEP_DIR = build/lockstep
+REFERENCE_LIST = $(LOCKSTEP_DIR)/open_gates.txt
 
 # these targets leave the default goal to the including Makefile
 lockstep_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: lockstep lockstep_broken reference_rtl fault_patches
 
-# Release 1.1's RTL is the RTL of the reference commit with that commit's ECO patch applied. It is taken
-# from the history, which a shallow clone lacks.
-$(REFERENCE_DIR)/commit: FORCE
+$(REFERENCE_LIST): FORCE
 	@mkdir -p $(@D)
-	@echo '$(REFERENCE_COMMIT) $(REFERENCE_PATCH)' > $@.new
+	@printf '%s\n' $(patsubst %/clock_gate.sv,$(OPEN_GATE),$(RTL_FILES)) > $@.new
+	@grep -qx '$(OPEN_GATE)' $@.new || { echo "no clock_gate.sv among the RTL files"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(REFERENCE_DIR)/files.txt: $(REFERENCE_DIR)/commit
-	@git cat-file -e '$(REFERENCE_COMMIT)^{commit}' 2>/dev/null || { \
-	    echo "commit $(REFERENCE_COMMIT), the source of release 1.1's RTL, is not in this clone; fetch the full history"; \
-	    exit 1; }
-	rm -rf $(REFERENCE_DIR)/rtl
-	git show '$(REFERENCE_COMMIT):design.json' \
-	    | python3 -c 'import json, sys; print(*json.load(sys.stdin)["files"], sep="\n")' > $@.sources
-	while read -r file; do \
-	    mkdir -p $(REFERENCE_DIR)/$$(dirname $$file) && git show '$(REFERENCE_COMMIT):'$$file > $(REFERENCE_DIR)/$$file || exit 1; \
-	done < $@.sources
-	git show '$(REFERENCE_COMMIT):$(REFERENCE_PATCH)' | patch -p1 -s -N -d $(REFERENCE_DIR)
-	sed 's|^|$(REFERENCE_DIR)/|' $@.sources > $@
-	rm $@.sources
+reference_rtl: $(REFERENCE_LIST)
 
-reference_rtl: $(REFERENCE_DIR)/files.txt
-
-# the twelve runs of the bench, release 1.1 and the RTL side by side, every output compared in every cycle of
-# both clocks
-lockstep: $(REFERENCE_DIR)/files.txt $(RTL_FILES) tests/lockstep_tb.sv scripts/run_lockstep.py
+# the twelve runs of the bench, the open-gate copy and the RTL side by side, every output compared in every
+# cycle of both clocks
+lockstep: $(REFERENCE_LIST) $(OPEN_GATE) $(RTL_FILES) tests/lockstep_tb.sv scripts/run_lockstep.py
 	CHECK_SIMULATE='$(CHECK_RTL_SIMULATE)' \
-	    python3 scripts/run_lockstep.py --reference $< --rtl $(RTL_FILES) --build $(LOCKSTEP_DIR)/release_1_1
+	    python3 scripts/run_lockstep.py --reference $< --rtl $(RTL_FILES) --build $(LOCKSTEP_DIR)/open_gates
 
 # must fail: one unit clock gate (LATE_GATE) opening one cycle late in a copy of the top; the target passes only
 # when at least one run reports a mismatch at a port
@@ -45,7 +29,7 @@ LATE_GATE ?= u_gate_capture
 BROKEN_SOURCE = $(filter %/$(DESIGN).sv,$(RTL_FILES))
 BROKEN_TOP = $(LOCKSTEP_DIR)/unit_gate_late_rtl/$(DESIGN).sv
 
-lockstep_broken: $(REFERENCE_DIR)/files.txt $(RTL_FILES) tests/lockstep_tb.sv scripts/run_lockstep.py \
+lockstep_broken: $(REFERENCE_LIST) $(OPEN_GATE) $(RTL_FILES) tests/lockstep_tb.sv scripts/run_lockstep.py \
     scripts/unit_gate_late.py
 	python3 scripts/unit_gate_late.py $(BROKEN_SOURCE) --instance $(LATE_GATE) --out $(BROKEN_TOP)
 	CHECK_SIMULATE='$(CHECK_RTL_SIMULATE)' \

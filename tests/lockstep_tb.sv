@@ -7,12 +7,12 @@ module lockstep_tb #(
 
   localparam int REPORTED_MISMATCHES = 20;
 
-  // the locked bench drives the RTL under test as its dut
+  // the bench drives the RTL under test as its dut
   epinal_abd_tb bench ();
 
   defparam bench.dut.LANES = LANES;
 
-  // reference release beside it, on the same inputs
+  // open-gate copy beside it, on the same inputs
   logic reference_s_axis_tready;
   logic [63:0] reference_m_axis_tdata;
   logic reference_m_axis_tlast;
