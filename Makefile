@@ -102,6 +102,7 @@ ci_bench:
 
 ci_layout:
 	$(MAKE) lockstep
+	$(MAKE) held_words held_words_broken
 	$(MAKE) place
 	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_clock_gates.tcl
@@ -174,7 +175,13 @@ signoff: $(BUILD_DIR)/finish.odb signoff/$(DESIGN).power.toml
 	$(MAKE) lockstep
 	$(MAKE) equivalence NETLIST=$(BUILD_DIR)/finish.v
 
-.PHONY: ci ci_bench ci_layout signoff layout_checks unit_gate_timing unit_gate_timing_broken power_breakdown power_breakdown_broken
+# picture of the routed layout, spare cells and unit clock gates in red
+LAYOUT_PICTURE ?= runs/layout_release_2_2.png
+
+picture: $(BUILD_DIR)/finish.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $< $(LAYOUT_PICTURE) --mark '^(spare_|u_gate_[a-z_0-9]*[.]u_cell$$)'
+
+.PHONY: ci ci_bench ci_layout signoff picture layout_checks unit_gate_timing unit_gate_timing_broken power_breakdown power_breakdown_broken
 
 # hand-off views
 # the routed design is read as it stands and never remade; each timing model gets a session of its own

@@ -62,9 +62,9 @@
    "+test=delays",
    "+test=ranking,lock_sectors",
    "+test=threshold",
-   "+test=malformed",
+   "+test=malformed,stray_last",
    "+test=resets,lock_resets,locked_resets",
-   "+test=reset_lengths,locked_transfer_resets",
+   "+test=reset_lengths,locked_transfer_resets,crossing_resets",
    "+test=config,lock_close,locked_close",
    "+test=stall",
    "+test=random +seed=1"

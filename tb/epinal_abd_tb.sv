@@ -2657,47 +2657,312 @@ module epinal_abd_tb;
   // since the APB side holds its acknowledge low. Released at the same point between the clocks, the
   // handshake then runs the same way in every try, so a reset that starts offset clk cycles later meets the
   // same cycle of a status transfer each time. The offsets span more than a whole transfer. Each try first
-  // puts a lock into the core with a window of one-sample slots, whose sectors are all missing.
+  // puts a lock into the core with a window of one-sample slots, whose sectors are all missing. A phase
+  // releases the pulse that many pclk cycles after the alignment, each 2.61 ns later against clk.
   localparam int STATUS_TRANSFER_CYCLES = 36;
 
-  task automatic run_locked_transfer_resets();
+  task automatic run_locked_transfer_resets(int first_phase, int last_phase, int kinds);
     config_t set = random_set(32, 96, 12, 12);
-    for (int kind = 0; kind < 3; kind++)
-      for (int offset = 0; offset < STATUS_TRANSFER_CYCLES; offset++) begin
-        logic [2:0] lock = 3'(1 + (kind + offset) % 7);
-        transfer_list stream;
-        set.lock = lock;
-        commit_lock(set, offset % 3);
-        stream = joined_stream(1, '{}, 0);
-        stream.items = {stream.items, short_windows(1).items};
-        send_stream(stream);
-        drain();
-        expect_locked(lock, "after a window of one-sample slots");
-        align_to_clocks();
-        #(DRIVE_DELAY_NS);
-        presetn = 0;
-        #(RESET_MINIMUM_NS);
-        presetn = 1;
-        committed_set = '0;
-        repeat (offset) @(posedge clk);
-        #(1.7);
-        reset_with_first_read(kind, offset % 3);
-        hold_budget = -1;
-        expect_locked(kind == 1 ? lock : 3'b000, $sformatf("after reset kind %0d at offset %0d", kind, offset));
-      end
+    for (int phase = first_phase; phase <= last_phase; phase++)
+      for (int kind = 0; kind < kinds; kind++)
+        for (int offset = 0; offset < STATUS_TRANSFER_CYCLES; offset++) begin
+          logic [2:0] lock = 3'(1 + (kind + offset) % 7);
+          transfer_list stream;
+          set.lock = lock;
+          commit_lock(set, offset % 3);
+          stream = joined_stream(1, '{}, 0);
+          stream.items = {stream.items, short_windows(1).items};
+          send_stream(stream);
+          drain();
+          expect_locked(lock, "after a window of one-sample slots");
+          align_to_clocks();
+          repeat (phase) @(posedge pclk);
+          #(DRIVE_DELAY_NS);
+          presetn = 0;
+          #(RESET_MINIMUM_NS);
+          presetn = 1;
+          committed_set = '0;
+          repeat (offset) @(posedge clk);
+          #(1.7);
+          reset_with_first_read(kind, offset % 3);
+          hold_budget = -1;
+          expect_locked(kind == 1 ? lock : 3'b000, $sformatf("after reset kind %0d at offset %0d", kind, offset));
+        end
   endtask
 
-  // The two runs above run in a process of their own, which the simulator of the sign-off builds as a
-  // function apart from the main process, whose build time grows faster than its size.
-  string locked_run = "";
+  // presetn falls a delay after the pclk edge at which a commit raises the configuration request, first 1 to
+  // 9 ns, while the core may be sampling the rise, then across the rest of the transfer; each phase starts
+  // the commit one pclk cycle later against clk. The block must take the zero set and then the commit again.
+  // A delay of whole pclk periods would meet a pclk edge, where the bench's own checks race the reset.
+  localparam real COMMIT_RESET_DELAYS_NS [20] = '{1.0, 2.0, 3.0, 4.0, 5.0, 6.0, 7.0, 8.0, 9.0, 13.0, 17.0, 25.0,
+                                                  33.0, 47.0, 66.0, 86.0, 105.0, 125.0, 150.0, 175.0};
+  localparam int COMMIT_RESET_PHASES = 7;
+
+  task automatic run_commit_resets();
+    config_t set;
+    window_plan plan;
+    for (int phase = 0; phase < COMMIT_RESET_PHASES; phase++)
+      foreach (COMMIT_RESET_DELAYS_NS[i]) begin
+        set = random_set(32, 96, 12, 12);
+        set.lock = 3'(rng.next());
+        align_to_clocks();
+        repeat (phase) @(posedge pclk);
+        start_commit(set);
+        // the control write's access phase ended at the last edge, the request rises at this one
+        @(posedge pclk);
+        #(COMMIT_RESET_DELAYS_NS[i]);
+        apb_reset_in_traffic(RESET_MINIMUM_NS, 0);
+        commit(set);
+        hold_budget = -1;
+        wait_status(3, 1, "ACTIVE_ENABLE after presetn during a configuration transfer");
+      end
+
+    // back to work with the last set
+    plan = clean_plan(set);
+    plan.expect_present = 6'b111111;
+    require_all_bursts = 1;
+    send_stream(joined_stream(1, '{plan}, 1));
+    drain();
+  endtask
+
+  // Path 0 takes a stray s_axis_tlast inside the window, on sample 14 of its second slot or on sample 3, 14
+  // or 30 of its first slot (numbered from 1 over both slots), and the sample after it carries no mark. Its
+  // pair is complete but not accepted, so it starts no count of 32 samples: the window closes when the other
+  // paths end their second slots, with path 0 missing and the bursts of sectors 1 and 2 reported.
+  localparam int STRAY_LAST_SAMPLES [4] = '{2 * 156 + 14, 3, 14, 30};
+
+  // a one-sample slot on every path, then both slots, one sample of each path in turn from path 0; only the
+  // first sample of a slot carries the mark
+  function automatic transfer_list stray_last_stream(window_plan plan, int stray);
+    transfer_list streams [PATH_COUNT];
+    transfer_list stream = new();
+    new_lists(streams);
+    plan.mark_overlaps();
+    plan.render(rng);
+    plan_table[plan.id] = plan;
+    for (int path = 0; path < PATH_COUNT; path++) begin
+      lead_transfers(rng, path, 1, streams[path]);
+      path_transfers(plan, rng, path, 0, streams[path]);
+    end
+
+    // interleaved one sample of each path in turn, marks cleared after each slot's first sample
+    for (int i = 0; i < streams[0].items.size(); i++)
+      for (int path = 0; path < PATH_COUNT; path++) begin
+        transfer_t item = streams[path].items[i];
+        if (i >= 2)
+          item.user[3] = 1'b0;
+        if (path == 0 && i == stray)
+          item.last = 1'b1;
+        stream.items.push_back(item);
+      end
+    return stream;
+  endfunction
+
+  task automatic run_stray_last();
+    config_t set = random_set(48, 48, 12, 12);
+    commit(set);
+    throttle = 0;
+    require_all_bursts = 1;
+    foreach (STRAY_LAST_SAMPLES[i]) begin
+      window_plan plan = new_plan();
+      int closed = windows_closed;
+      int ends = end_words;
+      plan.symbols = '{156, 156};
+      plan.expect_missing = 6'b000001;
+      plan.expect_present = 6'b111110;
+      for (int sector = 0; sector < 3; sector++) begin
+        burst item = plan.add_burst(rng, sector, 8, rng.range(0, 1), sector_color(set, sector),
+                                    real'(rng.range(4000, 6000)), 1);
+        item.must_report = sector > 0;
+        if (item.must_report)
+          bursts_required++;
+      end
+      send_stream(stray_last_stream(plan, STRAY_LAST_SAMPLES[i]));
+      drain();
+
+      // one window, path 0 missing, both bursts of sectors 1 and 2 decoded
+      if (windows_closed != closed + 1 || end_words != ends + 1)
+        fail($sformatf("stray s_axis_tlast on sample %0d of path 0: %0d windows closed and %0d ended, expected 1",
+                       STRAY_LAST_SAMPLES[i], windows_closed - closed, end_words - ends));
+      if (last_end_word[64] !== 1'b1 || last_end_word[59:54] !== 6'b000001)
+        fail($sformatf("stray s_axis_tlast on sample %0d of path 0: %s, expected MISSING 000001",
+                       STRAY_LAST_SAMPLES[i], word_text(last_end_word)));
+      for (int sector = 1; sector < 3; sector++) begin
+        burst item = plan.bursts[sector];
+        int hits = 0;
+        foreach (last_candidates[j])
+          if (last_candidates[j][62:52] == {2'(sector), 8'(item.delay), 1'(item.phase)} &&
+              last_candidates[j][27:20] == item.data && last_candidates[j][19] === 1'b1)
+            hits++;
+        if (hits != 1)
+          fail($sformatf("stray s_axis_tlast on sample %0d of path 0: burst of sector %0d at delay 8 phase %0d %s",
+                         STRAY_LAST_SAMPLES[i], sector, item.phase,
+                         $sformatf("with data %02h decoded %0d times with PARITY_OK", item.data, hits)));
+      end
+    end
+  endtask
+
+  // Each run is made by a process of its own, started by its number. The simulator of the sign-off copies
+  // every task into the process that calls it, and a process that called every run was built as one
+  // function, in over half an hour.
+  int run_request = -1;
+
+  function automatic int run_number(string name);
+    case (name)
+      "workload": return 0;
+      "backpressure": return 1;
+      "hold": return 2;
+      "delays": return 3;
+      "ranking": return 4;
+      "threshold": return 5;
+      "malformed": return 6;
+      "resets": return 7;
+      "reset_lengths": return 8;
+      "config": return 9;
+      "stall": return 10;
+      "random": return 11;
+      "lock_sectors": return 12;
+      "lock_close", "locked_close": return 13;
+      "lock_in_process", "locked_in_process": return 14;
+      "lock_backpressure": return 15;
+      "lock_resets": return 16;
+      "locked_resets": return 17;
+      "locked_transfer_resets": return 18;
+      "crossing_resets": return 19;
+      "stray_last": return 20;
+      default: return -1;
+    endcase
+  endfunction
 
   initial forever begin
-    wait (locked_run != "");
-    if (locked_run == "locked_resets")
-      run_locked_resets();
-    else
-      run_locked_transfer_resets();
-    locked_run = "";
+    wait (run_request == 0);
+    run_workload();
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 1);
+    run_backpressure();
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 2);
+    run_hold();
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 3);
+    run_delays();
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 4);
+    run_ranking();
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 5);
+    run_threshold();
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 6);
+    run_malformed();
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 7);
+    run_resets();
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 8);
+    run_reset_lengths();
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 9);
+    run_config();
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 10);
+    run_stall();
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 11);
+    run_random();
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 12);
+    run_lock_sectors();
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 13);
+    run_lock_close();
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 14);
+    run_lock_in_process();
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 15);
+    run_lock_backpressure();
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 16);
+    run_lock_resets();
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 17);
+    run_locked_resets();
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 18);
+    run_locked_transfer_resets(0, 0, 3);
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 19);
+    begin
+      // rst_n in each cycle of a status transfer at three more phases, then presetn in configuration
+      // transfers
+      run_locked_transfer_resets(1, 3, 1);
+      run_commit_resets();
+    end
+    run_request = -1;
+  end
+
+  initial forever begin
+    wait (run_request == 20);
+    run_stray_last();
+    run_request = -1;
   end
 
   // +test takes a list, whose runs follow one another in one simulation
@@ -2793,35 +3058,15 @@ module epinal_abd_tb;
         restart();
       start_run(names[index], base_seed);
       case (names[index])
-        "workload": run_workload();
-        "backpressure": run_backpressure();
-        "hold": run_hold();
-        "delays": run_delays();
-        "ranking": run_ranking();
-        "threshold": run_threshold();
-        "malformed": run_malformed();
-        "resets": run_resets();
-        "reset_lengths": run_reset_lengths();
-        "config": run_config();
-        "stall": run_stall();
-        "random": run_random();
-        "lock_sectors": run_lock_sectors();
-        "lock_close", "locked_close": begin
-          locked_reads = names[index] == "locked_close";
-          run_lock_close();
-        end
-        "lock_in_process", "locked_in_process": begin
-          locked_reads = names[index] == "locked_in_process";
-          run_lock_in_process();
-        end
-        "lock_backpressure": run_lock_backpressure();
-        "lock_resets": run_lock_resets();
-        "locked_resets", "locked_transfer_resets": begin
-          locked_run = names[index];
-          wait (locked_run == "");
-        end
-        default: fail($sformatf("unknown test %s", names[index]));
+        "lock_close", "lock_in_process": locked_reads = 0;
+        "locked_close", "locked_in_process": locked_reads = 1;
+        default: ;
       endcase
+      run_request = run_number(names[index]);
+      if (run_request < 0)
+        fail($sformatf("unknown test %s", names[index]));
+      else
+        wait (run_request < 0);
       end_run();
     end
     finish_run();

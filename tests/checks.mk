@@ -10,10 +10,28 @@ RESET_FAULT ?= gate
 checks_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: checks reset_xcheck reset_xcheck_broken reset_xcheck_netlist reset_xcheck_netlist_broken
-.PHONY: scan_shift scan_shift_broken
+.PHONY: scan_shift scan_shift_broken held_words held_words_broken
 .PHONY: clock_gate_check clock_gate_check_broken gate_xcheck gate_xcheck_broken floorplan_check_broken
 
-checks: reset_xcheck reset_xcheck_netlist scan_shift gate_xcheck
+checks: reset_xcheck reset_xcheck_netlist scan_shift gate_xcheck held_words
+
+# held words of both crossings, watched through every run of the bench
+held_words: $(RTL_FILES) tests/held_words_tb.sv scripts/run_held_words.py
+	CHECK_SIMULATE='$(CHECK_RTL_SIMULATE)' \
+	    python3 scripts/run_held_words.py --rtl $(RTL_FILES) --build $(CHECKS_DIR)/held_words
+
+# must fail: both words loaded throughout their own side's reset (HELD_WORDS_FAULT, on a copy of the RTL)
+HELD_WORDS_FAULT = tests/faults/held_words_reload.patch
+HELD_WORDS_FAULT_SRC = $(CHECKS_DIR)/held_words_reload_src
+
+held_words_broken: $(RTL_FILES) $(HELD_WORDS_FAULT) tests/held_words_tb.sv scripts/run_held_words.py
+	rm -rf $(HELD_WORDS_FAULT_SRC)
+	mkdir -p $(HELD_WORDS_FAULT_SRC)
+	cp --parents $(RTL_FILES) $(HELD_WORDS_FAULT_SRC)/
+	patch -p1 -s -N --fuzz=0 -d $(HELD_WORDS_FAULT_SRC) < $(HELD_WORDS_FAULT)
+	CHECK_SIMULATE='$(CHECK_RTL_SIMULATE)' \
+	    python3 scripts/run_held_words.py --broken --rtl $(RTL_FILES:%=$(HELD_WORDS_FAULT_SRC)/%) \
+	    --build $(CHECKS_DIR)/held_words_reload
 
 # four-state reset of the RTL
 reset_xcheck: $(RTL_FILES) tests/reset_xcheck_tb.sv
