@@ -12,9 +12,10 @@ against the requirements, the specification and the RTL patch alone, P1 to
 P5 from a review of the plan of release 2.0, G1 onwards from a review of
 release 2.0's power change against the requirements, the specification and
 the change alone, E1 to E10 from a review of the plan of release 2.1's
-metal-only change, and M1 onwards from a review of release 2.1's change
-against the requirements, the specification and the patch alone. Every
-fix is now part of the Epinal-ABD specification and interface description.
+metal-only change, M1 onwards from a review of release 2.1's change
+against the requirements, the specification and the patch alone, and D1 and
+D2 from defects of release 2.1 shown by simulation of the RTL. Every fix is
+now part of the Epinal-ABD specification and interface description.
 
 A finding is serious when it loses or corrupts results in service or breaks
 sign-off, and minor otherwise. Tests are named by the testbench run
@@ -587,3 +588,33 @@ sign-off, and minor otherwise. Tests are named by the testbench run
      - The specification bounds the delay at 16 cycles of each clock after
        the close (about 460 ns), which the model allows for on every read.
      - release 2.1's bench, every ``STATUS`` read
+   * - D1
+     - Six paths in round robin, one sample per cycle, 312-sample marked and
+       unmarked slots and clean bursts in every sector. A stray
+       ``s_axis_tlast`` on the 14th sample of path 0's second slot completes
+       a short pair that is not accepted, and 32 samples later that pair
+       closed the window while paths 1 to 5 were still in their second
+       slots. The only word was the end-of-window word with ``MISSING`` 0x3F
+       and ``REPORTED`` 0, so the bursts of sectors 1 and 2 were lost. A stray
+       ``s_axis_tlast`` in path 0's first slot did the same.
+     - serious
+     - The late close counts only from a complete, accepted pair. The window
+       now closes when paths 1 to 5 complete their pairs, with ``MISSING``
+       0x01, and the bursts of sectors 1 and 2 are reported.
+     - ``test=stray_last``
+   * - D2
+     - A reset of the sending side reloaded its held word (the transfer
+       register or the status word) at every edge of its clock throughout
+       the reset, while the other side's synchronizer could still show the request high
+       for two of its clock edges and copy the word. The core could receive a set
+       never committed (for example a locked sector unlocked), and a
+       ``STATUS`` read could return a value that no snapshot held.
+     - serious
+     - Each side loads its held word only while both levels are low and its
+       own synchronized reset is released. A held word now stays as
+       sent from its request's rise until the other side has copied it or
+       seen the request fall, resets included, which the crossing
+       constraints and waivers assume.
+     - ``make held_words``, a watch of both held words through every run;
+       ``test=crossing_resets`` (reset of the sending side started in each
+       cycle of a transfer)

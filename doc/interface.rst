@@ -99,11 +99,9 @@ address  name         reset        fields
 0x00C    LIMIT        0x00000000   3:0 candidate limit, above 12 acts as 12 (shadow)
 0x010    STATUS       0x00000000   0: COMMIT_PENDING; 1: CORE_RUNNING; 2: BAD_PATH;
                                    3: ACTIVE_ENABLE; 6:4 LOCKED, one bit a sector,
-                                   bit 4 is sector 0 (release 2.1); 15:8 OVERRUNS;
-                                   23:16 TRUNCATIONS
+                                   bit 4 is sector 0; 15:8 OVERRUNS; 23:16 TRUNCATIONS
 0x014    WINDOWS      0x00000000   15:0 windows closed since the core reset
-0x018    ID           0x41424403   constant: 0x41424403 in release 2.1, 0x41424402 in
-                                   releases 1.1 and 2.0, 0x41424401 in release 1.0
+0x018    ID           0x41424404   constant 0x41424404
 =======  ===========  ===========  ===============================================
 
 The shadow registers read back what was written. A write with ``COMMIT`` set
@@ -112,12 +110,11 @@ lane 0 is strobed and its ``LOCK`` if byte lane 2 is strobed, then copies
 the whole shadow set for sending. A commit with byte lane 2 strobed therefore
 replaces ``LOCK``; software that commits other fields and keeps the lock
 writes ``CONTROL`` with ``apb_pstrb`` = 0011, or writes back the ``LOCK`` that
-it read. ``LOCK`` (release 1.1) takes a sector out of service from the first
-window that closes after the core has received it: a locked sector
-gives no candidate words and counts in neither ``FOUND`` nor ``REPORTED``,
-while its paths are still captured and its ``MISSING`` bits still reported
-(Epinal-ABD specification, Sector lock). Release 1.0 has no ``LOCK`` field:
-there bits 18:16 of ``CONTROL`` read 0 and ignore writes.
+it read. ``LOCK`` takes a sector out of service from the first window that
+closes after the core has received it. A locked sector gives no candidate
+words and counts in neither ``FOUND`` nor ``REPORTED``, while its paths are
+still captured and its ``MISSING`` bits still reported (Epinal-ABD
+specification, Sector lock).
 ``COMMIT_PENDING`` is high from a commit until the core has acknowledged the
 transfer. The core receives a committed set one ``pclk`` cycle and four to
 five ``clk`` cycles after the commit's access phase when no transfer is in
@@ -134,14 +131,12 @@ core. ``BAD_PATH`` is sticky in the core until the core reset. ``OVERRUNS``
 and ``TRUNCATIONS`` count windows since the core reset, modulo 256. While
 ``CORE_RUNNING`` is low every core field reads 0.
 
-``LOCKED`` (release 2.1) is the sector lock of the window that the core last
-started to process, which changes only at a close that starts a window
-(Epinal-ABD specification, Sector lock). It reaches ``STATUS`` in the
-snapshot with the other core fields, within 16 cycles of each clock after
-that close. ``LOCK`` reads back the shadow, while ``LOCKED`` shows
-the lock that the core works with. Before release 2.1 bits 6:4 of ``STATUS``
-are reserved and read 0, and the only other change of release 2.1 is the
-value of ``ID``. After each reset ``LOCKED`` reads as given in the Epinal-ABD
+``LOCKED`` is the sector lock of the window that the core last started to
+process, which changes only at a close that starts a window (Epinal-ABD
+specification, Sector lock). It reaches ``STATUS`` in the snapshot with the
+other core fields, within 16 cycles of each clock after that close. ``LOCK``
+reads back the shadow, while ``LOCKED`` shows the lock that the core works
+with. After each reset ``LOCKED`` reads as given in the Epinal-ABD
 specification, Clocks and resets.
 
 Requests that meet
@@ -160,7 +155,7 @@ Requests that meet
    * - commit at a window close
      - the close uses the set active before it; the committed set applies from the next close
    * - commit of ``LOCK`` at a window close
-     - as any commit at a close: that window runs with the sectors locked before it; the new lock applies from the next close. After that close ``LOCKED`` (release 2.1) still shows the lock before the commit, and from the next close that starts a window the new lock
+     - as any commit at a close: that window runs with the sectors locked before it; the new lock applies from the next close. After that close ``LOCKED`` still shows the lock before the commit, and from the next close that starts a window the new lock
    * - commit of ``LOCK`` while a window is in process
      - the window in process keeps the lock that it started with, for all three sectors; the new lock applies from the next close that is not an overrun. ``LOCKED`` shows the lock of the window in process until that close
    * - commit of ``LOCK`` within the transfer time before a close
@@ -176,9 +171,9 @@ Requests that meet
    * - two samples of different paths in one cycle
      - cannot happen: one transfer per cycle
    * - reset in any cycle of a configuration transfer
-     - the other side returns to idle; the transfer is sent again after the reset ends
+     - the other side returns to idle. Whichever side is reset, a set that the core copies is the one that was sent, never a mix with reset values. After ``rst_n`` the transfer register is sent again unchanged, and after ``presetn`` it is loaded with the reset values and sent
    * - reset in any cycle of a status transfer
-     - the APB side shows zeros until the first snapshot after the reset ends (after ``rst_n``, once the core runs again). From that snapshot on, ``LOCKED`` shows the core's lock, which after ``rst_n`` is 0 until the next close that starts a window, and after ``presetn`` alone is the lock of the last window that the core started, which a close during the reset can have changed
+     - whichever side is reset, a snapshot that the APB side copies is the word that the core sent, never a mix with reset values. The APB side shows zeros until the first snapshot after the reset ends (after ``rst_n``, once the core runs again). From that snapshot on, ``LOCKED`` shows the core's lock, which after ``rst_n`` is 0 until the next close that starts a window, and after ``presetn`` alone is the lock of the last window that the core started, which a close during the reset can have changed
    * - access in the first cycle after ``rst_n`` rises
      - ``s_axis_tready`` rises within four ``clk`` cycles, once the synchronized reset is released; no sample is taken before. A read of ``STATUS`` shows ``CORE_RUNNING`` and every core field, ``LOCKED`` included, as 0
    * - access in the first cycle after ``presetn`` rises

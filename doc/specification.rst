@@ -80,22 +80,29 @@ The window closes in the cycle after the sample transfer that brings about
 either of these conditions:
 
 * every path has a complete pair, or
-* some path with a complete pair has received 32 samples since its pair
-  ended.
+* some path with a complete, accepted pair has received 32 samples since its
+  pair ended.
+
+A pair that is not accepted never starts the late close. While no path has a
+complete, accepted pair, the window stays open until every path has a complete
+pair or until some path completes an accepted pair and receives 32 samples
+after it. A path can complete a second pair before the close only when its
+first pair was not accepted, or when the slots of the second pair are shorter
+than 32 samples, which are never accepted. The newer pair replaces the older
+one.
 
 At the close each path with a complete, accepted pair is present in the
 window. Every other path is missing, and its flag is set in the end-of-window
 word. A missing path that is in the second slot of a pair abandons the pair.
 A path that is in the first slot of a pair keeps it, since that slot began
 after the window's slots and starts the path's next window. A sector is
-processed only if both of its paths are present. Should a path complete a
-second pair before the close (only possible with slots shorter than 32
-samples, which are never accepted), the newer pair replaces the older one.
+processed only if both of its paths are present.
 
 A path that loses one window therefore rejoins at the next marked slot. A
-silent path, a malformed slot or a lost ``s_axis_tlast`` inside a window costs
-that window only. A lost ``s_axis_tlast`` at the end of a window's second slot
-also hides the next slot's mark, so it costs that window and the next.
+silent path, a malformed slot, or a lost or stray ``s_axis_tlast`` inside a
+window costs that path that window only. A lost ``s_axis_tlast`` at the end of
+a window's second slot also hides the next slot's mark, so it costs that
+window and the next.
 
 Because windows start only at marked slots received since reset, a window
 holds only samples written since reset, and a burst that starts in the
@@ -219,7 +226,7 @@ a time, in that order. ``LIMIT`` is the 4-bit candidate limit; values above
 Sector lock
 ~~~~~~~~~~~
 
-From release 1.1 the active configuration holds a lock bit for each sector
+The active configuration holds a lock bit for each sector
 (``LOCK``, bit ``s`` for sector ``s``). A base station takes one sector out of
 service with it while the other two keep running. A locked sector gives no
 candidates: none of its local peaks enters its sorted list, so none of its
@@ -232,31 +239,20 @@ window. The 480-word truncation test still covers every present path of the
 window, those of a locked sector included.
 
 The ranking and the candidate limit act on the candidates of the unlocked
-sectors alone, as if the locked sector had found none: the first
-``min(LIMIT, 12, N)`` of the ``N`` candidates of the unlocked sectors are
-processed, in the order of the ranking above. While ``LOCK`` has been written
-only with 0 since the APB reset, and the core has received only sets with
-``LOCK`` = 0 since the core reset, the block behaves, at every port and in
-every cycle, as release 1.0 did, except for the value of ``ID``. Both
-conditions are needed, because the core keeps the lock that it had before an
-APB reset until a later close.
-A locked sector can end its detection earlier, since its list stays empty,
-so a window with a lock can finish sooner than the same window unlocked.
+sectors alone, as if the locked sector had found none: the first ``min(LIMIT,
+12, N)`` of the ``N`` candidates of the unlocked sectors are processed, in the
+order of the ranking above. A locked sector can end its detection earlier,
+since its list stays empty, so a window with a lock can finish sooner than the
+same window unlocked.
 
-From release 2.1 the lock of the window that the core last started to
-process can be read in ``STATUS`` as ``LOCKED`` (Epinal-ABD interface,
-Registers). The sequencer loads it with the rest of the window's set at a
-close that starts a window, and at no other time: an overrun starts none and
-leaves it, and a set that the core receives changes it only at the next close
-that starts a window. It reaches ``STATUS`` in the status snapshot, so a read
-shows a change within 16 cycles of each clock after that close (about 460 ns
-at 115 and 50 MHz), the time of two status transfers with their
-synchronizers.
-
-In release 2.1 the new flops are spare flops of release 2.0's layout. Each
-enters the scan chain of its clock next to a register on the same clock
-leaf: chain 6 takes the three ``clk`` flops and chain 7 the three ``pclk``
-flops (Epinal-ABD integration notes, Scan chains).
+The lock of the window that the core last started to process can be read in
+``STATUS`` as ``LOCKED`` (Epinal-ABD interface, Registers). The sequencer
+loads it with the rest of the window's set at a close that starts a window,
+and at no other time. An overrun starts no window and leaves it unchanged, and
+a set that the core receives changes it only at the next close that starts a
+window. It reaches ``STATUS`` in the status snapshot, so a read shows a change
+within 16 cycles of each clock after that close (about 460 ns at 115 and 50
+MHz), the time of two status transfers with their synchronizers.
 
 Candidate processing
 --------------------
@@ -410,12 +406,11 @@ Configuration
 -------------
 
 The core uses an active configuration: enable, three 6-bit color codes, the
-threshold factor ``T``, the candidate limit and, from release 1.1, the three
-sector lock bits. Software writes shadow
-registers in the APB domain; a commit sends the whole set to the core in one
-transfer. The core adopts the set it last received at the next window close,
-so a window always uses one consistent configuration. A set received in the
-cycle of a close waits for the next close.
+threshold factor ``T``, the candidate limit and the three sector lock bits.
+Software writes shadow registers in the APB domain; a commit sends the whole
+set to the core in one transfer. The core adopts the set it last received at
+the next window close, so a window always uses one consistent configuration. A
+set received in the cycle of a close waits for the next close.
 
 The enable is the exception, since no window closes while the core is
 disabled. A received enable that differs from the active one takes effect at
@@ -449,24 +444,23 @@ A reset of one domain clears only that domain:
   and received configuration and the core's status. While it is low,
   ``s_axis_tready`` and ``m_axis_tvalid`` are low. APB transfers still
   complete; a read of ``STATUS`` returns ``CORE_RUNNING = 0`` and zero in every
-  field that the core reports. The sequencer's lock is cleared too, so in
-  release 2.1 ``LOCKED`` reads 0 until the first close after the reset, which
-  takes the lock of the set sent again or of a later commit.
-* ``presetn`` clears the APB registers to their reset values and reloads the
-  transfer register from them, which is then sent to the core without setting
-  ``COMMIT_PENDING``. That set has the enable low, so a core that was enabled
-  adopts its enable at once and stops pairing; a window already closed is
-  finished, and the rest of the set waits for a close that starts a window.
-  Software must write and commit its configuration again. The core keeps its
-  lock, so in release 2.1 ``LOCKED`` reads 0 until the first snapshot after
-  ``presetn`` rises and then the lock of the window that the core last
+  field that the core reports. The sequencer's lock is cleared too, so
+  ``LOCKED`` reads 0 until the first close after the reset, which takes the
+  lock of the set sent again or of a later commit.
+* ``presetn`` clears the APB registers to their reset values. Once it is
+  released, the transfer register is loaded from them and sent to the core
+  without setting ``COMMIT_PENDING``. That set has the enable low, so a core
+  that was enabled adopts its enable at once and stops pairing; a window
+  already closed is finished, and the rest of the set waits for a close that
+  starts a window. Software must write and commit its configuration again.
+  The core keeps its lock, so ``LOCKED`` reads 0 until the first snapshot
+  after ``presetn`` rises and then the lock of the window that the core last
   started. A close while the APB side is in reset can still start a window
   with the set received before it, and that window's lock is the one read.
-  Once the set
-  sent after the reset has arrived, no window closes before a commit enables
-  the core again, and that close takes the committed lock.
-* Both resets together clear both domains. In release 2.1 ``LOCKED`` reads 0
-  until the first close after a commit that enables the core.
+  Once the set sent after the reset has arrived, no window closes before a
+  commit enables the core again, and that close takes the committed lock.
+* Both resets together clear both domains. ``LOCKED`` then reads 0 until the
+  first close after a commit that enables the core.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -532,18 +526,29 @@ Crossings
 ~~~~~~~~~
 
 The configuration crosses with a four-phase request and acknowledge
-handshake. The APB side loads the transfer register only while both its
-request and the synchronized acknowledge are low, then raises the request.
-The core side copies the transfer register once it sees the synchronized
-request high, and raises its acknowledge; the request falls, then the
-acknowledge. Only the request and acknowledge levels take the asynchronous
-reset. A side in reset holds its level low, and the other side, seeing it
-low, returns to idle.
+handshake. The APB side loads the transfer register only while its
+synchronized reset is released and both its request and the synchronized
+acknowledge are low, then raises the request. The core copies the transfer
+register once it sees the synchronized request high, and raises its
+acknowledge. The request falls, then the acknowledge.
 
 Status crosses the other way with the same handshake, the core sending a new
-snapshot whenever the previous transfer has completed. A third level,
-``core_running``, rises one cycle after the core leaves reset and is
-synchronized into ``pclk``; its rising edge starts the resend above.
+snapshot whenever the previous transfer has completed. The core loads the
+status word only while its synchronized reset is released and both its status
+request and the synchronized status acknowledge are low.
+
+Only the request and acknowledge levels take the asynchronous reset. A reset
+drops its side's level at once and holds that side's word as it was, and the
+other side, seeing the level low, returns to idle. A held word therefore never
+changes from its request's rise until the other side has copied it or seen
+the request fall, resets included. A copy that the other side makes before it
+sees the request fall takes the word that was sent. The paths from a held
+word to its copy are timed against one core period with no hold check, which
+this rule allows.
+
+A third level, ``core_running``, rises one cycle after the core leaves reset
+and is synchronized into ``pclk``. Its rising edge starts the resend of the
+transfer register (see Configuration).
 
 Window budget
 -------------
@@ -604,29 +609,11 @@ The RTL is frozen at commit ``dedeaae`` (energy unit on four squarers), with
 commit and does not move. Later RTL changes need a reason from a report, a
 review or a failing test.
 
-Release 1.1 adds the sector lock (see Sector lock) without a change of the
-frozen RTL: the change is a patch on it, and the layout is changed by an ECO
-on the routed database of release 1.0, which is still rebuilt unchanged
-beside it. The patch touches apb_registers (the ``LOCK`` shadow field, three
-more bits in the configuration transfer, ``ID``), window_sequencer (the
-received and active lock), peak_detector (the lock of the sector in process,
-which keeps its peaks out of the sorted list) and the top level, which joins
-them.
-
-Release 2.0 takes the sector lock into the RTL and adds the unit clock gates
-and the gated SRAM read registers (see Clock gating), to cut the power of the
-clock network. Its function, its register map and ``ID`` (0x41424402) are
-release 1.1's, and every port in every cycle equals release 1.1's. Its
-layout is built anew, with spare cells, in release 1.0's outline. The RTL is
-frozen again for release 2.0 with the outline and the netlist figure below
-unchanged. Release 2.0's netlist lies within 1% of the netlist figure.
-
-Clock gating (see Clock gating) took out the hold multiplexers of the enabled
-registers without a change of the RTL, and its netlist was frozen as the
-netlist figure of the same outline. The floorplan stops when the netlist's
-cell area moves by more than 1% from the netlist figure. The outline figure
-stays that of the freeze, so the gated netlist fills a lower share of the
-notched core.
+Clock gating (see Clock gating) replaces the hold multiplexers of the enabled
+registers, and the gated netlist is frozen as the netlist figure of the same
+outline. The floorplan stops when the netlist's cell area moves by more than
+1% from the netlist figure. The outline figure stays that of the freeze, so
+the gated netlist fills a lower share of the notched core.
 
 =========================================  ========================  ========================
 figure                                     outline, at the freeze    netlist, clock gated
@@ -646,10 +633,6 @@ notch (north-east corner)                  714.72 x 597.24 um
 die area                                   3,626,147 um2
 =========================================  ========================
 
-Release 2.1 adds ``LOCKED`` to ``STATUS`` (see Sector lock) and sets ``ID``
-to 0x41424403. At every other output bit and in every cycle it equals release
-2.0. The change is a patch on release 2.0's RTL, made in the layout as a
-metal-only ECO on release 2.0's routed database with its spare cells. The
-patch touches apb_registers (three more bits in the status transfer, the read
-multiplexer and ``ID``) and the top level, which takes the sequencer's lock to
-it.
+The current RTL (release 2.2) is laid out anew in this outline, with spare
+cells. The differences between releases are listed in the release note
+(Epinal-ABD releases).
