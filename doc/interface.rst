@@ -127,17 +127,22 @@ set as it stood at the commit; of several such commits only the latest is
 sent. The set sent after the APB reset does not raise ``COMMIT_PENDING``.
 
 ``STATUS`` bits 2 and above and ``WINDOWS`` are the last snapshot sent by the
-core. ``BAD_PATH`` is sticky in the core until the core reset. ``OVERRUNS``
-and ``TRUNCATIONS`` count windows since the core reset, modulo 256. While
-``CORE_RUNNING`` is low every core field reads 0.
+core, which shows a change in the core within 16 cycles of each clock.
+``BAD_PATH`` is sticky in the core until the core reset. ``OVERRUNS`` and
+``TRUNCATIONS`` count windows since the core reset, modulo 256. ``OVERRUNS``
+counts at the close of an overrun window, and ``TRUNCATIONS`` when a truncated
+window's end-of-window word is passed to the result queue. While
+``CORE_RUNNING`` is low every core field reads 0. From the third ``pclk`` edge
+after ``rst_n`` falls, or the fourth if the first edge misses the fall, a read
+of ``STATUS`` returns ``CORE_RUNNING`` = 0 and zero in every core field. Until
+then it can show the last snapshot.
 
 ``LOCKED`` is the sector lock of the window that the core last started to
 process, which changes only at a close that starts a window (Epinal-ABD
 specification, Sector lock). It reaches ``STATUS`` in the snapshot with the
-other core fields, within 16 cycles of each clock after that close. ``LOCK``
-reads back the shadow, while ``LOCKED`` shows the lock that the core works
-with. After each reset ``LOCKED`` reads as given in the Epinal-ABD
-specification, Clocks and resets.
+other core fields. ``LOCK`` reads back the shadow, while ``LOCKED`` shows the
+lock that the core works with. After each reset ``LOCKED`` reads as given in
+the Epinal-ABD specification, Clocks and resets.
 
 Requests that meet
 ------------------
@@ -165,7 +170,7 @@ Requests that meet
    * - window close while a window is in process
      - overrun: not processed, its end-of-window word follows the window in process. ``LOCKED`` does not change
    * - result backpressure
-     - results wait in the queue; the sequencer waits for room; see truncation
+     - results wait in the result queue, which holds six words; the sequencer waits for room; see truncation
    * - backpressure beyond 480 words of writes
      - remaining candidates dropped, TRUNCATED set
    * - two samples of different paths in one cycle
@@ -173,7 +178,7 @@ Requests that meet
    * - reset in any cycle of a configuration transfer
      - the other side returns to idle. Whichever side is reset, a set that the core copies is the one that was sent, never a mix with reset values. After ``rst_n`` the transfer register is sent again unchanged, and after ``presetn`` it is loaded with the reset values and sent
    * - reset in any cycle of a status transfer
-     - whichever side is reset, a snapshot that the APB side copies is the word that the core sent, never a mix with reset values. The APB side shows zeros until the first snapshot after the reset ends (after ``rst_n``, once the core runs again). From that snapshot on, ``LOCKED`` shows the core's lock, which after ``rst_n`` is 0 until the next close that starts a window, and after ``presetn`` alone is the lock of the last window that the core started, which a close during the reset can have changed
+     - whichever side is reset, a snapshot that the APB side copies is the word that the core sent, never a mix with reset values. After ``presetn`` the core fields read 0 until the first snapshot after the reset ends. After ``rst_n`` they read 0 from the third or fourth ``pclk`` edge after it falls (see Registers) until the first snapshot once the core runs again. From that snapshot on, ``LOCKED`` shows the core's lock, which after ``rst_n`` is 0 until the next close that starts a window, and after ``presetn`` alone is the lock of the last window that the core started, which a close during the reset can have changed
    * - access in the first cycle after ``rst_n`` rises
      - ``s_axis_tready`` rises within four ``clk`` cycles, once the synchronized reset is released; no sample is taken before. A read of ``STATUS`` shows ``CORE_RUNNING`` and every core field, ``LOCKED`` included, as 0
    * - access in the first cycle after ``presetn`` rises

@@ -39,7 +39,9 @@ of a slot on that path.
 A transfer with path number 6 or 7 is accepted and discarded, and sets the
 sticky ``BAD_PATH`` status flag. ``s_axis_tready`` is high whenever the core is
 out of reset. The block accepts one sample per cycle and never applies
-backpressure to the front end.
+backpressure to the front end. A path must send at most 64 samples in any 700
+cycles. The front end must keep the paths in step, so that every path ends a
+slot before any other path has sent 32 samples past the end of the same slot.
 
 Samples are stored with 16 bits. Every use in the detector truncates a
 component to its 12 most significant bits (``y = v >>> 4``); the four least
@@ -83,20 +85,21 @@ either of these conditions:
 * some path with a complete, accepted pair has received 32 samples since its
   pair ended.
 
-A pair that is not accepted never starts the late close. While no path has a
-complete, accepted pair, the window stays open until every path has a complete
-pair or until some path completes an accepted pair and receives 32 samples
-after it. A path can complete a second pair before the close only when its
-first pair was not accepted, or when the slots of the second pair are shorter
-than 32 samples, which are never accepted. The newer pair replaces the older
-one.
+A transfer in the cycle of the close counts after the close. A pair that is
+not accepted never starts the late close. While no path has a complete,
+accepted pair, the window stays open until every path has a complete pair or
+until some path completes an accepted pair and receives 32 samples after it. A
+path can complete a second pair before the close only when its first pair was
+not accepted, or when the slots of the second pair are shorter than 32
+samples, which are never accepted. The newer pair replaces the older one.
 
 At the close each path with a complete, accepted pair is present in the
 window. Every other path is missing, and its flag is set in the end-of-window
-word. A missing path that is in the second slot of a pair abandons the pair.
-A path that is in the first slot of a pair keeps it, since that slot began
-after the window's slots and starts the path's next window. A sector is
-processed only if both of its paths are present.
+word. A missing path that has ended the first slot of its pair abandons the
+pair, whether or not its second slot has begun. A path that is in the first
+slot of a pair keeps it, since that slot began after the window's slots and
+starts the path's next window. A sector is processed only if both of its paths
+are present.
 
 A path that loses one window therefore rejoins at the next marked slot. A
 silent path, a malformed slot, or a lost or stray ``s_axis_tlast`` inside a
@@ -148,11 +151,11 @@ A read therefore never meets a write on one SRAM. Stalls change only timing,
 never a result.
 
 A window of up to 316 words lies 480 words of writes away from being
-overwritten. The sequencer drops the remaining candidates of a window once
-any of its present paths has written 480 words since the window base; the
-candidate in process is finished (it reads at most 90 words beyond its
-delay and takes under 700 cycles, far less than the 32 words of writes, at
-least 118 us, that remain).
+overwritten. The sequencer drops the remaining candidates of a window once any
+of its present paths has written 480 words since the window base (see
+Truncation). The candidate in process is finished. It reads at most 90 words
+beyond its delay and takes under 700 cycles, in which a path writes at most
+the 32 words that remain, since it sends at most 64 samples in that time.
 
 Detection
 ---------
@@ -372,11 +375,12 @@ are the data; the parity check passes when ``c(8 + k) xor B(k)`` equals
 Results
 -------
 
-Each processed candidate gives one candidate word, in rank order, whatever
-its parity check. Then one end-of-window word is sent for the window, with
-``m_axis_tlast`` high. Every window closed since reset gets exactly one
-end-of-window word, in the order of the windows. The layouts are in the
-interface description.
+Each processed candidate gives one candidate word, in rank order, whatever its
+parity check. Then one end-of-window word is sent for the window, with
+``m_axis_tlast`` high. Every window closed since reset, except a dropped one
+(see Overrun), gets exactly one end-of-window word, in the order of the
+windows. The result queue, with its two output registers, holds six words. The
+layouts are in the interface description.
 
 The window number is a 16-bit count of closed windows since the core reset,
 the first being 0.
@@ -397,9 +401,12 @@ counts every overrun window, dropped ones included.
 Truncation
 ~~~~~~~~~~
 
-The 480-word test is made before each candidate starts, on every present
-path of the window. A window whose remaining candidates were dropped carries
-the truncation flag and the number of candidates that it did report; a window
+The 480-word test is made in the cycle in which each candidate would start,
+and again in each cycle in which that candidate waits for room in the result
+queue. It fails if any present path of the window has written 480 words since
+its window base, in that cycle or at any time since the close that started the
+window. A window whose remaining candidates were dropped carries the
+truncation flag and the number of candidates that it did report; a window
 whose last candidate ends after the mark without a drop is not flagged.
 
 Configuration
@@ -443,10 +450,12 @@ A reset of one domain clears only that domain:
 * ``rst_n`` clears the core: capture pairing, windows, results, the active
   and received configuration and the core's status. While it is low,
   ``s_axis_tready`` and ``m_axis_tvalid`` are low. APB transfers still
-  complete; a read of ``STATUS`` returns ``CORE_RUNNING = 0`` and zero in every
-  field that the core reports. The sequencer's lock is cleared too, so
-  ``LOCKED`` reads 0 until the first close after the reset, which takes the
-  lock of the set sent again or of a later commit.
+  complete. From the third ``pclk`` edge after ``rst_n`` falls, or the fourth
+  if the first edge misses the fall, a read of ``STATUS`` returns
+  ``CORE_RUNNING = 0`` and zero in every field that the core reports. Until
+  then it can show the last snapshot. The sequencer's lock is cleared too,
+  so ``LOCKED`` reads 0 until the first close after the reset, which takes
+  the lock of the set sent again or of a later commit.
 * ``presetn`` clears the APB registers to their reset values. Once it is
   released, the transfer register is loaded from them and sent to the core
   without setting ``COMMIT_PENDING``. That set has the enable low, so a core
