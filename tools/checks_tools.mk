@@ -1,4 +1,4 @@
-# simulator of the reset, scan and lockstep checks
+# simulator of the reset, scan, held word and lockstep checks
 # @FILES@ and @TOP@ are filled in by the check scripts. Timing checks and path delays are off, since the
 # kit's models carry zero delays and their checks would only toggle notifiers to x.
 CHECK_THREADS ?= 4
