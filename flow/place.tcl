@@ -39,6 +39,14 @@ detailed_placement
 foreach inst $slice_flops {
     $inst setPlacementStatus PLACED
 }
+
+# The inferred clock gates are fixed where the split put them. The tree builder moved a gate whose group holds
+# a far register 145 um towards it, 174 um from the centre of its registers.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_master && ![string match $unit_clock_gates [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 check_placement
 global_connect
 
