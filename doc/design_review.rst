@@ -332,7 +332,7 @@ sign-off, and minor otherwise. Tests are named by the testbench run
        (K1). Closed in release 2.1: ``LOCKED`` in ``STATUS`` bits 6:4 gives the
        lock of the window that the core last started to process.
      - ``test=locked_in_process``, ``test=locked_resets``,
-       ``test=locked_close`` (release 2.1's bench)
+       ``test=locked_close``
    * - P1
      - A lockstep against release 1.1's RTL taken from its release commit
        alone gets release 1.0, whose ``ID`` and lock runs differ, and a
@@ -343,7 +343,9 @@ sign-off, and minor otherwise. Tests are named by the testbench run
        ECO patch applied, built by a make rule that stops with a plain
        message without the history; CI fetches the history of a shallow
        clone. A pin table of release 1.1's abstract is kept in
-       ``tests/cases/``.
+       ``tests/cases/``. From release 2.2, whose function differs from
+       release 1.1's, the lockstep reference is the RTL with every unit
+       clock gate open.
      - ``make lockstep`` (12 runs), ``make lockstep_broken`` (capture gate
        opened a cycle late: mismatch in 12 of 12); the hand-off pin check
    * - P2
@@ -353,7 +355,8 @@ sign-off, and minor otherwise. Tests are named by the testbench run
      - serious
      - CI time stays an aim. The bench's build is timed with both RTLs, and
        a floor set by the locked bench stays in the ``ci_time`` row with its
-       figure.
+       figure. From release 2.2 each run of the bench is a process of its
+       own, the bench builds in about 3 minutes and the row is closed.
      - CI run time in the run table
    * - P3
      - Spare scan flops held with ``dont_touch`` stop the clock tree builder,
@@ -525,7 +528,8 @@ sign-off, and minor otherwise. Tests are named by the testbench run
      - The patched bench adds a build of about 31 minutes to CI.
      - minor
      - It runs beside the locked bench's build, and the CI time item keeps its
-       measured figure.
+       measured figure. Release 2.2 has one bench again, which builds in
+       about 3 minutes.
      - CI run of the release
    * - E10
      - The specification said that ``ID`` is the only difference from release
@@ -533,8 +537,7 @@ sign-off, and minor otherwise. Tests are named by the testbench run
      - minor
      - The specification states each release's differences and ``LOCKED``
        after each reset alone and both together.
-     - ``test=locked_resets`` and ``test=locked_transfer_resets`` (release
-       2.1's bench)
+     - ``test=locked_resets`` and ``test=locked_transfer_resets``
    * - M1
      - Release 2.0's testbench expects ``ID`` 0x41424402 and reads no
        ``STATUS`` bit 6:4, so it fails on release 2.1, and a mutant that swaps

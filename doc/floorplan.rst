@@ -140,7 +140,7 @@ other ``s_axis_*`` pins           notch wall                1.68 um apart, from 
 The notch pins stand 0.21 um (the Metal2 and Metal3 spacing) inside the notch
 edge, since the router reads the outside of the die as an obstruction and
 marks a pin that touches it as a short. At the place stage the ports get
-buffers (86 inputs and 109 outputs; the clocks and the test inputs get none),
+buffers (84 inputs and 109 outputs; the clocks and the test inputs get none),
 which start at their pins and are legalized into the nearest rows.
 
 The supply pins are the TopMetal1 straps of the grid.
@@ -213,12 +213,19 @@ from another clock or a tie cell, or whose name matches ``*.stage*``. The tie
 cells that hold ``scan_out`` low in the RTL are removed and each port is moved
 onto its chain's last output.
 
-``scan_en`` drives the 7,925 scan enables through a balanced tree of
-``sg13g2_buf_4``. The enable pins are split in two along the longer side of
-their spread until each group holds at most eight, each group gets a buffer
-at its centre, and the buffers are grouped the same way, level by level. The
-tree has 1,133 buffers in four levels. Its cells and nets are dont-touch,
-because the repairs otherwise chain its leaves (33 levels were seen).
+``scan_en`` drives the scan enables of the flops and the test enables of the
+clock gates through a balanced tree. The enable pins are split in two along
+the longer side of their spread until each group holds at most eight, each
+group gets a buffer at its centre, and the buffers are grouped the same way,
+level by level. Each buffer is the smallest of ``sg13g2_buf_1`` to
+``sg13g2_buf_8`` whose estimated load stays within 40% of its capacitance
+limit, since ``scan_en`` changes only between tester cycles. The clock tree
+stage sizes the buffers again on their legalized places. In the layout of run
+signoff-23 the tree reaches 9,186 pins, 7,956 scan enables and 1,230 test
+enables. The place stage built it of 1,321 buffers in four levels
+(1,285 ``buf_1``, 28 ``buf_2``, 7 ``buf_4`` and one ``buf_8``). Its cells
+and nets are dont-touch, because the repairs otherwise chain its leaves (33
+levels were seen).
 
 Clock tree
 ----------
@@ -226,46 +233,58 @@ Clock tree
 The ``clk`` tree is built on the gate hierarchy of the RTL (Epinal-ABD
 specification, Clock gating). The part that runs in every cycle reaches only
 the eleven unit gates, the early buffers of the six SRAM clocks, the APB
-registers' part on ``clk`` (12 inferred gates and 8 flops) and the two flops
-of the core reset synchronizer: 47 buffers and inverters in release 2.0's
-routed layout (run signoff-20-3), against 293 in release 1.1, where every inferred gate and 441
-flops hung from the free tree. Each unit gate drives a tree of its own down
+registers' part on ``clk`` (12 inferred gates and 8 flops) and the two flops of
+the core reset synchronizer. In the routed layout of run signoff-23 it holds 37
+cells, all buffers, against 293 in release 1.1, where every inferred gate and
+441 flops hung from the free tree. Each unit gate drives a tree of its own down
 to the inferred gates and flops of its unit, and the tree builder balances
 these trees against each other and against the free branches.
 
+The place stage puts each inferred gate at the centre of the registers it
+drives, after the incremental global placement. A gate whose registers spread
+over more than the span of the specification (Epinal-ABD specification, Clock
+gating) is first copied once for each group that its registers are halved
+into, across the longer side of their spread, and each copy takes its group's
+centre and the enable and test enable of the gate. At the end of the place
+stage, after legalization, every inferred gate is fixed (FIRM) where the split
+put it, so the clock tree stage and the repairs cannot move it away from its
+registers. In the layout of run signoff-23, 299 of the 920 inferred gates were
+split into 299 more copies.
+
 Each unit gate is a cell of the netlist like any other, and global
 placement puts it at the centre of what it drives, so its tree starts inside
-its unit and only one free branch runs to it. The places and clock arrivals
-below are those of release 2.0's routed layout (``make unit_gate_timing``,
-slow corner, run signoff-20-3), where the registers' mean clock arrival is
-2.37 ns.
+its unit and only one free branch runs to it. The places below are those of
+the routed layout of run signoff-23.
 
-=====================  =============  =======  =========================================
-unit gate              place (um)     clock    beside
-=====================  =============  =======  =========================================
-``u_gate_capture``     916, 635       1.25 ns  the sample capture's registers
-``u_gate_memory_0-5``  384 to 424,    1.46 to  the read registers under its memory's
-                       at its memory  1.89 ns  pins, in the memory's channel
-``u_gate_sequencer``   1,281, 367     1.11 ns  the sequencer's registers
-``u_gate_detect``      1,496, 635     0.99 ns  the correlator array, the energy unit
-                                               and the peak detector
-``u_gate_candidate``   1,824, 748     0.70 ns  the estimator, equalizer and decoder
-``u_gate_results``     1,322, 91      1.42 ns  the result stream, near the result pins
-                                               on the south edge
-=====================  =============  =======  =========================================
+=====================  ==================  =========================================
+unit gate              place (um)          beside
+=====================  ==================  =========================================
+``u_gate_capture``     936, 378            the sample capture's registers
+``u_gate_memory_0-5``  376 to 406 in x,    the read registers under its memory's
+                       in its channel      pins
+``u_gate_sequencer``   1,140, 639          the sequencer's registers
+``u_gate_detect``      1,508, 662          the correlator array, the energy unit
+                                           and the peak detector
+``u_gate_candidate``   1,714, 824          the estimator, equalizer and decoder
+``u_gate_results``     1,406, 76           the result stream, near the result pins
+                                           on the south edge
+=====================  ==================  =========================================
 
-A unit gate sees its clock 0.48 to 1.66 ns before the registers of its unit,
-which takes that time from its enable. Every enable comes from registers of
-``clk`` near the gate, and the capture gate's also from ``s_axis_tvalid``,
-whose port budget leaves it 5.2 ns. The least enable slack was 2.33 ns (the
-capture gate) at the slow corner in functional mode (run signoff-20-3); ``make
-unit_gate_timing`` reports each gate in both modes at both corners.
+A unit gate sees its clock ahead of the registers of its unit, which takes
+that time from its enable. Every enable comes from registers of ``clk`` near
+the gate, and the capture gate's also from ``s_axis_tvalid``, whose port
+budget leaves it 5.2 ns. ``make unit_gate_timing`` reports the clock arrival
+and enable slack of each gate in both modes at both corners. In the layout of
+run signoff-23 the gates see their clock 0.57 to 1.69 ns before the mean
+register arrival at the slow corner. The least enable slack is 2.02 ns for
+setup (``u_gate_memory_5``, functional mode, slow corner) and 0.61 ns for hold
+(``u_gate_results``, fast corner).
 
 The SRAM clocks are taken off the tree while it is built and then hung on a
-branch that puts each about 0.4 ns ahead of the registers of its channel, as
-in release 1.0, so the input hold of the memories is met with few delay
-cells. The memories stay on the free clock, since their own enables already
-stop them between accesses.
+branch that puts each ahead of the registers of its channel, by 0.28 to 0.44 ns
+at the slow corner in the clock tree stage of the layout of run signoff-23, so
+the input hold of the memories is met with few delay cells. The memories stay
+on the free clock, since their own enables already stop them between accesses.
 
 Spare cells
 -----------
@@ -318,14 +337,15 @@ of the leaves, more than any other cell, and three of the five leaf drivers
 that the ECO of release 1.1 added were ``inv_4``.
 
 The groups are placed at the place stage, after the scan chains are stitched
-and before legalization. Each unit's registers, as global placement left
-them, are cut into as many parts as the unit has groups, each time across
-the longer side of their spread, and a group goes to the free place nearest
-the centre of its part. Free means on whole rows, overlapping no fixed cell,
-and 10 um clear of the channel fences, the slice blocks, the blockages and
-the memories. In that layout every group but one stood within 60 um of the
-centre of its part. The correlator's registers lie mostly inside its slice
-block, so its group stood about 190 um away, outside the block.
+and before legalization. Each unit's registers, as global placement left them,
+are cut into as many parts as the unit has groups, each time across the longer
+side of their spread, and a group goes to the free place nearest the centre of
+its part. Free means on whole rows, overlapping no fixed cell, and 10 um clear
+of the channel fences, the slice blocks, the blockages and the memories. In
+the layout of run signoff-23, 31 of the 33 groups stand within 5 um of
+the centre of their part, one of the sequencer's stands 67 um away, and the
+correlator's 129 um away, outside its slice block, in which most of the
+correlator's registers lie.
 
 The spares are fixed (FIRM, ``FIXED`` in the DEF) from the start, and the
 gates, the tie cells and the tie nets are dont-touch, which keeps them from
@@ -339,27 +359,29 @@ A flop named ``spare_*`` whose clock pin is on a tie cell is on no scan
 chain. The floorplan check and the scan shift check count these flops apart;
 any other flop off the chains fails them, a spare flop on a clock included.
 
-When an ECO takes a spare, the dont-touch of the spare is cleared, and that
-of its tie net while the spare's pins leave it. The inputs of a gate move from
-the tie net to the nets of the change and its output is joined to its loads;
-an input that the change leaves unused stays tied. For a flop, ``CLK`` moves
-from the tie net to the leaf net of the nearest register that shares its
-clock and whose leaf has room under the fanout limit. Where no such leaf is
-in reach, a spare of the leaf driver's polarity is joined to the leaf's
-branch net and takes the flop. Every leaf of release 2.0's tree is driven by
-a buffer (785 ``buf_4``, 421 ``buf_2``, 130 ``buf_8``, 18 ``buf_16`` and 14
-``buf_1``), so there the group's ``buf_2`` serves and the ``inv_4`` would
-invert the clock. The flop then enters the scan chain next to its place, just
-ahead of that register: it takes the register's ``SCD`` and ``SCE`` nets and
-drives its ``SCD``. A scan enable or reset net that would pass eight loads is
-split by a spare ``buf_2``, which takes the new pins and the nearest old one.
-``D`` and ``RESET_B`` are joined to the change; a flop without a reset in the
-RTL keeps its tie to ``RESET_B``.
+When an ECO takes a spare, the dont-touch of the spare is cleared, and that of
+its tie net while the spare's pins leave it. The inputs of a gate move from the
+tie net to the nets of the change and its output is joined to its loads; an
+input that the change leaves unused stays tied. For a flop, ``CLK`` moves from
+the tie net to the leaf net of the nearest register that shares its clock and
+whose leaf has room under the fanout limit. Where no such leaf is in reach, a
+spare of the leaf driver's polarity is joined to the leaf's branch net and
+takes the flop. In the tree of run signoff-23 every leaf that clocks flops is
+driven by a buffer (1,390 leaves: 799 ``buf_4``, 430 ``buf_2``, 120 ``buf_8``,
+31 ``buf_1`` and 10 ``buf_16``), and the three flops of one gate of the sample
+capture hang from the gate itself. The group's ``buf_2`` therefore serves, and
+its ``inv_4`` would invert the clock. The flop then enters the scan chain next
+to its place, just ahead of that register: it takes the register's ``SCD`` and
+``SCE`` nets and drives its ``SCD``. A scan enable or reset net that would pass
+eight loads is split by a spare ``buf_2``, which takes the new pins and the
+nearest old one. ``D`` and ``RESET_B`` are joined to the change; a flop
+without a reset in the RTL keeps its tie to ``RESET_B``.
 
 A change in the metal layers adds, removes, moves and resizes no cell. A tie
 cell whose last load has gone therefore stays in place on its net, which
 keeps no wire. A layout that goes through placement again removes such tie
-cells.
+cells. Release 2.1 was made this way on release 2.0's layout, and its steps
+run at its release commit (Epinal-ABD releases).
 
 Floorplan check
 ---------------
@@ -380,7 +402,9 @@ with the LEF files and the settings in OpenROAD and fails on any of these:
   flop with its clock pin tied,
 * signal layers beyond Metal1 to Metal5, or grid shapes off Metal1, Metal5 and
   TopMetal1,
-* a slice register outside its region, or a slice pattern that matches nothing.
+* a slice register outside its region, or a slice pattern that matches nothing,
+* an inferred clock gate more than 100 um (in x plus y) from the centre of the
+  registers behind it.
 
 Wires are judged shape by shape, so a routed net near the notch passes as
 long as none of its shapes enters it. Chains are traced through the port
@@ -394,10 +418,10 @@ clock net (``clocked_spare``), and passes only when the check fails on that
 one finding.
 
 The utilization counts every placed cell, so it includes the buffers and
-resizing of placement and repair, which added 1.3 points to the floorplan's
-figure with the development netlist. The tolerance covers that growth. A
-netlist larger than the cell area in ``flow/settings.tcl`` by more than about
-3% fails the check until the figure is updated.
+resizing of placement and repair, which take the 53.05% of the floorplan to
+54.08% in the routed layout of run signoff-23. The tolerance covers that
+growth. A netlist larger than the cell area in ``flow/settings.tcl`` by more
+than about 3% fails the check until the figure is updated.
 
 Routing
 -------
@@ -406,6 +430,6 @@ Global routing keeps a reserve of each layer for the detailed router (0.65 of
 Metal2, 0.5 of Metal3 and 0.15 of Metal4 and Metal5). The route stage stops
 ahead of detailed routing where the global routes need more tracks than there
 are. It also counts the gcell edges whose wires eat into the reserve and lists
-them in ``build/epinal_abd/route_congestion.rpt``. With the floorplan above,
-about 20 edges at the memory corners use one track of the reserve each, and
-every edge keeps free tracks.
+them in ``build/epinal_abd/route_congestion.rpt``. In the layout of run
+signoff-23, nine edges near the channel mouths use one track of the reserve
+each, and every edge keeps free tracks.

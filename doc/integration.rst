@@ -37,10 +37,10 @@ VSS    112.5 um, then every 150 um         150 um     312
 =====  ==================================  =========  ===========
 
 With the supply fed there, the worst static drop inside the block on the
-sustained workload is 0.38 mV (0.03% of 1.2 V, run signoff-4), against a
-limit of 3% per rail. The chip's own grid adds its drop on top. Straps at a
-larger pitch, or on one net only, give the block fewer feed points and a
-larger drop, which was not analysed.
+sustained workload is 0.34 mV on ``VDD`` and 0.28 mV on ``VSS`` (0.03% of
+1.2 V, run signoff-23), against a limit of 3% per rail. The chip's own grid
+adds its drop on top. Straps at a larger pitch, or on one net only, give the
+block fewer feed points and a larger drop, which was not analysed.
 
 The chip's TopMetal2 over the block must keep the kit's TopMetal2 rules:
 TM2.b (at least 2.0 um of space) and the recommended TM2.bR (at least 5.0 um
@@ -50,18 +50,33 @@ parallel for more than 50 um). The block has no shape on TopMetal2.
 Power
 -----
 
-On the sustained workload (the testbench run ``test=workload``: six paths at
-the GSM rate, three windows with four bursts in each sector) release 2.0
-takes 2.73 mW at the typical corner (1.2 V, 25 °C), of which 1.37 mW is in
-the clock network, 0.93 mW in the registers' own logic, 0.39 mW in
-combinational logic and 0.03 mW in the SRAMs; 0.015 mW of the whole is
-leakage. Release 1.0 took 7.54 mW and
-release 1.1 7.57 mW. The figure is the sign-off's power check of run
-signoff-20-3: the workload runs on the final netlist, its activity is read
-at every pin, and power is computed with the extracted parasitics at the
-SDC's period. The units' own clocks run only while they have work, so the
-power follows the traffic: between windows, with no sample offered, only the
-free part of the clock tree, the APB registers and the SRAM clocks toggle.
+The sustained workload is the testbench run ``test=workload``, six paths at
+the GSM rate and three windows with four bursts in each sector. On it the
+block takes 2.734 mW at the typical corner (1.2 V, 25 °C) in run signoff-23,
+divided as below.
+
+==========================================  =========  =====
+part                                        power      share
+==========================================  =========  =====
+clock network (buffers and gates)           1.259 mW   46%
+registers, clock pins included              1.027 mW   38%
+combinational logic                         0.418 mW   15%
+SRAMs                                       0.030 mW   1%
+whole block                                 2.734 mW   100%
+==========================================  =========  =====
+
+Leakage is 0.015 mW of the whole. The figure comes from the sign-off's power
+check, which runs the workload on the final netlist, reads its activity at
+every pin, and computes power with the extracted parasitics at the SDC's
+period. The
+activity comes from a run without cell delays, so glitch power is left out.
+The power breakdown of the same run (``make power_breakdown``) splits it by
+level of the clock tree. The free root and trunk and the drivers of the gates
+take 0.59 mW of the clock network, and the clock pins of the registers behind
+a gate 0.70 mW of the registers' share. The units' own clocks run only while
+they have work, so the power follows the traffic. Between windows, with no
+sample offered, only the free part of the clock tree, the APB registers and
+the SRAM clocks toggle.
 
 Clocks and resets
 -----------------
@@ -77,78 +92,67 @@ In scan shift both clocks run at 25 MHz. The clock trees are inside the block
 and the timing models carry their latency.
 
 The insertion delay below is the rising arrival at the clock pins from an
-ideal edge at the clock port, on release 2.0's final layout with each
-corner's extracted wires and the block's 5% derates (run handoff-20-3, made
-by ``scripts/integration_timing.tcl``). The middle figure is the mean of the
-early and late arrivals; the SRAMs are clocked ahead of their registers on
-purpose. The 66 spare flops have no clock until an ECO takes them.
-Registers behind two clock gates in series arrive later than the rest, so
-the spread is wider than release 1.0's (1.652 to 2.093 ns at the slow
-corner). The tree builder kept release 2.0's tree to one buffer family, so
-that the ways from the clock to the registers stay alike, and its arrivals
-are about 0.3 ns later than release 1.0's at the slow corner.
+ideal edge at the clock port, on release 2.2's routed layout with each
+corner's extracted wires and the block's 5% derates (run handoff-23, made by
+``scripts/integration_timing.tcl``). The middle figure is the mean of the
+early and late arrivals. The SRAMs are clocked ahead of their registers on
+purpose. The 66 spare flops have no clock until a metal-only change takes
+them.
 
 ======  =====================  =====  =========  ==========  =========  =========
 corner  clock, sinks           count  least      middle      mean late  most
 ======  =====================  =====  =========  ==========  =========  =========
-slow    ``clk`` registers      7,765   1.983 ns    2.255 ns   2.367 ns   2.990 ns
-slow    ``clk`` memories           6   1.738 ns    2.077 ns   2.181 ns   2.409 ns
-slow    ``pclk`` registers       185   0.527 ns    0.575 ns   0.604 ns   0.622 ns
-fast    ``clk`` registers      7,765   0.839 ns    0.943 ns   0.990 ns   1.145 ns
-fast    ``clk`` memories           6   0.723 ns    0.868 ns   0.911 ns   0.984 ns
-fast    ``pclk`` registers       185   0.228 ns    0.250 ns   0.263 ns   0.272 ns
+slow    ``clk`` registers      7,768   1.769 ns    2.051 ns   2.153 ns   2.625 ns
+slow    ``clk`` memories           6   1.570 ns    1.855 ns   1.947 ns   2.006 ns
+slow    ``pclk`` registers       188   0.516 ns    0.551 ns   0.579 ns   0.600 ns
+fast    ``clk`` registers      7,768   0.766 ns    0.882 ns   0.926 ns   1.068 ns
+fast    ``clk`` memories           6   0.690 ns    0.814 ns   0.855 ns   0.891 ns
+fast    ``pclk`` registers       188   0.218 ns    0.234 ns   0.246 ns   0.255 ns
 ======  =====================  =====  =========  ==========  =========  =========
-
 
 Scan chains
 -----------
 
 Eight chains run from ``scan_in`` to ``scan_out``, one bit each. Chains 0 to
-6 hold the ``clk`` flops and chain 7 the ``pclk`` flops. Release 2.1 puts its
-three new ``clk`` flops into chain 6 and its three new ``pclk`` flops into
-chain 7, each just ahead of a register on the same clock leaf, so those two
-chains are three flops longer than in release 2.0. Test patterns made for
-release 2.0 must be made again for release 2.1. In ``func`` the ports of the
-two releases differ only in the ``STATUS`` and ``ID`` bits (Epinal-ABD
-specification, Sector lock).
+6 hold the ``clk`` flops and chain 7 the ``pclk`` flops, and the spare flops
+are on none. Release 2.2 is laid out anew, so its chains are its own, and test
+patterns made for release 1.1, 2.0 or 2.1 must be made again.
 
-=====  =====  ===========  ===========
-chain  clock  release 2.0  release 2.1
-=====  =====  ===========  ===========
-0      clk    1,109        1,109
-1      clk    1,109        1,109
-2      clk    1,109        1,109
-3      clk    1,110        1,110
-4      clk    1,109        1,109
-5      clk    1,109        1,109
-6      clk    1,110        1,113
-7      pclk   185          188
-=====  =====  ===========  ===========
+=====  =====  =====
+chain  clock  flops
+=====  =====  =====
+0      clk    1,109
+1      clk    1,110
+2      clk    1,110
+3      clk    1,109
+4      clk    1,110
+5      clk    1,110
+6      clk    1,110
+7      pclk   188
+=====  =====  =====
 
-The lengths are traced by the floorplan check on each release's routed
-layout, and the scan flush of each routed netlist shifts a pattern through
-every chain at its length.
+The lengths are those that the floorplan check traced on the routed layout,
+and the scan flush shifted a pattern through every chain of the routed
+netlist at its length (run signoff-23).
+
+``scan_en`` settles at its 9,188 pins within 3.080 ns at the slow corner and
+1.204 ns at the fast corner, and ``test_mode`` at its 8 pins within 2.320 and
+0.951 ns (run handoff-23).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views from the routed layout as it stands and
 never remakes the layout. They go to ``handoff/`` in the build folder, which
-is ``build/epinal_abd/`` unless ``BUILD_DIR`` names another. Release 2.0's
-abstract has the same size, pins and pin shapes as release 1.1's and release
-1.0's, which the pin check compares shape for shape against a table of
-release 1.1's abstract (``tests/cases/abstract_pins_release_1_1.tsv``), so a
-chip can take release 2.0 in place of either with no change of its floorplan
-or routing. Release 2.0 behaves as release 1.1 at every port; its timing
-models and clock latencies are its own and must be read again.
-
-Release 2.1's views are written by ``make eco_handoff`` from the ECO's
-layout, under ``build/epinal_abd_eco/handoff/``, and pass the same checks
-(run handoff-21). Its abstract equals release 2.0's shape for shape, and its
-timing models and clock latencies are its own: the six new flops hang on
-existing leaves and one new leaf buffer. The sign-off's arrival at the port
-registers moved by 0.2 ps for ``clk`` and 1.8 ps for ``pclk`` at the slow
-corner (run rebuild-21, against its release 2.0 part).
+is ``build/epinal_abd/`` unless ``BUILD_DIR`` names another. Release 2.2's
+abstract has the same size, pins and pin shapes as release 1.1's, which the
+pin check compares shape for shape against a table of release 1.1's abstract
+(``tests/cases/abstract_pins_release_1_1.tsv``, run handoff-23). Releases
+2.0 and 2.1 have the same abstract, so a chip can take release 2.2 in place
+of release 1.1, 2.0 or 2.1 with no change of its floorplan or routing. Its
+function differs from theirs as the release note lists (Epinal-ABD
+releases), and its timing models, clock latencies and scan chains are its own
+and must be read again. Every check below passed in run handoff-23.
 
 =============================  ============  ======  ======  ==============================
 file                           view          mode    corner  RC
@@ -202,14 +206,14 @@ the latency inside the block.
 =======  =========  ==========
 corner   ``clk``    ``pclk``
 =======  =========  ==========
-slow     2.1277 ns  0.5157 ns
-fast     0.9070 ns  0.2297 ns
+slow     1.9623 ns  0.3955 ns
+fast     0.8540 ns  0.1799 ns
 =======  =========  ==========
 
-These are release 2.0's figures (run handoff-20-3). The sign-off drives the
+These are release 2.2's figures (run handoff-23). The sign-off drives the
 clock ports with ``sg13g2_buf_4`` and counts from the register nearest the
-mean, so its budgets start a little later than those of the hand-off: 57 ps
-at the slow corner on release 1.0's layout (run signoff-4).
+mean, so its budgets start a little later than those of the hand-off. Its
+mean ``clk`` arrival at the slow corner is 2.051 ns (run signoff-23).
 
 The SDC sets no driving cell. The timing models index their arcs by the slew
 that the chip's drivers give, and a driving cell in the constraints of a
@@ -220,10 +224,11 @@ bound times them.
 
 ``make handoff`` reads each SDC back into a fresh timing session with the
 hand-off netlist, the corner's SPEF and the kit's Liberty, and fails on any
-warning of the reads or of ``check_setup``. It also has the timer write out
-the constraints of the session that read the SDC and of the one that read
-the flow's constraints, and fails unless the two agree to 0.15 ps once the
-delays from the mean arrival are taken as plain numbers.
+warning of the reads or of ``check_setup``. The one warning counted apart
+lists the clock pins of the 66 spare flops, which are tied low. It also has
+the timer write out the constraints of the session that read the SDC and of
+the one that read the flow's constraints, and fails unless the two agree to
+0.15 ps once the delays from the mean arrival are taken as plain numbers.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -267,30 +272,30 @@ constant or reaching no check must be so in both sessions. Every other
 figure of the model must lie within 1% of the flat figure or 5 ps, whichever
 is larger.
 
-The figures below come from run handoff-1, ``make handoff`` on the routed
-layout of run signoff-4. A difference is the model's figure less the flat
-one, and the last column gives the difference that came nearest its
-tolerance.
+The figures below come from run handoff-23, ``make handoff`` on release
+2.2's routed layout. A difference is the model's figure less the flat one,
+and the last column gives the difference that came nearest its tolerance, in
+ps.
 
 ======  ======  ======================  ===================  ==============
 mode    corner  check                   differences          nearest
 ======  ======  ======================  ===================  ==============
-func    slow    setup                   -0.9 to +4.9 ps      +4.9 of 21.4
-func    slow    hold                    -0.5 to +1.3 ps      +1.3 of 9.3
-func    slow    clock to output, late   +0.2 to +7.5 ps      +7.2 of 47.3
-func    slow    clock to output, early  -1.1 to +0.7 ps      -1.1 of 25.5
-func    fast    setup                   -0.3 to +3.7 ps      +3.7 of 10.1
-func    fast    hold                    -0.5 to +0.4 ps      -0.5 of 5.0
-func    fast    clock to output, late   -0.6 to +1.1 ps      +0.5 of 5.0
-func    fast    clock to output, early  -1.1 to +0.1 ps      -0.8 of 10.7
-shift   slow    setup                   -0.9 to +4.9 ps      +4.9 of 21.4
-shift   slow    hold                    -0.5 to +1.3 ps      +1.3 of 9.3
-shift   slow    clock to output, late   +0.2 to +7.6 ps      +7.6 of 49.7
-shift   slow    clock to output, early  -1.0 to +0.7 ps      -1.0 of 25.5
-shift   fast    setup                   -0.3 to +3.7 ps      +3.7 of 10.1
-shift   fast    hold                    -0.5 to +0.4 ps      -0.5 of 5.0
-shift   fast    clock to output, late   -0.5 to +1.1 ps      +0.4 of 5.0
-shift   fast    clock to output, early  -1.2 to +0.1 ps      -0.8 of 10.6
+func    slow    setup                   -0.6 to +7.4 ps      +7.4 of 25.7
+func    slow    hold                    -0.6 to +0.7 ps      -0.6 of 6.7
+func    slow    clock to output, late   +0.4 to +5.4 ps      +1.8 of 10.2
+func    slow    clock to output, early  -1.2 to +1.9 ps      +1.9 of 35.5
+func    fast    setup                   -0.4 to +5.4 ps      +5.4 of 11.4
+func    fast    hold                    -0.2 to +0.5 ps      +0.5 of 6.3
+func    fast    clock to output, late   -0.2 to +2.1 ps      +1.7 of 12.8
+func    fast    clock to output, early  -0.7 to +0.3 ps      -0.7 of 11.0
+shift   slow    setup                   -0.6 to +7.4 ps      +7.4 of 25.7
+shift   slow    hold                    -0.6 to +0.7 ps      -0.6 of 6.7
+shift   slow    clock to output, late   +0.4 to +5.4 ps      +1.8 of 10.2
+shift   slow    clock to output, early  -1.2 to +1.8 ps      +1.8 of 35.5
+shift   fast    setup                   -0.4 to +5.4 ps      +5.4 of 11.4
+shift   fast    hold                    -0.2 to +0.5 ps      +0.5 of 6.3
+shift   fast    clock to output, late   -0.2 to +2.2 ps      +1.7 of 12.8
+shift   fast    clock to output, early  -0.7 to +0.3 ps      -0.7 of 11.4
 ======  ======  ======================  ===================  ==============
 
 Each mode and corner compared 85 inputs for setup and for hold and 109
@@ -300,14 +305,14 @@ The setup of the two resets is shown apart and not compared.
 ======  ======  ===========  ==========  ===========
 mode    corner  port         flat        model
 ======  ======  ===========  ==========  ===========
-func    slow    ``presetn``  11.6019 ns   11.2206 ns
-func    slow    ``rst_n``     0.3859 ns   -1.2806 ns
-func    fast    ``presetn``  11.4257 ns   11.2525 ns
-func    fast    ``rst_n``     0.1541 ns   -0.5849 ns
-shift   slow    ``presetn``  32.9549 ns   32.5737 ns
-shift   slow    ``rst_n``    37.1924 ns   35.5251 ns
-shift   fast    ``presetn``  31.9771 ns   31.8017 ns
-shift   fast    ``rst_n``    33.6502 ns   32.9119 ns
+func    slow    ``presetn``  11.7563 ns   11.3875 ns
+func    slow    ``rst_n``     0.4836 ns   -1.2930 ns
+func    fast    ``presetn``  11.4886 ns   11.3207 ns
+func    fast    ``rst_n``     0.1931 ns   -0.5536 ns
+shift   slow    ``presetn``  33.2107 ns   32.8399 ns
+shift   slow    ``rst_n``    36.3891 ns   34.5209 ns
+shift   fast    ``presetn``  32.0683 ns   31.8993 ns
+shift   fast    ``rst_n``    33.3217 ns   32.5191 ns
 ======  ======  ===========  ==========  ===========
 
 The model's setup of a reset lies below the flat figure by roughly the clock
@@ -341,8 +346,9 @@ The straps that pass below the notch stop at 1102.12 um, and the others run
 the full height.
 
 Metal1 to Metal5 are obstructed where the block has metal, with shapes grown
-until near ones merge. This covers 97.5% of the outline on Metal1, 84% on
-Metal2, 85% on Metal3, 75% on Metal4 and 55% on Metal5. The gaps hold no
+until near ones merge. In release 2.2's LEF (run handoff-23) this covers
+97.5% of the outline on Metal1, 85% on Metal2, 86% on Metal3, 76% on Metal4
+and 55% on Metal5. The gaps hold no
 wire of the block, but the extraction saw no wire above the block, so the
 chip keeps its signals off the block. TopMetal1 is obstructed over the whole
 span of the straps, from 25.68 to 2373.28 um, with the straps as pins inside

@@ -1,6 +1,86 @@
 Epinal-ABD releases
 ===================
 
+Release 2.2
+-----------
+
+Release 2.2 repairs two defects of release 2.1 and is laid out anew from its
+RTL in the frozen outline of release 1.0, with release 2.0's flow, pins and
+spare cells. Its function differs from release 2.1's in three points:
+
+* The late close of a window counts only from a complete, accepted pair
+  (Epinal-ABD specification, Windows). In release 2.1 a short pair that was
+  not accepted also started the count, so a stray ``s_axis_tlast`` on one
+  path closed the window while the other paths were in their second slots,
+  and every path was missing.
+* The transfer register and the status word load only while their own side's
+  reset is released (Epinal-ABD specification, Crossings). In release 2.1
+  they reloaded throughout the reset while the other side could still copy
+  them.
+* ``ID`` reads 0x41424404.
+
+``LOCKED`` behaves as in release 2.1 and is now part of the RTL. No
+comparison with release 2.1 in lockstep was run; the bench checks release 2.2
+against the model of the repaired rules. The abstract has
+release 1.1's size, pins and pin shapes, as have releases 2.0 and 2.1, so a
+chip takes release 2.2 in their place with no change of its floorplan or
+routing. The layout is new: scan chains and clock arrivals differ from release
+2.1's, and test patterns must be made again (Epinal-ABD integration notes,
+Scan chains). Release 2.1's ECO stage (``eco/``, ``tests/eco_lockstep.mk``,
+``tests/eco_lockstep_tb.sv``, ``tests/faults/status_field_shift.patch`` and
+``signoff/epinal_abd_eco.toml``) is not part of the build or CI of release
+2.2; it runs at release 2.1's commit ``8b6f63a``.
+
+It was built and signed off in run signoff-23, ``make signoff
+SIGNOFF_ARGS=--record`` on the working tree of commit ``ec04131``: SIGNOFF
+PASS with every goal met, the record renewed, and every own check of ``make
+signoff`` passing on the final layout. ``make handoff`` then wrote the views
+and passed every hand-off check (run handoff-23). The run before it,
+signoff-22, passed the sign-off and failed the floorplan check on one clock
+gate, which the tree builder had moved; the inferred gates are now fixed after
+placement (``runs/release_2_2.rst``). A clean clone rebuilt the layout to
+signoff-23's routed DEF and netlist byte for byte (run rebuild-22). Its
+release commit is
+``RELEASE_COMMIT``. To rebuild it::
+
+    git checkout RELEASE_COMMIT && make signoff && make handoff
+
+====================  ==============================================================
+item                  source
+====================  ==============================================================
+RTL                   ``rtl/``
+model and testbench   ``model/`` and ``tb/``, twelve runs; ``tests/held_words_tb.sv``
+                      watches the held words through them
+layout                ``flow/``, every stage from synthesis to GDS, spare cells at
+                      the place stage
+sign-off              ``signoff/epinal_abd.toml`` with the locked limits
+views                 ``make handoff``, under ``build/epinal_abd/handoff/``
+records               ``runs/release_2_2.rst``, ``runs/signoff.csv``
+====================  ==============================================================
+
+==================================  =============================================  =============
+figure                              value                                          run
+==================================  =============================================  =============
+sign-off                            SIGNOFF PASS, 30 checks                        signoff-23
+power, sustained workload, typical  2.73 mW (clock network 1.26 mW)                signoff-23
+setup, slow corner, ``func``        +0.837 ns                                      signoff-23
+hold, slow corner, ``func``         +0.358 ns                                      signoff-23
+hold, fast corner, ``func``         +0.136 ns                                      signoff-23
+port skew of ``clk``, slow corner   0.131 ns (at most 0.5 ns)                      signoff-23
+placed cells                        58,548, of them 462 spare and tie cells        signoff-23
+one path's stray ``s_axis_tlast``   ``MISSING`` 0x01, healthy sectors reported     ``test=stray_last``
+held words through resets           unchanged in every run                         ``make held_words``
+unit clock gates                    every output equal to the open-gate copy       lockstep check
+abstract against release 1.1        size and every pin shape equal                 handoff-23
+CI                                  9 min 26 s on a clean clone                    ci-13
+==================================  =============================================  =============
+
+Open in release 2.2 (``tb/pending``): capture mode untimed as a mode of its
+own, the flow's fast-corner setup, a lost reset of three lock
+registers seen by no run, and the seven equivalent survivors of the
+sign-off's mutant draw. The CI time item of releases 2.0 and 2.1 is closed,
+since the bench builds in about 3 minutes.
+
 Release 2.1
 -----------
 

@@ -5,17 +5,50 @@ The block is verified by one self-checking testbench, ``epinal_abd_tb``, which
 instantiates ``epinal_abd`` as ``dut`` with its default parameters and drives
 it only through its ports. The testbench was written from the Epinal-ABD
 specification and the Epinal-ABD interface description, independently of the
-RTL. It runs in Verilator (``--binary --timing``) and in the four-state
-simulator, and each run is selected by a ``+test=NAME`` plusarg. The clock
-period of ``clk`` is taken from ``+period_ns`` (8.695 ns by default) and
-``pclk`` runs at 20 ns.
+RTL, and checks every result word against the reference model. It runs in
+Verilator (``--binary --timing``) and in the four-state simulator, and each
+run is selected by a ``+test=NAME`` plusarg. The clock period of ``clk`` is
+taken from ``+period_ns`` (8.695 ns by default) and ``pclk`` runs at 20 ns.
 
 Structure
 ---------
 
+The sign-off judges twelve simulations, listed in ``design.json``. A
+simulation can hold a list of runs (``+test=malformed,stray_last``), which
+follow one another with both resets between them, and each run keeps a seed
+of its own. The runs added since the first twelve each follow one of them.
+
+==========  ===============================================
+simulation  runs
+==========  ===============================================
+1           ``workload``
+2           ``backpressure``, ``lock_backpressure``
+3           ``hold``, ``lock_in_process``, ``locked_in_process``
+4           ``delays``
+5           ``ranking``, ``lock_sectors``
+6           ``threshold``
+7           ``malformed``, ``stray_last``
+8           ``resets``, ``lock_resets``, ``locked_resets``
+9           ``reset_lengths``, ``locked_transfer_resets``, ``crossing_resets``
+10          ``config``, ``lock_close``, ``locked_close``
+11          ``stall``
+12          ``random`` (``+seed=1``)
+==========  ===============================================
+
+Each run is made by a process of its own, started by its number. The
+sign-off's simulator copies every task into the process that calls it, and a
+single process that called every run was built as one function of 14.2 MB,
+whose compile took about 31 minutes (runs bench-time-10 and bench-time-20).
+
+Runs
+----
+
+The last column names the findings of the Epinal-ABD design review that each
+run covers.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 70 16
+   :widths: 18 68 14
 
    * - run
      - drives and checks
@@ -47,8 +80,8 @@ Structure
      - L1
    * - ``delays``
      - Six windows with two clean bursts per sector, at delays that include 0,
-       1, 218 and 219. Each burst is reported exactly once over the run, at its
-       delay and phase, with ``PARITY_OK``.
+       1, 218 and 219. Each burst is reported once over the run, at its delay
+       and phase, with ``PARITY_OK``.
      - O1, R2
    * - ``ranking``
      - A crowded sector 0 and one strong burst in sector 2 at limit 4, then
@@ -57,7 +90,7 @@ Structure
        have the saturated ratio (four in sector 0, two in each other sector,
        a noise-only first block, three different color codes), so that sector
        and hypothesis rank them. Each is held behind ``m_axis_tready`` until a
-       candidate waits for room; tries move the sample that completes word 480
+       candidate waits for room. Tries move the sample that completes word 480
        of a present path one cycle at a time against the release, until the
        last cycle that truncates before that candidate and the first that
        starts it are found. The candidate started at that boundary follows one
@@ -68,8 +101,8 @@ Structure
        floor), and bursts at delays 220 and 221 that put their energy just
        beyond hypothesis 439. Then four windows of weak bursts (one to three
        taps) in strong noise at threshold 0, where soft values and quality
-       stay inside their limits: at least twelve candidates report a quality
-       below 255.
+       stay inside their limits. At least twelve candidates must report a
+       quality below 255.
      - O3
    * - ``malformed``
      - Transfers on paths 6 and 7, a lost ``s_axis_tlast``, a silent path,
@@ -93,8 +126,8 @@ Structure
        decode.
      - L5
    * - ``config``
-     - Register reset values, read-back, byte strobes, reserved bits and
-       ``apb_pslverr``. Shadow writes during a window and at its close, a
+     - Register reset values, ``ID``, read-back, byte strobes, reserved bits
+       and ``apb_pslverr``. Shadow writes during a window and at its close, a
        commit near a close (either set accepted, through a second model),
        commits while one is pending, and uncommitted writes followed by
        ``rst_n`` alone.
@@ -108,15 +141,119 @@ Structure
      - A random mix of configurations, faults, marked second slots, sample
        rates, ``m_axis_tready`` duty cycles and resets of either domain.
      - all
+   * - ``lock_sectors``
+     - The same samples under locks 000, 001, 010, 100, 111 and 000 with
+       limits 12, 3, 12, 5, 15 and 2. The candidate words must be those of
+       the unlocked reference without the locked sectors, in the same order,
+       cut to the limit, with ``FOUND``, ``REPORTED`` and ``MISSING`` checked.
+       A second round has a silent path in the locked sector 1, which
+       ``MISSING`` must still show. ``LOCK`` goes in with the commit write,
+       from the shadow with lane 2 not strobed, and with lane 2 over a
+       different shadow.
+     - K4, K5
+   * - ``lock_close``
+     - The last sample of a window follows the commit of a new lock by a set
+       number of ``clk`` cycles, with the commit at a fixed phase of both
+       clocks. Halving finds the boundary (the old lock at 11 cycles, the new
+       one at 12), both sides are tried again, and the next window must take
+       the new lock. The model accepts either lock for a window and is told
+       which one it ran with.
+     - K1
+   * - ``lock_in_process``
+     - A commit during sector 0's correlation leaves sectors 1 and 2 of that
+       window unlocked. A commit while a window waits on the result stream
+       gives one overrun, and the next accepted close takes the lock. Then
+       ``ENABLE`` low with ``LOCK`` = 110 is committed at a close, within
+       sector 0's correlation. ``ACTIVE_ENABLE`` must fall before that
+       window's end-of-window word, the window reports all three sectors, no
+       window closes while disabled, and the first window after ``ENABLE``
+       rises with ``LOCK`` = 110 reports sector 0 alone.
+     - K2
+   * - ``lock_backpressure``
+     - Eight windows, each with a random lock and limit committed early, under
+       random ``m_axis_tready``, with at least one truncation.
+     - K3
+   * - ``lock_resets``
+     - ``rst_n`` or ``presetn`` 0, 9, 27 or 400 ``clk`` cycles after a commit
+       of a lock (at 400 the lock waits in the core). After ``rst_n`` the set
+       sent again brings the lock back from window 0. After ``presetn``
+       ``CONTROL`` reads 0 and no sector is locked until the next commit.
+     - K7
+   * - ``locked_close``
+     - ``lock_close`` again, with ``LOCKED`` read while the window of each try
+       is in process, after it, and after the window that follows the last
+       try.
+     - K8, M1
+   * - ``locked_in_process``
+     - ``lock_in_process`` again, with ``LOCKED`` read while each window is in
+       process and after it. It must show the lock of the window in process,
+       stay as it was across the overrun close, read 000 while the core is
+       disabled with 110 received, and show 110 from the first window after
+       the enable rises.
+     - M3
+   * - ``locked_resets``
+     - ``rst_n`` alone, ``presetn`` alone and both, each while a locked
+       window is in process and the next one arrives. ``STATUS`` is read
+       during ``rst_n``, in the first ``pclk`` cycle after each release, and
+       before and after the next close.
+     - M4, M5
+   * - ``locked_transfer_resets``
+     - For each reset and both together, 36 tries. A ``presetn`` pulse puts
+       the status handshake at a known point and the reset under test
+       follows 0 to 35 ``clk`` cycles later, which reaches all ten states of
+       the four-phase handshake for each kind.
+     - M5, E10
+   * - ``stray_last``
+     - Six paths in turn at one sample per cycle, slots of 156 symbols and a
+       clean burst at delay 8 in each sector. Path 0 gets a stray
+       ``s_axis_tlast`` on sample 14 of its second slot, and in three more
+       windows on sample 3, 14 or 30 of its first slot. Each time one window
+       must close with ``MISSING`` 0x01, and the bursts of sectors 1 and 2
+       must each be decoded once with ``PARITY_OK``.
+     - D1
+   * - ``crossing_resets``
+     - ``rst_n`` started in each of the 36 ``clk`` cycles of a status
+       transfer, as in ``locked_transfer_resets``, at three more phases of
+       the clocks, with ``LOCKED`` checked after each. Then ``presetn`` falls
+       1 to 175 ns (20 delays) after the ``pclk`` edge at which a commit
+       raises the configuration request, at seven phases. After each
+       ``presetn`` the core must take the reset set and then the commit
+       again, and a last window decodes clean bursts on all paths.
+     - D2
+
+The bench checks every ``STATUS`` read on the bus against the model's
+``LOCKED``. The model allows any lock that the core held within 16 cycles of
+each clock before the read, the bound of the specification, and counts a
+close as either lock until its end-of-window word shows whether it was an
+overrun. It requires 0 whenever ``CORE_RUNNING`` reads 0 and allows 0 after
+an APB reset until the first snapshot.
+
+``stray_last`` sends each path one sample in six cycles, about 117 samples
+in 700 cycles, which is above the limit of 64 samples of a path in any 700
+cycles (Epinal-ABD specification, Sample stream and paths). It reproduces
+the case in which the defect was found, and the model predicts such a stream
+exactly. On the RTL before the repair of the late close it fails with an
+end-of-window word without a closed window (``MISSING`` 111111), followed by
+no result for window 0 within 60,000 cycles.
+
+All twelve simulations passed in run signoff-23. The worst window of
+``workload`` took 7,558 cycles against the limit of 14,375, and the
+simulations ran 67,699 to 415,662 ``clk`` cycles. The bench check, build
+and simulations together, took 501 s.
 
 Coverage
 --------
 
-All runs together reach more than 99% of the RTL's lines and branches. Not
-reached: the ``default`` arm of the peak detector's state machine (no state
-code outside the enumeration arises), the ``test_mode`` arm of the reset
-synchronizer (scan test only; the bench holds ``test_mode`` low), and a cycle
-in which overrun words wait while the result queue has no room.
+In run signoff-23 the runs reached 99.86% of the RTL's lines (1,431 of
+1,433) and 98.84% of its branches (598 of 605). Not reached:
+
+* the ``default`` arm of the peak detector's state machine, since no state
+  code outside the enumeration arises,
+* the ``test_mode`` arm of the reset synchronizer, which serves scan test
+  only (the bench holds ``test_mode`` low),
+* a cycle in which overrun words wait while the result queue has no room,
+* the false arms of four clamps of reads that cannot pass an array's end
+  (Epinal-ABD specification, RTL freeze), which no reachable state takes.
 
 Mutation results
 ----------------
@@ -124,9 +261,20 @@ Mutation results
 The sign-off's mutation check draws 30 mutants over all modules and 20 more in
 control logic, and the bench must catch 26 and 14 of them. A mutant that no
 run catches stays a survivor when its proof of equivalence does not finish in
-the check's time limit. Seven drawn mutants survive all runs. None of them
-changes an output of the block in any functional use, for the reasons below.
-No test can catch them, and the bench has no run for them.
+the check's time limit. The draw comes from each expression's text, so a
+change elsewhere in a file can renumber it.
+
+=======  ======  ======  ========  =====================================  ===========
+draw     judged  caught  survived  replaced after a proof of equivalence  run
+=======  ======  ======  ========  =====================================  ===========
+all      30      27      3         2                                      signoff-23
+control  20      16      4         0                                      signoff-23
+=======  ======  ======  ========  =====================================  ===========
+
+The seven survivors are those of releases 2.0 and 2.1. None of them changes
+an output of the block in any functional use, for the reasons below, so no
+test can catch them and the bench has no run for them. Each is a row of
+``tb/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -196,39 +344,36 @@ No test can catch them, and the bench has no run for them.
      - bit 1 of ``candidate_hold`` inverted in the window sequencer
      - Equivalent. The hold count then reaches 1 only in the cycle after the
        candidate phase ends, and the candidate clock stops two cycles earlier
-       there and in no other cycle, while the sequencer's own gate stays open
-       for three more cycles after each reset and each candidate phase. By then the decoder's done pulse has been
-       taken and the registers of the estimator, equalizer and decoder hold
-       their idle values, which the two lost edges leave as they are.
+       there and in no other cycle, while the sequencer's gate stays open
+       for three more cycles after each reset and each candidate phase. By
+       then the decoder's done pulse has been taken and the registers of the
+       estimator, equalizer and decoder hold their idle values, which the two
+       lost edges leave as they are.
 
-These verdicts rest on the reasons given, on a comparison of each mutant
-against the unmutated RTL at every output in every cycle of all twelve runs
-and of 30 more random seeds, which found no difference, and on assertions of
-the invariants behind them in the same runs, none of which failed. None of
-them is a formal proof; a proof of mutant 17 in isolation had not finished
-after 800 s.
-
-Release 1.0's run ``mutant_tests/signoff`` and release 2.0's run checks-1 (the
-sign-off's bench, coverage and mutant checks on release 2.0's RTL) gave the
-counts below. Both draws meet their bars, and the survivors are the seven in
-the table above. The draw comes from each expression's text, so the numbers
-of the control draw moved by one between the releases (91, 96, 100 and 101
-in release 1.0's draw). Each survivor is also a row of ``tb/pending`` under a
-project key, since the locked bench cannot catch it.
-
-=======  ======  ======  ========  =====================================
-draw     judged  caught  survived  replaced after a proof of equivalence
-=======  ======  ======  ========  =====================================
-all      30      27      3         2
-control  20      16      4         0
-=======  ======  ======  ========  =====================================
+None of these verdicts is a formal proof, and a proof of mutant 17 in
+isolation had not finished after 800 s. They were first tested on release
+1.0's RTL (run ``mutant_tests/signoff``), where each mutant matched the
+unmutated RTL at every output in every cycle of the twelve runs of that time
+and of 30 more random seeds, and assertions of the invariants behind them
+held in the same runs. The unit gate that the verdicts on mutants 99 and 100
+count came later, and for it they rest on the reasons given.
 
 Netlist checks
 --------------
 
-The checks below run on the layout netlists with the kit's cell models
-(``make checks``, ``make layout_checks``), and each is seen to fail on a
-broken copy (``make ..._broken``).
+The sign-off checks the netlists with checks of its own. The bench runs on
+the synthesized and on the final netlist from four initial states (three
+seeds and all ones). The final netlist is proved equal to the synthesized
+netlist, and compared with the RTL by a proof that leaves the compare points
+it cannot close to random simulation. A copy of the project with the capture
+gate opening one cycle late (``tests/faults/unit_gate_late.patch``, written
+by ``make fault_patches``) must fail the bench. The detection gate opened
+one cycle late is seen by no run, since it opens two cycles ahead of its
+units' first work.
+
+The project's own checks run on the layout and on its netlists with the
+kit's cell models (``make layout_checks``, ``make checks``), and each is seen
+to fail on a broken copy.
 
 .. list-table::
    :header-rows: 1
@@ -237,288 +382,206 @@ broken copy (``make ..._broken``).
    * - check
      - what it shows
      - broken copy that fails it
+   * - floorplan check
+     - The rules of the floorplan check (Epinal-ABD floorplan, Floorplan
+       check) on the placed layout (CI) and on the routed layout (sign-off),
+       among them eight complete chains and the spare flops counted apart by
+       name when their clock pins are tied.
+     - a flop cut out of its chain (``unchained``); a spare flop's clock pin
+       moved onto a clock net (``clocked_spare``)
    * - scan flush
-     - Patterns shift through all eight chains of the routed netlist (seven of
-       1,107 flops, one of 176), with every clock gate open through its test
-       enable.
+     - Patterns shift through all eight chains of the routed netlist at
+       their lengths (Epinal-ABD integration notes, Scan chains), with every
+       clock gate open through its test enable. Spare flops are counted
+       apart, and any other flop off the chains fails it.
      - scan inputs swapped; a scan data input open; one gate's test enable
-       tied low
+       tied low; a flop cut out of its chain; a spare flop on a clock
    * - reset, RTL and netlist
      - In four states with ``scan_en`` and ``test_mode`` low, the outputs and
-       STATUS are known after each reset. On the routed netlist every flop
-       whose reset pin is driven (2,324 of 7,925) is known from the
-       synchronizer release on, and the output of every clock gate is known.
-       Flops without a reset may stay unknown. It does not show behaviour
-       under traffic, gates behind a closed gate, or a reset pin tied off by
-       mistake.
+       ``STATUS`` are known after each reset. On the routed netlist every flop
+       whose reset pin is driven is known from the synchronizer release on,
+       and the output of every clock gate is known. Flops without a reset may
+       stay unknown. It does not show behaviour under traffic, gates behind a
+       closed gate, or a reset pin tied off by mistake.
      - the reset of the result slots' valid bits removed (RTL); a gate's
        enable tied to x; a reset pin left open
    * - clock gate structure
      - Every gate's test enable reaches ``scan_en`` through buffers and
        inverters with no inversion, and the fan-in of every gate's enable
        holds only sources of the gate's own clock, so no enable crosses a
-       clock. It does not judge the ``scan_en`` tree's drive or timing.
+       clock. The request of the capture gate reads ``s_axis_tvalid``, a port
+       timed on ``clk``, which counts as a source of that clock. It does not
+       judge the ``scan_en`` tree's drive or timing.
      - a test enable on a tie cell; a test enable on ``test_mode``; an enable
        read from a ``pclk`` flop
+   * - unit gate timing
+     - ``make unit_gate_timing``: each unit gate's clock arrival, place and
+       enable slack, in both modes at both corners, with each corner's
+       extracted wires.
+     - ``s_axis_tvalid`` arriving 8.5 ns late (``make
+       unit_gate_timing_broken``)
    * - gate x check
-     - The sustained workload (``test=workload``, 415,630 ``clk`` edges) on the
-       routed netlist in four states, with zero delay, passes the testbench,
-       and no gate enable or gated clock is unknown at a rising edge after
-       reset. The netlist's scan outputs are given the RTL's constant, since
-       their last flops have no reset. It shows nothing for other stimulus,
-       for shift or test mode, or for the first five cycles after a reset.
+     - The sustained workload (``test=workload``) on the routed netlist in
+       four states, with zero delay, passes the testbench, and no gate enable
+       or gated clock is unknown at a rising edge after reset. The netlist's
+       scan outputs are given the RTL's constant, since their last flops have
+       no reset. It shows nothing for other stimulus, for shift or test mode,
+       or for the first five cycles after a reset.
      - one gate's enable tied to x
    * - proof against the RTL
      - The placed netlist (CI) and the routed netlist (sign-off) equal the
        RTL with ``scan_en`` held low, each library clock gate taken as the
        enable of its flops.
-     - none kept; the proof is the equivalence tool's own
+     - none kept, since the proof is the equivalence tool's own
+
+Held words
+----------
+
+A held word of a crossing (the configuration transfer register and the
+status word) must not change from the rise of its request until the other
+side has copied it or has seen the request fall, resets included
+(Epinal-ABD specification, Crossings). The bench may not reach inside the
+design, so ``make held_words`` puts a harness around it
+(``tests/held_words_tb.sv``, run by ``scripts/run_held_words.py``) and
+watches both words through all twelve simulations in the four-state
+simulator. The watch of a word starts at the rise of its request and ends
+once the other side has copied it, or once the request and the first stage
+of its synchronizer are both low at an edge of the receiving clock, since a
+reset drops the request while the synchronizer can still show it high for
+two edges. A simulation fails on any change in between, on a failure of the
+bench, and when one of the words was never copied.
+
+``make held_words_broken`` applies ``tests/faults/held_words_reload.patch``,
+the load terms before the repair, to a copy of the RTL, and passes only
+when a word changes. Both targets run in CI, and ``make held_words`` also in
+``make signoff``. The watch passed in all twelve simulations in runs
+signoff-23 and ci-13, and in run ci-13 the broken copy changed a word in 5
+of them.
+
+Lockstep
+--------
+
+``make lockstep`` drives the RTL as the testbench's DUT, with a copy of the
+RTL beside it in which every unit clock gate is open
+(``tests/cases/clock_gate_open.sv`` in place of ``clock_gate.sv``). Every
+output is compared halfway through every cycle of ``clk`` and ``pclk`` in all
+twelve simulations, and no difference is allowed. It shows nothing for
+stimulus that the runs do not give. ``make lockstep_broken`` opens the capture
+gate one cycle late in a copy of the top and passes only when a run reports a
+mismatch. ``make lockstep`` runs in CI and in ``make signoff``, and it passed
+in all twelve simulations in runs signoff-23 and ci-13.
+
+Results of release 2.2
+----------------------
+
+Run signoff-23 is ``make signoff SIGNOFF_ARGS=--record`` on the working tree
+of commit ``ec04131``, and every check of ``make signoff`` passed on its
+routed layout. Run ci-13 is ``make ci`` on a clean clone of the same commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - check
+     - run
+     - result
+   * - sign-off
+     - signoff-23
+     - SIGNOFF PASS, 30 checks passed
+   * - bench on the synthesized and the final netlist
+     - signoff-23
+     - 24 of 24 passed from all four initial states
+   * - final netlist against the synthesized one
+     - signoff-23
+     - 101 outputs and 7,956 registers proved equal
+   * - final netlist against the RTL
+     - signoff-23
+     - 101 outputs proved equal, 7,660 of 7,956 registers' next states
+       proved; 296 of 25,627 compare points rest on 64 random runs of 20,000
+       cycles, which found no difference
+   * - late capture gate planted
+     - signoff-23
+     - caught by ``workload`` (no result for window 0 within 60,000 cycles)
+   * - power breakdown
+     - signoff-23
+     - written (Epinal-ABD integration notes, Power)
+   * - floorplan check, routed layout
+     - signoff-23
+     - passed on every rule, with eight complete chains and the worst of
+       1,219 inferred gates 50.5 um from the centre of its registers
+   * - layout check
+     - signoff-23
+     - passed
+   * - clock gate structure
+     - signoff-23
+     - passed for 1,230 gates, test enables and enable cones
+   * - unit gate timing
+     - signoff-23
+     - passed in both modes at both corners
+   * - reset, RTL and routed netlist
+     - signoff-23
+     - passed
+   * - scan flush
+     - signoff-23
+     - passed on all eight chains at their lengths
+   * - gate x check
+     - signoff-23
+     - passed
+   * - held words, lockstep
+     - signoff-23
+     - passed in all twelve simulations
+   * - proof of the routed netlist against the RTL
+     - signoff-23
+     - equivalent
+   * - floorplan and clock gate checks of the placed layout, proof of the
+       placed netlist, early sign-off of the placed layout
+     - ci-13
+     - passed
+   * - bench, coverage and mutant checks
+     - ci-13
+     - passed
+   * - held words, broken copy, lockstep
+     - ci-13
+     - passed, and the broken copy failed as it must
+
+Open gaps
+---------
+
+* A lost reset of a core-side copy of the lock (``config_lock``,
+  ``received_lock``, the peak detector's ``locked``) is seen by no run and
+  cannot be seen at the ports, since each is loaded by the configuration
+  that the APB side sends after every reset before a window can close. The
+  four-state reset check shows them known after reset. A lost reset of the
+  sequencer's lock is seen through ``LOCKED``.
+* ``lock_backpressure`` never gives an overrun. An overrun with a lock
+  waiting is run only in ``lock_in_process`` and ``locked_in_process``.
+* The seven survivors of the mutant draw are argued, not proved (see
+  Mutation results).
 
 Release 1.1
 -----------
 
-Release 1.1 adds the sector lock (Epinal-ABD specification, Sector lock) as a
-patch on the frozen RTL, model and testbench. The patched testbench checks
-``ID`` as 0x41424402 and ``LOCK``'s read-back, writes ``LOCK`` with every
-commit (0 in the runs of release 1.0), and checks in every processed window
-that no candidate word comes from a locked sector and that ``FOUND`` counts no
-more than the lists of the unlocked, present sectors. The sign-off judges at
-most twelve runs, so each new run follows a run of release 1.0 in one
-simulation (``+test=ranking,lock_sectors``), with both resets between them,
-and each keeps its own seed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 66 16
-
-   * - run
-     - stimulus and checks
-     - findings
-   * - ``lock_sectors``
-     - The same samples under locks 000, 001, 010, 100, 111 and 000 with
-       limits 12, 3, 12, 5, 15 and 2. The candidate words must be those of
-       the unlocked reference without the locked sectors, in the same order,
-       cut to the limit, with ``FOUND``, ``REPORTED`` and ``MISSING`` checked.
-       A second round has a silent path in the locked sector 1, which
-       ``MISSING`` must still show. ``LOCK`` goes in with the commit write,
-       from the shadow with lane 2 not strobed, and with lane 2 over a
-       different shadow.
-     - K4, K5
-   * - ``lock_close``
-     - The last sample of a window follows the commit of a new lock by a set
-       number of ``clk`` cycles, with the commit at a fixed phase of both
-       clocks. Halving finds the boundary (the old lock at 11 cycles, the new
-       one at 12), both sides are tried again, and the next window must take
-       the new lock. The model accepts either lock for a window and is told
-       which one it ran with.
-     - K1
-   * - ``lock_in_process``
-     - A commit during sector 0's correlation leaves sectors 1 and 2 of that
-       window unlocked. A commit while a window waits on the result stream
-       gives exactly one overrun, and the next accepted close takes the lock.
-       Then ``ENABLE`` low with ``LOCK`` = 110 is committed at a close, within
-       sector 0's correlation: ``ACTIVE_ENABLE`` falls before that window's
-       end-of-window word, the window reports all three sectors, no window
-       closes while disabled, and the first window after ``ENABLE`` rises
-       with ``LOCK`` = 110 reports sector 0 alone. A copy of the RTL whose
-       window lock follows an enable change at once fails this part.
-     - K2
-   * - ``lock_backpressure``
-     - Eight windows, each with a random lock and limit committed early, under
-       random ``m_axis_tready``, with at least one truncation.
-     - K3
-   * - ``lock_resets``
-     - ``rst_n`` or ``presetn`` 0, 9, 27 or 400 ``clk`` cycles after a commit of
-       a lock (at 400 the lock waits in the core). After ``rst_n`` the set sent
-       again brings the lock back from window 0; after ``presetn`` ``CONTROL``
-       reads 0 and no sector is locked until the next commit.
-     - K7
-   * - lockstep
-     - Each of the twelve runs of release 1.0 drives
-       release 1.0 as the testbench's DUT with the patched RTL beside it, and
-       every output is compared halfway through every cycle of both clocks.
-       ``apb_prdata`` after a setup phase at ``ID`` is the one allowed
-       difference. Release 1.0's testbench writes noise into the reserved
-       bits of ``CONTROL``, so bits 18:16 of those writes are cleared on
-       their way to the patched copy; without that, the workload run gives
-       13,031 mismatches, ``m_axis_tdata`` among them. It fails in all twelve
-       runs on a copy whose ``LOCK`` resets to 001, or when ``ID`` is compared
-       (in release 1.1's commit ``b5dee27``).
-     - K5, K6
-
-On the patched RTL the runs reach 99.86% of the lines (1,418 of 1,420) and
-99.50% of the branches (592 of 595), the same misses as release 1.0. The
-sign-off's mutant draw caught 27 of 30 and 16 of 20, and its survivors are
-the seven equivalent mutants above, whose logic the patch leaves as it is. The
-draw held no mutant in the lock's logic. Before the sign-off, nine mutants of
-the lock made by hand (byte strobe, read-back, commit source, shadow, sector
-index, transfer, a lost reset of the shadow) were each caught by at least two
-of the new runs, and the lock gate removed from the peak detector by all
-five.
-
-Weaknesses found and not closed:
-
-* A lost reset of a core-side copy of the lock (``config_lock``,
-  ``received_lock``, the sequencer's ``lock``, the peak detector's
-  ``locked``) is seen by no run, and cannot be seen at the ports: each is
-  loaded by the configuration that the APB side sends after every reset
-  before a window can close. The four-state reset check of the patched RTL
-  and of the ECO netlist shows them known after reset.
-* ``lock_backpressure`` never gives an overrun; an overrun with a lock waiting
-  is run only in ``lock_in_process``.
-
-At release 1.1's commit ``b5dee27`` the netlist checks above ran on the
-ECO's netlist and layout too, the gate x check under the patched testbench,
-and the proof was made in two steps: the patched RTL against its
-synthesized netlist, then that netlist against the ECO netlist. The second
-step failed, naming the cell, on a copy with one copied NAND made a NOR.
+Release 1.1's checks ran on its patched RTL, model and testbench and on the
+ECO's layout. The lock runs were then a patch on release 1.0's bench, release
+1.0 ran in lockstep with the patched RTL at lock 0, and the ECO netlist was
+proved in two steps. They run at release 1.1's commit ``b5dee27``. The gap
+that release 1.1 left on the core-side copies of the lock is listed under
+Open gaps.
 
 Release 2.0
 -----------
 
-Release 2.0 takes release 1.1's patched testbench and model as the locked
-bench, so its twelve runs are release 1.1's. Since release 2.0 must equal
-release 1.1 at every port in every cycle, the checks below compare the two
-RTLs directly and cover the new unit gates.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 48 30
-
-   * - check
-     - what it shows
-     - broken copy that fails it
-   * - lockstep
-     - ``make lockstep``: each of the twelve runs drives release 2.0's RTL as
-       the testbench's DUT with release 1.1's RTL beside it, rebuilt from
-       the history (the RTL of commit ``b5dee27`` with its ECO patch), and
-       every output is compared halfway through every ``clk`` and ``pclk``
-       cycle. No difference is allowed. It shows nothing for stimulus that
-       the runs do not give.
-     - the capture gate opening one cycle late (``make lockstep_broken``):
-       a mismatch in all twelve runs
-   * - planted fault
-     - The sign-off plants the same late capture gate in a copy of the
-       project (``tests/faults/unit_gate_late.patch``, written by ``make
-       fault_patches``), and the locked bench must fail on it. The detection
-       gate opened one cycle late is seen by no run, since it opens two
-       cycles ahead of its units' first work.
-     - the fault itself
-   * - unit gate timing
-     - ``make unit_gate_timing``: each unit gate's clock arrival, place and
-       enable slack, in both modes at both corners, with each corner's
-       extracted wires.
-     - ``tvalid`` arriving 8.5 ns late (``make unit_gate_timing_broken``)
-   * - spare flops
-     - The floorplan check and the scan flush count the 66 spare flops apart
-       by name when their clock pins are tied, and fail on any other flop
-       off the chains.
-     - a functional flop cut out of its chain (``unchained``); a spare flop
-       moved onto a clock net (``clocked_spare``)
-
-The clock gate checks, the four-state reset checks and the gate x check of
-the netlist checks above find the eleven unit gates among the gates they
-check, with no change to the checks. The request of the capture gate reads
-``s_axis_tvalid``, a port timed on ``clk``, which the enable cone check
-takes as a source of the gate's own clock.
-
-In run checks-1 the runs reached 99.86% of the lines (1,429 of 1,431) and
-98.84% of the branches (598 of 605). The new misses are the false arms of
-four clamps of reads that cannot pass an array's end (Epinal-ABD
-specification, RTL freeze), which no reachable state takes. The mutant draw
-caught 27 of 30 and 16 of 20, with the seven equivalent survivors above.
+Release 2.0's checks compared its RTL in lockstep with release 1.1's, rebuilt
+from commit ``b5dee27`` with its ECO patch, in every cycle of the twelve runs
+of release 1.1's bench. They run at release 2.0's commit ``4aa0851``.
 
 Release 2.1
 -----------
 
-Release 2.1 adds ``LOCKED`` to ``STATUS`` and sets ``ID`` to 0x41424403 as a
-patch on release 2.0's RTL, with patches on the locked model and testbench
-(``eco/model.patch``, ``eco/tb.patch``). The patched testbench checks ``ID``
-and checks every ``STATUS`` read on the bus against the model's ``LOCKED``.
-The model allows any lock that the core held within 16 cycles of each clock
-before the read, the bound of the specification, and counts a close as
-either lock until its end-of-window word shows whether it was an overrun. It
-requires 0 whenever ``CORE_RUNNING`` reads 0 and allows 0 after an APB reset
-until the first snapshot. Of about 1,656 ``STATUS`` reads in the twelve runs,
-about 95% allowed exactly one value (run tb-21). Four runs are added, each
-after a run of release 2.0 in one simulation:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - run
-     - stimulus and checks
-   * - ``locked_close``
-     - Commits of ``LOCK`` at a close and just before one; ``LOCKED`` is read
-       while the window is in process, after it and after the next window.
-   * - ``locked_in_process``
-     - A commit during processing, an overrun close that must leave
-       ``LOCKED`` as it was, and ``ENABLE`` low with lock 110 until the
-       enable rises again.
-   * - ``locked_resets``
-     - ``rst_n`` alone, ``presetn`` alone and both, each while a locked
-       window is in process and the next one arrives. ``STATUS`` is read
-       during ``rst_n``, in the first ``pclk`` cycle after each release, and
-       before and after the next close.
-   * - ``locked_transfer_resets``
-     - For each reset and both together, 36 tries: a ``presetn`` pulse puts
-       the status handshake at a known point and the reset under test
-       follows 0 to 35 ``clk`` cycles later, which reaches all ten states of
-       the four-phase handshake for each kind.
-
-The patched testbench fails on release 2.0's RTL in all twelve runs (``ID``,
-and ``LOCKED`` in six), on a copy with ``LOCKED``'s bits swapped in five runs,
-on one that reads the received lock in six, on one that leaves ``LOCKED``
-ungated by ``CORE_RUNNING`` in two, and on a lost reset of the sequencer's
-lock in all twelve (run tb-21). A copy that reads the core's lock directly,
-past the snapshot, passes every run: it differs for at most a ``pclk`` cycle
-after ``presetn`` and around changes, within the model's allowance. Every run
-passed in the simulator (run tb-21) and in the sign-off's bench check of run
-rebuild-21, which took 2,733 s, nearly all of it the build, against 1,889 s
-for the locked bench alone (run bench-time-20).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 48 30
-
-   * - check
-     - what it shows
-     - broken copy that fails it
-   * - lockstep
-     - ``make eco_lockstep``: each of the twelve runs of the locked bench
-       drives release 2.0's RTL as the testbench's DUT with release 2.1's
-       patched RTL beside it, and every output is compared halfway through
-       every ``clk`` and ``pclk`` cycle. Only ``apb_prdata`` bits 6:4 after a
-       setup phase at ``STATUS`` and bit 0 after one at ``ID`` may differ,
-       each until the next setup phase, and a run fails unless ``ID``
-       differs. The five lock runs show ``LOCKED`` set in their reads. The
-       allowed bits are not checked for their value here; the patched bench
-       does that.
-     - ``LOCKED`` one bit higher (``make eco_lockstep_broken``): a mismatch in
-       four of the twelve runs, those with the top sector locked
-   * - proof
-     - ``make eco_equivalence``: the patched RTL against its synthesized
-       netlist, then that netlist against a copy of the ECO netlist with the
-       taken spare flops renamed after their registers.
-     - a NAND gate of the patch turned into a NOR
-       (``make eco_equivalence_broken``)
-   * - names
-     - ``make eco_frozen_list``: the frozen check's exceptions are the cells
-       that joined the clock tree, and the crossing entry of the status
-       handshake names each taken spare flop beside its register.
-     - one spare flop left out of the ECO's map
-       (``make eco_frozen_list_broken``)
-
-The four-state reset check of the patched RTL, and the reset, scan flush and
-gate x checks of the ECO netlist under the patched bench, run in ``make
-eco_checks``, with the floorplan, layout, clock gate and unit gate timing
-checks of the ECO's layout.
-
-The sign-off's mutant draw on release 2.1's configuration (run rebuild-21)
-caught 27 of 30 and 16 of 20, with the same seven survivors as release 2.0's
-(``tb/pending``). No mutant of the draw fell on the lines of the patch; the
-broken copies above stand in for them.
+Release 2.1's patched bench, its lockstep against release 2.0 with only
+``LOCKED`` and ``ID`` allowed to differ, the proof of its ECO netlist in two
+steps, and the check of the ECO's names run at release 2.1's commit
+``8b6f63a`` (``make eco_signoff``).
 
 Building
 --------

@@ -75,3 +75,23 @@ patched bench's 2,508 s; the lockstep check of release 2.0 against release
 bench's check. A second clean clone, of commit ``391511a``, passed alone
 in 44 min 25 s (run ci-11), with 2,115 s and 2,621 s for the two bench
 checks.
+
+Release 2.2
+-----------
+
+The lock no longer holds the bench, so its build could be changed. The
+sign-off's simulator copies every task into the process that calls it, and
+the bench's main process called every run, so it was built as one function
+of 14.7 MB. With each run in a process of its own the largest function is
+2 MB, and the build with the sign-off's options takes 192.85 s on four jobs
+(run bench-time-22). Under the load of a whole sign-off the old build had
+passed the sign-off's time-out of 60 minutes (run trial-22).
+
+=================================  ==============  ==============
+run                                commit          CI time
+=================================  ==============  ==============
+ci-12, beside signoff-22           ``d5ddf23``     8 min 36 s
+ci-13, beside signoff-23           ``ec04131``     9 min 26 s
+=================================  ==============  ==============
+
+The open item ``ci_time`` is closed.

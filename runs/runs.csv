@@ -58,3 +58,11 @@ rebuild-21,2026-12-26,signoff,10,0.906,0,0.099,,0,1021200,57976,"clean checkout 
 handoff-21,2026-12-26,handoff,10,,,,,,,,"make eco_handoff on release 2.1's layout (byte for byte rebuild-21's): 4 SDCs read back clean, 4 models within 1.2 ps of flat timing at every port, LEF size and every pin shape equal to the pin table; 4 min 9 s"
 tb-21,2026-12-26,bench,10,,,,,,,,"release 2.1's patched bench on the patched RTL in the simulator and in signoff --only design,bench: all twelve runs passed; about 1,656 STATUS reads, about 95% with exactly one allowed LOCKED; fails on release 2.0's RTL (12 of 12), LOCKED bits swapped (5), LOCKED from the received lock (6), LOCKED not gated by CORE_RUNNING (2), a lost reset of the sequencer's lock (12); a copy reading the core's lock past the snapshot passes every run"
 ci-11,2026-12-26,ci,10,,,,,,,,".ci/run on a clean clone of 391511a with an empty HOME, alone: passed in 44 min 25 s; bench checks 2,115 s (locked) and 2,621 s (release 2.1's patched bench) side by side; lockstep checks against release 1.1 and release 2.0 passed, the broken variant failed as it must"
+trial-22,2026-12-27,signoff,10,,,,,,,,"make signoff on the working tree of 9ccc643 (release 2.2 RTL, new layout), while the new bench tests were being written: every layout, timing, DRC and LVS check passed; bench, coverage, mutants, gate-level simulation and the activity for power stopped at their 60-minute time-out in building the bench, whose main process compiled as one function of 14.7 MB"
+bench-time-22,2026-12-27,bench,10,,,,,,,,"the bench with each run in a process of its own, built with the sign-off's Verilator options and make -j 4 at -O1: 192.85 s, largest function 2 MB; all twelve runs passed, 36.2 s in all"
+signoff-22,2026-12-27,signoff,10,1.043,0,0.126,,0,1030600,,"make signoff SIGNOFF_ARGS=--record on the working tree of 4becac4: SIGNOFF PASS, 30 checks, power 2.646 mW; the floorplan check then failed (u_sequencer.clockgate$_12_copy1 174.1 um from the centre of its registers, moved 145 um by the tree builder), so the other own checks did not run"
+ci-12,2026-12-27,ci,10,,,,,,,,".ci/run on a clean clone of d5ddf23 with an empty HOME, beside signoff-22: passed in 8 min 36 s"
+signoff-23,2026-12-27,signoff,10,0.837,0,0.136,,0,1027083,58548,"make signoff SIGNOFF_ARGS=--record on the working tree of ec04131 (inferred clock gates fixed after placement): SIGNOFF PASS, 30 checks, goals 3 of 3, power 2.734 mW (clock network 1.259), port skew 0.131 ns; every own check passed, worst inferred gate 50.5 um from its registers; 66 min 25 s"
+handoff-23,2026-12-27,handoff,10,,,,,,,,"make handoff on signoff-23's layout: 4 SDCs read back clean, 4 models within 1% or 5 ps of flat timing at every port (worst +7.4 ps of 25.7), LEF size and every pin shape equal to release 1.1's; 8 min 13 s"
+ci-13,2026-12-27,ci,10,,,,,,,,".ci/run on a clean clone of ec04131 with an empty HOME, beside signoff-23: passed in 9 min 26 s; bench 196 s, mutants 564 s; lockstep and held word checks passed, the broken variant failed in 5 of 12 runs as it must"
+rebuild-22,2026-12-27,flow,10,,,,,,,,"make build/epinal_abd/finish.odb signoff/epinal_abd.power.toml on a clean clone of ec04131 (3 min 0 s): routed DEF, routed netlist and the drop analysis feed points byte for byte those of signoff-23; GDS equal apart from the dates of its 216 library and cell records"

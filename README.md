@@ -7,18 +7,88 @@ each one with its delay, peak-to-floor ratio, decoded data and parity check.
 It is hardened as one flat IHP SG13G2 macro, `epinal_abd`, at 115 MHz at the
 slow corner, with six 512x64 single-port SRAMs.
 
-![routed layout of release 2.1](runs/layout_release_2_1.png)
+![routed layout of release 2.2](runs/layout_release_2_2.png)
 
-The picture shows the routed design of release 2.1 as run rebuild-21 signed
+The picture shows the routed design of release 2.2 as run signoff-23 signed
 it off: the three SRAM pairs on the west edge with their channels, the
 correlator accumulators and the equalizer metrics in their bit-sliced
 columns, and the north-east notch left free for the uplink channel filter.
-The 32 spare cells that release 2.1 took are drawn in red, in the
-south-east by the APB registers and the sequencer. Release 2.0's picture,
-with its unit clock gates and spare groups, is
-`runs/layout_release_2_0.png`.
+The 33 groups of spare cells and the unit clock gates are drawn in red.
+
+## Release 2.2
+
+Release 2.2 repairs two defects of release 2.1 and is laid out anew from its
+RTL in the frozen outline, with the pins and spare cells of release 2.0.
+
+* A window's late close now counts only from a complete, accepted pair. Before,
+  one path's stray `s_axis_tlast` made a short pair that closed the window
+  32 samples later, while the other paths were still in their second slots,
+  so every path was missing and the bursts of the healthy sectors were lost.
+  Now only that path is missing.
+* The configuration transfer register and the status word load only while
+  their own side's reset is released. Before, both reloaded throughout their
+  side's reset while the other side could still copy them, so the core could
+  take a set that was never committed and a `STATUS` read could show a value
+  that no snapshot held.
+
+`LOCKED` (`STATUS` bits 6:4), which release 2.1 added in the metal layers, is
+part of the RTL, and `ID` reads `0x41424404`. The specification, interface
+description and design review (rows D1 and D2) state the repaired rules, and
+`doc/release.rst` lists the differences from earlier releases.
+
+Release 2.2 is signed off by run signoff-23, `make signoff
+SIGNOFF_ARGS=--record` on the working tree of commit `ec04131`: SIGNOFF PASS
+with every goal met, and every own check that `make signoff` runs passed on
+the final layout. `make handoff` then wrote the views and every hand-off
+check passed (run handoff-23). The first whole run of the new layout
+(signoff-22) passed the sign-off but failed the floorplan check on one
+inferred clock gate, which the tree builder had moved 174 um from its
+registers; `runs/release_2_2.rst` is the record of the runs. A clean clone
+rebuilt the layout to the same routed DEF and netlist, byte for byte, and to
+the same GDS apart from its dates (run rebuild-22); the sign-off was not run
+again on it.
+
+| target | specification | release 2.2 | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; frozen, rebuilt, levels and record not applicable | signoff-23 |
+| power, sustained workload, typical corner | at most 4.5 mW | 2.73 mW, 1.26 mW of it in the clock network (release 2.1: 2.74 and 1.38 mW) | signoff-23 |
+| core clock, slow corner | 8.695 ns (115 MHz) | +0.837 ns setup, +0.358 ns hold | signoff-23 |
+| setup margin for later changes | at least 0.2 ns at the slow corner | +0.837 ns | signoff-23 |
+| hold, fast corner | 50 ps uncertainty | +0.136 ns | signoff-23 |
+| port skew, slow corner | at most 0.5 ns (`clk`) | 0.131 ns | signoff-23 |
+| flow against sign-off | within about 50 ps at each corner | 0 ps at slow setup and hold, 3 ps at fast hold; 88 ps at fast setup, the flow the tighter (listed open) | signoff-23 |
+| window deadline | at most 14,375 cycles | 7,558 cycles, worst window | bench run `test=workload` in signoff-23 |
+| one path's stray `s_axis_tlast` | costs that path that window only | `MISSING` 0x01 and both healthy sectors' bursts reported, stray on samples 3, 14 and 30 of the first slot and 14 of the second; fails on the old close rule | bench run `test=stray_last` in signoff-23 |
+| held words through resets | never change from the request's rise to the other side's copy | no change in the twelve runs, reset of the sending side in each cycle of a transfer (`test=crossing_resets`); a change in 5 of 12 runs with the old load terms | `make held_words`, `make held_words_broken` in ci-13 |
+| unit clock gates | change no port | every output equal to the open-gate copy in every cycle of both clocks, twelve runs | `make lockstep` in signoff-23 |
+| inferred clock gates | within 100 um of the centre of their registers | worst 50.5 um | floorplan check in signoff-23 |
+| outline | release 1.0's | 2,382.72 x 1,701.00 um, notch 714.72 x 597.24 um; the frozen netlist fills 53.05% of the notched core, the placed cells 54.1% | signoff-23 |
+| size | about 32,000 placed cells first estimated; about 68,000 at LANES = 10 by the trial synthesis | 58,548 placed, 462 of them spare and tie cells; 46,374 synthesized | signoff-23 |
+| hand-off views | by mode and corner, each read back; LEF size and pins as release 1.1's | 4 SDCs read back clean; 4 models within 1% or 5 ps of flat timing at every port (worst +7.4 ps of 25.7 allowed); LEF size and every pin shape equal to release 1.1's | handoff-23 |
+| CI | aim of 20 min | 9 min 26 s on a clean clone, beside a whole sign-off | ci-13 |
+
+Open items stand in `tb/pending` with their figures and causes: capture mode
+is not timed as a mode of its own; the flow's fast-corner setup
+reads tighter than the sign-off's; a lost reset of three lock registers is
+seen by no run; and the seven surviving mutants of the sign-off's draw, each
+equivalent by the reason in `doc/verification.rst`. Known weaknesses, not
+open items: the bench's `stray_last` test sends one sample per cycle on six
+paths, above the specification's limit of 64 samples of a path in any 700
+cycles, as the defect's own case did; the held words are watched by a
+harness around the bench (`make held_words`), since the sign-off's bench may
+not reach inside the design, so the sign-off's own runs of the bench cannot
+see a held word change; and the split of the inferred gates never cuts a
+group of fewer than six bits, so a gate whose group holds a far register
+stands off the rest of its registers (the worst is 50.5 um from their
+centre).
 
 ## Release 2.1
+
+Release 2.1's layout is pictured in `runs/layout_release_2_1.png`, with the
+32 spare cells that its ECO took in red. Its ECO stage stays in `eco/`, with
+its lockstep harness and broken patch in `tests/` and its sign-off
+configuration `signoff/epinal_abd_eco.toml`, and runs at its release commit
+`8b6f63a`; it is not part of the build or CI of release 2.2.
 
 Release 2.1 makes the sector lock in effect readable: `STATUS` bits 6:4 are
 `LOCKED`, the lock of the window that the core last started to process, and
@@ -129,8 +199,9 @@ placement, which took the mean register clock arrival at the slow corner
 from 1.80 ns (signoff-20-2) to 2.37 ns and the clock network from 1.14 to
 1.37 mW between two layouts of the same netlist.
 
-Release 2.0's, 1.0's and 1.1's figures stay as they were signed off. Each
-release is rebuilt from its release commit: `git checkout 8b6f63a && make
+Release 2.1's, 2.0's, 1.0's and 1.1's figures stay as they were signed off.
+Each release is rebuilt from its release commit: `git checkout RELEASE_COMMIT
+&& make signoff && make handoff` for release 2.2; `git checkout 8b6f63a && make
 signoff && make handoff eco_handoff` for release 2.1, which builds and signs
 off release 2.0 and then the ECO; `git checkout 4aa0851 && make signoff &&
 make handoff` for release 2.0; `git checkout 010429b && make signoff` for
@@ -225,8 +296,8 @@ table is `runs/runs.csv`.
 | `rtl/` | SystemVerilog, one module per file; top `epinal_abd` |
 | `model/` | bit-exact reference model used by the testbench |
 | `tb/` | self-checking top-level testbench, twelve runs |
-| `tests/` | reset, scan and lockstep checks of the project's own, their fixed inputs (`tests/cases/`), the sign-off's planted fault and the lockstep check's broken patch |
-| `eco/` | release 2.1: the patches, and the ECO stage that takes them into release 2.0's layout in spare cells (patch planning, layout session, the check of its names, the record of its masks) |
+| `tests/` | reset, scan, held word and lockstep checks of the project's own, their fixed inputs (`tests/cases/`), the sign-off's planted fault and the checks' broken patches |
+| `eco/` | release 2.1's ECO stage, which took its patches into release 2.0's layout in spare cells; it runs at commit `8b6f63a` and is not part of the build |
 | `constraints/` | SDC for the flow and the sign-off modes `func` and `shift` |
 | `flow/` | one Tcl script per layout stage, and their settings |
 | `scripts/` | floorplan, layout and clock gate checks, extraction, hand-off checks, GDS merge, layout picture |
@@ -238,35 +309,25 @@ table is `runs/runs.csv`.
 
 The test command is `make ci` (the CI entry `.ci/run` calls it). It runs the
 sign-off's lock, design, bench, coverage and mutant checks; beside them the
-lockstep check against release 1.1, the flow through detailed placement,
-the floorplan and clock gate checks, the proof of the placed netlist against
-the RTL, and the sign-off's early check on the placed layout; and beside
-those release 2.1's patched bench (the sign-off's lock, design and bench
-checks of its configuration) and the lockstep check of release 2.0 against
-release 2.1 with its failing variant. The lockstep
-check builds release 1.1's RTL from the history (commit `b5dee27` with its
-ECO patch), so the clone must hold it; `.ci/run` fetches it into a shallow
-clone.
+lockstep check against the RTL with every unit clock gate open, the held word
+check and its failing variant, the flow through detailed placement, the
+floorplan and clock gate checks, the proof of the placed netlist against the
+RTL, and the sign-off's early check on the placed layout. It took 9 min 26 s
+on a clean clone (run ci-13).
 
 `make signoff` rebuilds every stage to GDS from a clean checkout, runs the
 whole sign-off, writes the power breakdown by clock tree level and unit, then
 runs the project's own checks on the final layout: floorplan, layout, clock
 gate and unit gate timing checks, the scan flush, reset and gate x checks on
-the routed netlist, the lockstep check and the proof of the routed netlist.
-It then makes release 2.1 by the ECO on that layout and runs `make
-eco_signoff`: release 2.1's sign-off (`signoff/epinal_abd_eco.toml`), the
-check of its names against the ECO's map, the lockstep check against release
-2.0, the project's own checks on the ECO's netlist and layout, and the proof
-of the ECO netlist in two steps. `SIGNOFF_ARGS=--record` renews release
-2.0's rows of `runs/signoff.csv` and `ECO_SIGNOFF_ARGS=--record` release
-2.1's. `make handoff` writes the
+the routed netlist, the held word check, the lockstep check and the proof of
+the routed netlist. `SIGNOFF_ARGS=--record` renews the rows of
+`runs/signoff.csv`. `make picture` draws the layout. `make handoff` writes the
 hand-off views under `build/epinal_abd/handoff/` (LEF, GDS, netlist, SPEF at
 the slow and fast corners, and an SDC and a timing model for each mode at
 each of them), reads each SDC back, compares each model with flat timing,
 checks the LEF's pins against the GDS, the netlist and release 1.1's pin
 table, and measures the clock insertion delay; `doc/integration.rst`
-describes them. `make eco_handoff` writes release 2.1's views under
-`build/epinal_abd_eco/handoff/` and checks them the same way.
+describes them.
 
 Stages are made with `make synth`, `make floorplan`, `make global_place`,
 `make place`, `make cts`, `make route` and `make finish`; each stage saves its
