@@ -41,9 +41,9 @@ gate, which the tree builder had moved; the inferred gates are now fixed after
 placement (``runs/release_2_2.rst``). A clean clone rebuilt the layout to
 signoff-23's routed DEF and netlist byte for byte (run rebuild-22). Its
 release commit is
-``RELEASE_COMMIT``. To rebuild it::
+``b068323``. To rebuild it::
 
-    git checkout RELEASE_COMMIT && make signoff && make handoff
+    git checkout b068323 && make signoff && make handoff
 
 ====================  ==============================================================
 item                  source

@@ -46,7 +46,9 @@ inferred clock gate, which the tree builder had moved 174 um from its
 registers; `runs/release_2_2.rst` is the record of the runs. A clean clone
 rebuilt the layout to the same routed DEF and netlist, byte for byte, and to
 the same GDS apart from its dates (run rebuild-22); the sign-off was not run
-again on it.
+again on it. The release commit `b068323` holds the record in
+`runs/signoff.csv`, and `git checkout b068323 && make signoff && make
+handoff` rebuilds the release.
 
 | target | specification | release 2.2 | run |
 |---|---|---|---|
@@ -200,7 +202,7 @@ from 1.80 ns (signoff-20-2) to 2.37 ns and the clock network from 1.14 to
 1.37 mW between two layouts of the same netlist.
 
 Release 2.1's, 2.0's, 1.0's and 1.1's figures stay as they were signed off.
-Each release is rebuilt from its release commit: `git checkout RELEASE_COMMIT
+Each release is rebuilt from its release commit: `git checkout b068323
 && make signoff && make handoff` for release 2.2; `git checkout 8b6f63a && make
 signoff && make handoff eco_handoff` for release 2.1, which builds and signs
 off release 2.0 and then the ECO; `git checkout 4aa0851 && make signoff &&
