@@ -92,6 +92,7 @@ run                                commit          CI time
 =================================  ==============  ==============
 ci-12, beside signoff-22           ``d5ddf23``     8 min 36 s
 ci-13, beside signoff-23           ``ec04131``     9 min 26 s
+ci-14, alone                       ``7b8f696``     7 min 33 s
 =================================  ==============  ==============
 
 The open item ``ci_time`` is closed.

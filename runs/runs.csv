@@ -66,3 +66,4 @@ signoff-23,2026-12-27,signoff,10,0.837,0,0.136,,0,1027083,58548,"make signoff SI
 handoff-23,2026-12-27,handoff,10,,,,,,,,"make handoff on signoff-23's layout: 4 SDCs read back clean, 4 models within 1% or 5 ps of flat timing at every port (worst +7.4 ps of 25.7), LEF size and every pin shape equal to release 1.1's; 8 min 13 s"
 ci-13,2026-12-27,ci,10,,,,,,,,".ci/run on a clean clone of ec04131 with an empty HOME, beside signoff-23: passed in 9 min 26 s; bench 196 s, mutants 564 s; lockstep and held word checks passed, the broken variant failed in 5 of 12 runs as it must"
 rebuild-22,2026-12-27,flow,10,,,,,,,,"make build/epinal_abd/finish.odb signoff/epinal_abd.power.toml on a clean clone of ec04131 (3 min 0 s): routed DEF, routed netlist and the drop analysis feed points byte for byte those of signoff-23; GDS equal apart from the dates of its 216 library and cell records"
+ci-14,2026-12-27,ci,10,,,,,,,,".ci/run on a clean clone of 7b8f696 with an empty HOME, alone: passed in 7 min 33 s; bench 202 s, mutants 452 s"

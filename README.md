@@ -67,7 +67,7 @@ handoff` rebuilds the release.
 | outline | release 1.0's | 2,382.72 x 1,701.00 um, notch 714.72 x 597.24 um; the frozen netlist fills 53.05% of the notched core, the placed cells 54.1% | signoff-23 |
 | size | about 32,000 placed cells first estimated; about 68,000 at LANES = 10 by the trial synthesis | 58,548 placed, 462 of them spare and tie cells; 46,374 synthesized | signoff-23 |
 | hand-off views | by mode and corner, each read back; LEF size and pins as release 1.1's | 4 SDCs read back clean; 4 models within 1% or 5 ps of flat timing at every port (worst +7.4 ps of 25.7 allowed); LEF size and every pin shape equal to release 1.1's | handoff-23 |
-| CI | aim of 20 min | 9 min 26 s on a clean clone, beside a whole sign-off | ci-13 |
+| CI | aim of 20 min | 9 min 26 s on a clean clone beside a whole sign-off, 7 min 33 s alone | ci-13, ci-14 |
 
 Open items stand in `tb/pending` with their figures and causes: capture mode
 is not timed as a mode of its own; the flow's fast-corner setup
