@@ -62,7 +62,7 @@
    "+test=delays",
    "+test=ranking,lock_sectors",
    "+test=threshold",
-   "+test=malformed,stray_last",
+   "+test=malformed,stray_last,short_pair",
    "+test=resets,lock_resets,locked_resets",
    "+test=reset_lengths,locked_transfer_resets,crossing_resets",
    "+test=config,lock_close,locked_close",

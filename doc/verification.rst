@@ -14,7 +14,7 @@ Structure
 ---------
 
 The sign-off judges twelve simulations, listed in ``design.json``. A
-simulation can hold a list of runs (``+test=malformed,stray_last``), which
+simulation can hold a list of runs (``+test=malformed,stray_last,short_pair``), which
 follow one another with both resets between them, and each run keeps a seed
 of its own. The runs added since the first twelve each follow one of them.
 
@@ -27,7 +27,7 @@ simulation  runs
 4           ``delays``
 5           ``ranking``, ``lock_sectors``
 6           ``threshold``
-7           ``malformed``, ``stray_last``
+7           ``malformed``, ``stray_last``, ``short_pair``
 8           ``resets``, ``lock_resets``, ``locked_resets``
 9           ``reset_lengths``, ``locked_transfer_resets``, ``crossing_resets``
 10          ``config``, ``lock_close``, ``locked_close``
@@ -211,6 +211,20 @@ run covers.
        must close with ``MISSING`` 0x01, and the bursts of sectors 1 and 2
        must each be decoded once with ``PARITY_OK``.
      - D1
+   * - ``short_pair``
+     - One sample with ``s_axis_tlast`` on every path, then 144 cases in a
+       row. In each, one path alone sends a marked slot of two samples and a
+       slot of two samples, one sample every other cycle: a pair that is
+       complete, not accepted and must close no window. After 700 idle
+       cycles a window follows on all six paths, slots of 156 symbols and a
+       clean burst in each sector, the paths in turn with one idle cycle
+       between transfers, and the path of the short pair as many rounds
+       behind the others as the case's lag. The short pair goes to each path
+       in turn, and on each path the lag runs from 1 to 24 samples.
+       Each case must close one window with ``MISSING`` 0x00, and the burst of
+       each sector must be decoded once with ``PARITY_OK``; the bench waits
+       for the window's results before the next case.
+     - D3
    * - ``crossing_resets``
      - ``rst_n`` started in each of the 36 ``clk`` cycles of a status
        transfer, as in ``locked_transfer_resets``, at three more phases of

@@ -2802,6 +2802,115 @@ module epinal_abd_tb;
     end
   endtask
 
+  // A short pair outside any window: one path sends a marked slot of two samples and then a slot of two
+  // samples, one sample every other cycle, so that its pair is complete, not accepted and closes no window.
+  // After 700 idle cycles a clean window follows on every path: slots of 312 samples, the paths in turn
+  // with one idle cycle between transfers, and the path of the short pair sends each sample a number of
+  // rounds behind the others. That path drops the short pair when it ends the window's first slot, so the
+  // window closes once it completes the window's pair, with every path present and the burst of each
+  // sector decoded. The short pair goes to each path in turn, and on each path the lag runs from 1 to 24
+  // samples.
+  localparam int SHORT_PAIR_MAX_LAG = 24;
+  localparam int SHORT_PAIR_IDLE_CYCLES = 700;
+
+  function automatic transfer_list short_pair_stream(int path);
+    transfer_list stream = new();
+    for (int i = 0; i < 4; i++) begin
+      transfer_t item;
+      item.data = noise_word(rng, 24.0);
+      item.user[2:0] = 3'(path);
+      item.user[3] = i == 0;
+      item.last = i == 1 || i == 3;
+      item.pair_end = 0;
+      item.plan = 0;
+      stream.items.push_back(item);
+    end
+    return stream;
+  endfunction
+
+  // one sample of each path in turn, each transfer in two cycles; the late path sends its sample
+  // i - lag in the round of the others' sample i, and a round keeps the slot of a path with nothing to send
+  task automatic send_rounds(transfer_list streams [PATH_COUNT], int late_path, int lag);
+    int rounds = 0;
+    for (int path = 0; path < PATH_COUNT; path++)
+      if (streams[path].items.size() + (path == late_path ? lag : 0) > rounds)
+        rounds = streams[path].items.size() + (path == late_path ? lag : 0);
+    next_cycle();
+    for (int round = 0; round < rounds; round++)
+      for (int path = 0; path < PATH_COUNT; path++) begin
+        int index = round - (path == late_path ? lag : 0);
+        if (index >= 0 && index < streams[path].items.size())
+          send_transfer(streams[path].items[index]);
+        else begin
+          drive_idle();
+          repeat (2) next_cycle();
+        end
+      end
+    drive_idle();
+  endtask
+
+  task automatic run_short_pair();
+    config_t set = random_set(48, 48, 12, 12);
+    transfer_list streams [PATH_COUNT];
+    commit(set);
+    throttle = 0;
+    gap_low = 1;
+    gap_high = 1;
+    require_all_bursts = 1;
+
+    // a slot boundary on every path
+    new_lists(streams);
+    for (int path = 0; path < PATH_COUNT; path++)
+      lead_transfers(rng, path, 1, streams[path]);
+    send_rounds(streams, 0, 0);
+
+    for (int late_path = 0; late_path < PATH_COUNT; late_path++)
+      for (int lag = 1; lag <= SHORT_PAIR_MAX_LAG; lag++) begin
+        window_plan plan = clean_plan(set);
+        int closed = windows_closed;
+        int ends = end_words;
+        string what = $sformatf("short pair on path %0d, %0d samples behind", late_path, lag);
+        plan.symbols = '{156, 156};
+        plan.expect_missing = 6'b000000;
+        plan.expect_present = 6'b111111;
+        foreach (plan.bursts[i])
+          bursts_required++;
+
+        send_stream(short_pair_stream(late_path));
+        if (windows_closed != closed)
+          fail($sformatf("%s: the short pair closed a window", what));
+        repeat (SHORT_PAIR_IDLE_CYCLES)
+          next_cycle();
+
+        plan.mark_overlaps();
+        plan.render(rng);
+        plan_table[plan.id] = plan;
+        new_lists(streams);
+        for (int path = 0; path < PATH_COUNT; path++)
+          path_transfers(plan, rng, path, 0, streams[path]);
+        send_rounds(streams, late_path, lag);
+        drain();
+
+        // one window, every path present, the burst of each sector decoded once
+        if (windows_closed != closed + 1 || end_words != ends + 1)
+          fail($sformatf("%s: %0d windows closed and %0d ended, expected 1", what, windows_closed - closed,
+                         end_words - ends));
+        if (last_end_word[64] !== 1'b1 || last_end_word[59:54] !== 6'b000000)
+          fail($sformatf("%s: %s, expected MISSING 000000", what, word_text(last_end_word)));
+        foreach (plan.bursts[i]) begin
+          burst item = plan.bursts[i];
+          int hits = 0;
+          foreach (last_candidates[j])
+            if (last_candidates[j][62:52] == {2'(item.sector), 8'(item.delay), 1'(item.phase)} &&
+                last_candidates[j][27:20] == item.data && last_candidates[j][19] === 1'b1)
+              hits++;
+          if (hits != 1)
+            fail($sformatf("%s: burst of sector %0d at delay %0d phase %0d with data %02h decoded %0d times %s",
+                           what, item.sector, item.delay, item.phase, item.data, hits, "with PARITY_OK"));
+        end
+      end
+  endtask
+
   // Each run is made by a process of its own, started by its number. The simulator of the sign-off copies
   // every task into the process that calls it, and a process that called every run was built as one
   // function, in over half an hour.
@@ -2830,6 +2939,7 @@ module epinal_abd_tb;
       "locked_transfer_resets": return 18;
       "crossing_resets": return 19;
       "stray_last": return 20;
+      "short_pair": return 21;
       default: return -1;
     endcase
   endfunction
@@ -2965,6 +3075,12 @@ module epinal_abd_tb;
     run_request = -1;
   end
 
+  initial forever begin
+    wait (run_request == 21);
+    run_short_pair();
+    run_request = -1;
+  end
+
   // +test takes a list, whose runs follow one another in one simulation
   function automatic void split_names(string text, ref string names[$]);
     int start = 0;
@@ -3026,7 +3142,7 @@ module epinal_abd_tb;
     seed = base_seed;
     foreach (name[i])
       seed = seed * 31 + int'(name[i]);
-    watchdog_ns = $realtime + ((name == "workload" || name == "random") ? 6.0e6 : 3.0e6);
+    watchdog_ns = $realtime + (name == "short_pair" ? 3.0e7 : (name == "workload" || name == "random") ? 6.0e6 : 3.0e6);
     rng = new(seed);
     event_rng = new(seed ^ 32'h3C3C9876);
     apb_rng = new(seed ^ 32'h6B6B4321);
