@@ -13,8 +13,8 @@ P5 from a review of the plan of release 2.0, G1 onwards from a review of
 release 2.0's power change against the requirements, the specification and
 the change alone, E1 to E10 from a review of the plan of release 2.1's
 metal-only change, M1 onwards from a review of release 2.1's change
-against the requirements, the specification and the patch alone, and D1 and
-D2 from defects of release 2.1 shown by simulation of the RTL. Every fix is
+against the requirements, the specification and the patch alone, and D1 to
+D3 from defects of releases 2.1 and 2.2 shown by simulation of the RTL. Every fix is
 now part of the Epinal-ABD specification and interface description.
 
 A finding is serious when it loses or corrupts results in service or breaks
@@ -621,3 +621,18 @@ sign-off, and minor otherwise. Tests are named by the testbench run
      - ``make held_words``, a watch of both held words through every run;
        ``test=crossing_resets`` (reset of the sending side started in each
        cycle of a transfer)
+   * - D3
+     - Path 3 alone sends a marked slot of two samples and a slot of two
+       samples, a pair that is complete, not accepted and closes no window.
+       After 700 idle cycles a clean window follows on all six paths in turn,
+       with path 3 six samples behind the others. Path 3's short pair still
+       counted as a complete pair, so the window closed when path 5 ended its
+       second slot, with path 3 missing; path 3 then abandoned the window's
+       pair. The end-of-window word showed ``MISSING`` 0x08 and sector 1's
+       burst was lost, on any path and with a lag of 1 to 24 samples.
+     - serious
+     - A complete pair that was not accepted is dropped when its path ends
+       the first slot of a newer pair. The window now closes when path 3
+       completes the window's pair, with ``MISSING`` 0x00 and every sector's
+       burst reported.
+     - ``test=short_pair``

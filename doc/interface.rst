@@ -101,7 +101,7 @@ address  name         reset        fields
                                    3: ACTIVE_ENABLE; 6:4 LOCKED, one bit a sector,
                                    bit 4 is sector 0; 15:8 OVERRUNS; 23:16 TRUNCATIONS
 0x014    WINDOWS      0x00000000   15:0 windows closed since the core reset
-0x018    ID           0x41424404   constant 0x41424404
+0x018    ID           0x41424405   constant 0x41424405
 =======  ===========  ===========  ===============================================
 
 The shadow registers read back what was written. A write with ``COMMIT`` set

@@ -86,12 +86,14 @@ either of these conditions:
   pair ended.
 
 A transfer in the cycle of the close counts after the close. A pair that is
-not accepted never starts the late close. While no path has a complete,
-accepted pair, the window stays open until every path has a complete pair or
-until some path completes an accepted pair and receives 32 samples after it. A
-path can complete a second pair before the close only when its first pair was
-not accepted, or when the slots of the second pair are shorter than 32
-samples, which are never accepted. The newer pair replaces the older one.
+not accepted never starts the late close. A complete pair that was not
+accepted is dropped when its path ends the first slot of a newer pair, so it
+counts towards no later window. While no path has a complete, accepted pair,
+the window stays open until every path has a complete pair or until some path
+completes an accepted pair and receives 32 samples after it. A path with a
+complete, accepted pair can complete a newer pair before the close only when
+the slots of the newer pair are shorter than 32 samples, which are never
+accepted. The newer pair replaces the older one.
 
 At the close each path with a complete, accepted pair is present in the
 window. Every other path is missing, and its flag is set in the end-of-window
@@ -103,7 +105,8 @@ are present.
 
 A path that loses one window therefore rejoins at the next marked slot. A
 silent path, a malformed slot, or a lost or stray ``s_axis_tlast`` inside a
-window costs that path that window only. A lost ``s_axis_tlast`` at the end of
+window costs that path that window only, and a pair that is not accepted
+between windows costs it none. A lost ``s_axis_tlast`` at the end of
 a window's second slot also hides the next slot's mark, so it costs that
 window and the next.
 

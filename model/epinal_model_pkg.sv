@@ -35,7 +35,7 @@ package epinal_model_pkg;
   localparam logic [40:0] SYNC_SEQUENCE = 41'b01001011011111111001100110101010001111000;
   localparam logic [7:0] HEAD_BITS = 8'b00111010;
 
-  localparam logic [31:0] ID_VALUE = 32'h41424404;
+  localparam logic [31:0] ID_VALUE = 32'h41424405;
 
   // 12-bit samples by branch, phase, window word and component (0: I, 1: Q)
   typedef int sector_samples_t [2][2][WINDOW_WORDS][2];
@@ -563,6 +563,11 @@ package epinal_model_pkg;
         if (pair_state[path] == PAIR_FIRST) begin
           first_accepted[path] = accepted;
           pair_state[path] = PAIR_SECOND;
+          // a complete pair that was not accepted is dropped when a newer pair ends its first slot
+          if (complete[path] && !complete_accepted[path]) begin
+            complete[path] = 1'b0;
+            since_complete[path] = 0;
+          end
         end else if (pair_state[path] == PAIR_SECOND) begin
           complete[path] = 1'b1;
           complete_accepted[path] = first_accepted[path] && accepted;

@@ -38,7 +38,7 @@ module apb_registers (
     localparam logic [11:0] ADDRESS_STATUS    = 12'h010;
     localparam logic [11:0] ADDRESS_WINDOWS   = 12'h014;
     localparam logic [11:0] ADDRESS_ID        = 12'h018;
-    localparam logic [31:0] ID_VALUE          = 32'h41424404;
+    localparam logic [31:0] ID_VALUE          = 32'h41424405;
 
     // configuration word: sector lock, enable, color codes, threshold, limit
     localparam int CONFIG_WIDTH = 34;

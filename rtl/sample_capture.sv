@@ -125,6 +125,10 @@ module sample_capture
                 if (s_tlast && pair_state_next[p] == FIRST) begin
                     pair_state_next[p] = SECOND;
                     first_accepted_next[p] = slot_accepted[p];
+                    // a complete pair that was not accepted is dropped when a newer pair ends its first slot
+                    if (!complete_accepted[p]) begin
+                        complete_next[p] = 1'b0;
+                    end
                 end else if (s_tlast && pair_state_next[p] == SECOND) begin
                     pair_state_next[p] = HUNT;
                     complete_next[p] = 1'b1;
