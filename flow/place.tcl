@@ -27,6 +27,20 @@ source $flow_dir/spare_cells.tcl
 # sides of their pins.
 buffer_ports -inputs -outputs
 
+# The timing repair removes buffers, port buffers included, and one layout left rst_n without one. A port
+# that already drove a single buffer, one that the global placement's repair added, keeps it too. The nets
+# between the ports and their buffers are kept as they are.
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set cell [lindex [get_lib_cells -quiet */[[[[lindex [$net getITerms] 0] getInst] getMaster] getName]] 0]
+    if {$cell ne "" && [get_property $cell is_buffer]} {
+        $net setDoNotTouch 1
+    }
+}
+
 # repair and legalization
 # Cells are legalized before the timing repair, so that it sees their final places. The slice flops stay
 # fixed until legalization is done, then they are freed to move within their regions.
