@@ -176,7 +176,7 @@ signoff: $(BUILD_DIR)/finish.odb signoff/$(DESIGN).power.toml
 	$(MAKE) equivalence NETLIST=$(BUILD_DIR)/finish.v
 
 # picture of the routed layout, spare cells and unit clock gates in red
-LAYOUT_PICTURE ?= runs/layout_release_2_2.png
+LAYOUT_PICTURE ?= runs/layout_release_2_3.png
 
 picture: $(BUILD_DIR)/finish.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py $< $(LAYOUT_PICTURE) --mark '^(spare_|u_gate_[a-z_0-9]*[.]u_cell$$)'

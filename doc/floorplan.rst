@@ -50,12 +50,12 @@ sector has a pair that faces its pins into a channel of its own:
 ========  ======  ======  ===========  ==================================
 sector    path    orient  y (um)       edge with pins
 ========  ======  ======  ===========  ==================================
-0         0       N       1,523.34     south, into channel 0
-0         1       FS      1,199.70     north, into channel 0
-1         2       N       997.92       south, into channel 1
-1         3       FS      674.28       north, into channel 1
-2         4       N       472.50       south, into channel 2
-2         5       FS      148.86       north, into channel 2
+0         0       N       1,500.66     south, into channel 0
+0         1       FS      1,177.02     north, into channel 0
+1         2       N       975.24       south, into channel 1
+1         3       FS      651.60       north, into channel 1
+2         4       N       449.82       south, into channel 2
+2         5       FS      126.18       north, into channel 2
 ========  ======  ======  ===========  ==================================
 
 Every memory sits at x = 7.68 um, flush with the west edge of the core, and is
@@ -139,9 +139,13 @@ other ``s_axis_*`` pins           notch wall                1.68 um apart, from 
 
 The notch pins stand 0.21 um (the Metal2 and Metal3 spacing) inside the notch
 edge, since the router reads the outside of the die as an obstruction and
-marks a pin that touches it as a short. At the place stage the ports get
-buffers (84 inputs and 109 outputs; the clocks and the test inputs get none),
-which start at their pins and are legalized into the nearest rows.
+marks a pin that touches it as a short. At the place stage each port that
+does not yet drive a single buffer gets one (74 inputs and 109 outputs in
+run signoff-25; the clocks get none, and ``scan_en`` drives its own tree).
+The buffers start at their pins and are legalized into the nearest rows. The
+nets between the ports and their single buffers are then dont-touch, since
+the timing repair otherwise removes such a buffer, as it did on ``rst_n`` in
+run signoff-24.
 
 The supply pins are the TopMetal1 straps of the grid.
 
@@ -221,9 +225,9 @@ level by level. Each buffer is the smallest of ``sg13g2_buf_1`` to
 ``sg13g2_buf_8`` whose estimated load stays within 40% of its capacitance
 limit, since ``scan_en`` changes only between tester cycles. The clock tree
 stage sizes the buffers again on their legalized places. In the layout of run
-signoff-23 the tree reaches 9,186 pins, 7,956 scan enables and 1,230 test
-enables. The place stage built it of 1,321 buffers in four levels
-(1,285 ``buf_1``, 28 ``buf_2``, 7 ``buf_4`` and one ``buf_8``). Its cells
+signoff-25 the tree reaches 9,148 pins, 7,956 scan enables and 1,192 test
+enables. The place stage built it of 1,316 buffers in four levels
+(1,287 ``buf_1``, 21 ``buf_2``, 6 ``buf_4`` and two ``buf_8``). Its cells
 and nets are dont-touch, because the repairs otherwise chain its leaves (33
 levels were seen).
 
@@ -234,7 +238,7 @@ The ``clk`` tree is built on the gate hierarchy of the RTL (Epinal-ABD
 specification, Clock gating). The part that runs in every cycle reaches only
 the eleven unit gates, the early buffers of the six SRAM clocks, the APB
 registers' part on ``clk`` (12 inferred gates and 8 flops) and the two flops of
-the core reset synchronizer. In the routed layout of run signoff-23 it holds 37
+the core reset synchronizer. In the routed layout of run signoff-25 it holds 38
 cells, all buffers, against 293 in release 1.1, where every inferred gate and
 441 flops hung from the free tree. Each unit gate drives a tree of its own down
 to the inferred gates and flops of its unit, and the tree builder balances
@@ -248,25 +252,25 @@ into, across the longer side of their spread, and each copy takes its group's
 centre and the enable and test enable of the gate. At the end of the place
 stage, after legalization, every inferred gate is fixed (FIRM) where the split
 put it, so the clock tree stage and the repairs cannot move it away from its
-registers. In the layout of run signoff-23, 299 of the 920 inferred gates were
-split into 299 more copies.
+registers. In the layout of run signoff-25, 261 of the 920 inferred gates were
+split into 261 more copies.
 
 Each unit gate is a cell of the netlist like any other, and global
 placement puts it at the centre of what it drives, so its tree starts inside
 its unit and only one free branch runs to it. The places below are those of
-the routed layout of run signoff-23.
+the routed layout of run signoff-25.
 
 =====================  ==================  =========================================
 unit gate              place (um)          beside
 =====================  ==================  =========================================
-``u_gate_capture``     936, 378            the sample capture's registers
-``u_gate_memory_0-5``  376 to 406 in x,    the read registers under its memory's
+``u_gate_capture``     948, 325            the sample capture's registers
+``u_gate_memory_0-5``  404 to 456 in x,    the read registers under its memory's
                        in its channel      pins
-``u_gate_sequencer``   1,140, 639          the sequencer's registers
-``u_gate_detect``      1,508, 662          the correlator array, the energy unit
+``u_gate_sequencer``   1,248, 499          the sequencer's registers
+``u_gate_detect``      1,456, 790          the correlator array, the energy unit
                                            and the peak detector
-``u_gate_candidate``   1,714, 824          the estimator, equalizer and decoder
-``u_gate_results``     1,406, 76           the result stream, near the result pins
+``u_gate_candidate``   1,831, 597          the estimator, equalizer and decoder
+``u_gate_results``     1,410, 72           the result stream, near the result pins
                                            on the south edge
 =====================  ==================  =========================================
 
@@ -275,14 +279,14 @@ that time from its enable. Every enable comes from registers of ``clk`` near
 the gate, and the capture gate's also from ``s_axis_tvalid``, whose port
 budget leaves it 5.2 ns. ``make unit_gate_timing`` reports the clock arrival
 and enable slack of each gate in both modes at both corners. In the layout of
-run signoff-23 the gates see their clock 0.57 to 1.69 ns before the mean
-register arrival at the slow corner. The least enable slack is 2.02 ns for
-setup (``u_gate_memory_5``, functional mode, slow corner) and 0.61 ns for hold
+run signoff-25 the gates see their clock 0.66 to 1.38 ns before the mean
+register arrival at the slow corner. The least enable slack is 2.31 ns for
+setup (``u_gate_memory_1``, functional mode, slow corner) and 0.61 ns for hold
 (``u_gate_results``, fast corner).
 
 The SRAM clocks are taken off the tree while it is built and then hung on a
-branch that puts each ahead of the registers of its channel, by 0.28 to 0.44 ns
-at the slow corner in the clock tree stage of the layout of run signoff-23, so
+branch that puts each ahead of the registers of its channel, by 0.33 to 0.50 ns
+at the slow corner in the clock tree stage of the layout of run signoff-25, so
 the input hold of the memories is met with few delay cells. The memories stay
 on the free clock, since their own enables already stop them between accesses.
 
@@ -342,10 +346,10 @@ are cut into as many parts as the unit has groups, each time across the longer
 side of their spread, and a group goes to the free place nearest the centre of
 its part. Free means on whole rows, overlapping no fixed cell, and 10 um clear
 of the channel fences, the slice blocks, the blockages and the memories. In
-the layout of run signoff-23, 31 of the 33 groups stand within 5 um of
-the centre of their part, one of the sequencer's stands 67 um away, and the
-correlator's 129 um away, outside its slice block, in which most of the
-correlator's registers lie.
+the layout of run signoff-25, 30 of the 33 groups stand within 5 um of
+the centre of their part, one of the sequencer's stands 8 um away, one of the
+energy unit's 54 um away, and the correlator's 193 um away, outside its slice
+block, in which most of the correlator's registers lie.
 
 The spares are fixed (FIRM, ``FIXED`` in the DEF) from the start, and the
 gates, the tie cells and the tie nets are dont-touch, which keeps them from
@@ -366,16 +370,16 @@ input that the change leaves unused stays tied. For a flop, ``CLK`` moves from
 the tie net to the leaf net of the nearest register that shares its clock and
 whose leaf has room under the fanout limit. Where no such leaf is in reach, a
 spare of the leaf driver's polarity is joined to the leaf's branch net and
-takes the flop. In the tree of run signoff-23 every leaf that clocks flops is
-driven by a buffer (1,390 leaves: 799 ``buf_4``, 430 ``buf_2``, 120 ``buf_8``,
-31 ``buf_1`` and 10 ``buf_16``), and the three flops of one gate of the sample
-capture hang from the gate itself. The group's ``buf_2`` therefore serves, and
-its ``inv_4`` would invert the clock. The flop then enters the scan chain next
-to its place, just ahead of that register: it takes the register's ``SCD`` and
-``SCE`` nets and drives its ``SCD``. A scan enable or reset net that would pass
-eight loads is split by a spare ``buf_2``, which takes the new pins and the
-nearest old one. ``D`` and ``RESET_B`` are joined to the change; a flop
-without a reset in the RTL keeps its tie to ``RESET_B``.
+takes the flop. In the tree of run signoff-25 every leaf that clocks flops is
+driven by a buffer (1,565 leaves: 545 ``buf_4``, 532 ``buf_2``, 367 ``buf_8``,
+81 ``buf_1`` and 40 ``buf_16``), and no flop hangs from a gate itself. The
+group's ``buf_2`` therefore serves, and its ``inv_4`` would invert the clock.
+The flop then enters the scan chain next to its place, just ahead of that
+register: it takes the register's ``SCD`` and ``SCE`` nets and drives its
+``SCD``. A scan enable or reset net that would pass eight loads is split by a
+spare ``buf_2``, which takes the new pins and the nearest old one. ``D`` and
+``RESET_B`` are joined to the change; a flop without a reset in the RTL keeps
+its tie to ``RESET_B``.
 
 A change in the metal layers adds, removes, moves and resizes no cell. A tie
 cell whose last load has gone therefore stays in place on its net, which
@@ -419,7 +423,7 @@ one finding.
 
 The utilization counts every placed cell, so it includes the buffers and
 resizing of placement and repair, which take the 53.05% of the floorplan to
-54.08% in the routed layout of run signoff-23. The tolerance covers that
+53.91% in the routed layout of run signoff-25. The tolerance covers that
 growth. A netlist larger than the cell area in ``flow/settings.tcl`` by more
 than about 3% fails the check until the figure is updated.
 
@@ -431,5 +435,5 @@ Metal2, 0.5 of Metal3 and 0.15 of Metal4 and Metal5). The route stage stops
 ahead of detailed routing where the global routes need more tracks than there
 are. It also counts the gcell edges whose wires eat into the reserve and lists
 them in ``build/epinal_abd/route_congestion.rpt``. In the layout of run
-signoff-23, nine edges near the channel mouths use one track of the reserve
-each, and every edge keeps free tracks.
+signoff-25, one edge near a channel mouth uses two tracks of the reserve, and
+every edge keeps free tracks.

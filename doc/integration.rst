@@ -37,8 +37,8 @@ VSS    112.5 um, then every 150 um         150 um     312
 =====  ==================================  =========  ===========
 
 With the supply fed there, the worst static drop inside the block on the
-sustained workload is 0.34 mV on ``VDD`` and 0.28 mV on ``VSS`` (0.03% of
-1.2 V, run signoff-23), against a limit of 3% per rail. The chip's own grid
+sustained workload is 0.355 mV on ``VDD`` and 0.373 mV on ``VSS`` (0.03% of
+1.2 V, run signoff-25), against a limit of 3% per rail. The chip's own grid
 adds its drop on top. Straps at a larger pitch, or on one net only, give the
 block fewer feed points and a larger drop, which was not analysed.
 
@@ -52,17 +52,17 @@ Power
 
 The sustained workload is the testbench run ``test=workload``, six paths at
 the GSM rate and three windows with four bursts in each sector. On it the
-block takes 2.734 mW at the typical corner (1.2 V, 25 °C) in run signoff-23,
+block takes 2.693 mW at the typical corner (1.2 V, 25 °C) in run signoff-25,
 divided as below.
 
 ==========================================  =========  =====
 part                                        power      share
 ==========================================  =========  =====
-clock network (buffers and gates)           1.259 mW   46%
-registers, clock pins included              1.027 mW   38%
-combinational logic                         0.418 mW   15%
+clock network (buffers and gates)           1.269 mW   47%
+registers, clock pins included              1.023 mW   38%
+combinational logic                         0.371 mW   14%
 SRAMs                                       0.030 mW   1%
-whole block                                 2.734 mW   100%
+whole block                                 2.693 mW   100%
 ==========================================  =========  =====
 
 Leakage is 0.015 mW of the whole. The figure comes from the sign-off's power
@@ -72,7 +72,7 @@ period. The
 activity comes from a run without cell delays, so glitch power is left out.
 The power breakdown of the same run (``make power_breakdown``) splits it by
 level of the clock tree. The free root and trunk and the drivers of the gates
-take 0.59 mW of the clock network, and the clock pins of the registers behind
+take 0.52 mW of the clock network, and the clock pins of the registers behind
 a gate 0.70 mW of the registers' share. The units' own clocks run only while
 they have work, so the power follows the traffic. Between windows, with no
 sample offered, only the free part of the clock tree, the APB registers and
@@ -92,8 +92,8 @@ In scan shift both clocks run at 25 MHz. The clock trees are inside the block
 and the timing models carry their latency.
 
 The insertion delay below is the rising arrival at the clock pins from an
-ideal edge at the clock port, on release 2.2's routed layout with each
-corner's extracted wires and the block's 5% derates (run handoff-23, made by
+ideal edge at the clock port, on release 2.3's routed layout with each
+corner's extracted wires and the block's 5% derates (run handoff-25, made by
 ``scripts/integration_timing.tcl``). The middle figure is the mean of the
 early and late arrivals. The SRAMs are clocked ahead of their registers on
 purpose. The 66 spare flops have no clock until a metal-only change takes
@@ -102,12 +102,12 @@ them.
 ======  =====================  =====  =========  ==========  =========  =========
 corner  clock, sinks           count  least      middle      mean late  most
 ======  =====================  =====  =========  ==========  =========  =========
-slow    ``clk`` registers      7,768   1.769 ns    2.051 ns   2.153 ns   2.625 ns
-slow    ``clk`` memories           6   1.570 ns    1.855 ns   1.947 ns   2.006 ns
-slow    ``pclk`` registers       188   0.516 ns    0.551 ns   0.579 ns   0.600 ns
-fast    ``clk`` registers      7,768   0.766 ns    0.882 ns   0.926 ns   1.068 ns
-fast    ``clk`` memories           6   0.690 ns    0.814 ns   0.855 ns   0.891 ns
-fast    ``pclk`` registers       188   0.218 ns    0.234 ns   0.246 ns   0.255 ns
+slow    ``clk`` registers      7,768   1.738 ns    1.929 ns   2.025 ns   2.359 ns
+slow    ``clk`` memories           6   1.460 ns    1.629 ns   1.710 ns   1.765 ns
+slow    ``pclk`` registers       188   0.481 ns    0.517 ns   0.542 ns   0.586 ns
+fast    ``clk`` registers      7,768   0.729 ns    0.813 ns   0.853 ns   0.924 ns
+fast    ``clk`` memories           6   0.629 ns    0.689 ns   0.724 ns   0.742 ns
+fast    ``pclk`` registers       188   0.202 ns    0.219 ns   0.230 ns   0.244 ns
 ======  =====================  =====  =========  ==========  =========  =========
 
 Scan chains
@@ -115,8 +115,8 @@ Scan chains
 
 Eight chains run from ``scan_in`` to ``scan_out``, one bit each. Chains 0 to
 6 hold the ``clk`` flops and chain 7 the ``pclk`` flops, and the spare flops
-are on none. Release 2.2 is laid out anew, so its chains are its own, and test
-patterns made for release 1.1, 2.0 or 2.1 must be made again.
+are on none. Release 2.3 is laid out anew, so its chains are its own, and test
+patterns made for release 1.1, 2.0, 2.1 or 2.2 must be made again.
 
 =====  =====  =====
 chain  clock  flops
@@ -133,26 +133,27 @@ chain  clock  flops
 
 The lengths are those that the floorplan check traced on the routed layout,
 and the scan flush shifted a pattern through every chain of the routed
-netlist at its length (run signoff-23).
+netlist at its length (run signoff-25).
 
-``scan_en`` settles at its 9,188 pins within 3.080 ns at the slow corner and
-1.204 ns at the fast corner, and ``test_mode`` at its 8 pins within 2.320 and
-0.951 ns (run handoff-23).
+``scan_en`` settles at its 9,149 pins within 3.481 ns at the slow corner and
+1.346 ns at the fast corner, and ``test_mode`` at its 8 pins within 2.044 and
+0.876 ns (run handoff-25).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views from the routed layout as it stands and
 never remakes the layout. They go to ``handoff/`` in the build folder, which
-is ``build/epinal_abd/`` unless ``BUILD_DIR`` names another. Release 2.2's
+is ``build/epinal_abd/`` unless ``BUILD_DIR`` names another. Release 2.3's
 abstract has the same size, pins and pin shapes as release 1.1's, which the
 pin check compares shape for shape against a table of release 1.1's abstract
-(``tests/cases/abstract_pins_release_1_1.tsv``, run handoff-23). Releases
-2.0 and 2.1 have the same abstract, so a chip can take release 2.2 in place
-of release 1.1, 2.0 or 2.1 with no change of its floorplan or routing. Its
-function differs from theirs as the release note lists (Epinal-ABD
-releases), and its timing models, clock latencies and scan chains are its own
-and must be read again. Every check below passed in run handoff-23.
+(``tests/cases/abstract_pins_release_1_1.tsv``, run handoff-25). Releases
+2.0, 2.1 and 2.2 have the same abstract, so a chip can take release 2.3 in
+place of release 1.1, 2.0, 2.1 or 2.2 with no change of its floorplan or
+routing. Its function differs from theirs as the release note lists
+(Epinal-ABD releases), and its timing models, clock latencies and scan chains
+are its own and must be read again. Every check below passed in run
+handoff-25.
 
 =============================  ============  ======  ======  ==============================
 file                           view          mode    corner  RC
@@ -206,14 +207,14 @@ the latency inside the block.
 =======  =========  ==========
 corner   ``clk``    ``pclk``
 =======  =========  ==========
-slow     1.9623 ns  0.3955 ns
-fast     0.8540 ns  0.1799 ns
+slow     1.8032 ns  0.3870 ns
+fast     0.7769 ns  0.1743 ns
 =======  =========  ==========
 
-These are release 2.2's figures (run handoff-23). The sign-off drives the
+These are release 2.3's figures (run handoff-25). The sign-off drives the
 clock ports with ``sg13g2_buf_4`` and counts from the register nearest the
 mean, so its budgets start a little later than those of the hand-off. Its
-mean ``clk`` arrival at the slow corner is 2.051 ns (run signoff-23).
+mean ``clk`` arrival at the slow corner is 1.929 ns (run signoff-25).
 
 The SDC sets no driving cell. The timing models index their arcs by the slew
 that the chip's drivers give, and a driving cell in the constraints of a
@@ -272,30 +273,30 @@ constant or reaching no check must be so in both sessions. Every other
 figure of the model must lie within 1% of the flat figure or 5 ps, whichever
 is larger.
 
-The figures below come from run handoff-23, ``make handoff`` on release
-2.2's routed layout. A difference is the model's figure less the flat one,
+The figures below come from run handoff-25, ``make handoff`` on release
+2.3's routed layout. A difference is the model's figure less the flat one,
 and the last column gives the difference that came nearest its tolerance, in
 ps.
 
 ======  ======  ======================  ===================  ==============
 mode    corner  check                   differences          nearest
 ======  ======  ======================  ===================  ==============
-func    slow    setup                   -0.6 to +7.4 ps      +7.4 of 25.7
-func    slow    hold                    -0.6 to +0.7 ps      -0.6 of 6.7
-func    slow    clock to output, late   +0.4 to +5.4 ps      +1.8 of 10.2
-func    slow    clock to output, early  -1.2 to +1.9 ps      +1.9 of 35.5
-func    fast    setup                   -0.4 to +5.4 ps      +5.4 of 11.4
-func    fast    hold                    -0.2 to +0.5 ps      +0.5 of 6.3
-func    fast    clock to output, late   -0.2 to +2.1 ps      +1.7 of 12.8
-func    fast    clock to output, early  -0.7 to +0.3 ps      -0.7 of 11.0
-shift   slow    setup                   -0.6 to +7.4 ps      +7.4 of 25.7
-shift   slow    hold                    -0.6 to +0.7 ps      -0.6 of 6.7
-shift   slow    clock to output, late   +0.4 to +5.4 ps      +1.8 of 10.2
-shift   slow    clock to output, early  -1.2 to +1.8 ps      +1.8 of 35.5
-shift   fast    setup                   -0.4 to +5.4 ps      +5.4 of 11.4
-shift   fast    hold                    -0.2 to +0.5 ps      +0.5 of 6.3
-shift   fast    clock to output, late   -0.2 to +2.2 ps      +1.7 of 12.8
-shift   fast    clock to output, early  -0.7 to +0.3 ps      -0.7 of 11.4
+func    slow    setup                   -0.6 to +11.8 ps     +11.8 of 26.1
+func    slow    hold                    -0.9 to +0.7 ps      -0.9 of 5.3
+func    slow    clock to output, late   +0.0 to +3.4 ps      +1.2 of 9.9
+func    slow    clock to output, early  -1.2 to +0.5 ps      -1.2 of 26.2
+func    fast    setup                   -0.5 to +6.5 ps      +6.5 of 11.3
+func    fast    hold                    -0.3 to +0.4 ps      +0.4 of 5.2
+func    fast    clock to output, late   +0.1 to +2.0 ps      +2.0 of 15.4
+func    fast    clock to output, early  -0.5 to +0.2 ps      -0.5 of 10.6
+shift   slow    setup                   -0.6 to +11.8 ps     +11.8 of 26.1
+shift   slow    hold                    -0.9 to +0.7 ps      -0.9 of 5.3
+shift   slow    clock to output, late   -0.1 to +3.4 ps      +1.2 of 9.6
+shift   slow    clock to output, early  -1.2 to +0.5 ps      -1.2 of 26.2
+shift   fast    setup                   -0.5 to +6.5 ps      +6.5 of 11.3
+shift   fast    hold                    -0.3 to +0.4 ps      +0.4 of 5.2
+shift   fast    clock to output, late   +0.1 to +1.9 ps      +1.7 of 13.0
+shift   fast    clock to output, early  -0.4 to +0.3 ps      -0.4 of 10.3
 ======  ======  ======================  ===================  ==============
 
 Each mode and corner compared 85 inputs for setup and for hold and 109
@@ -305,14 +306,14 @@ The setup of the two resets is shown apart and not compared.
 ======  ======  ===========  ==========  ===========
 mode    corner  port         flat        model
 ======  ======  ===========  ==========  ===========
-func    slow    ``presetn``  11.7563 ns   11.3875 ns
-func    slow    ``rst_n``     0.4836 ns   -1.2930 ns
-func    fast    ``presetn``  11.4886 ns   11.3207 ns
-func    fast    ``rst_n``     0.1931 ns   -0.5536 ns
-shift   slow    ``presetn``  33.2107 ns   32.8399 ns
-shift   slow    ``rst_n``    36.3891 ns   34.5209 ns
-shift   fast    ``presetn``  32.0683 ns   31.8993 ns
-shift   fast    ``rst_n``    33.3217 ns   32.5191 ns
+func    slow    ``presetn``  11.7279 ns   11.3681 ns
+func    slow    ``rst_n``     0.5178 ns   -1.1457 ns
+func    fast    ``presetn``  11.4764 ns   11.3123 ns
+func    fast    ``rst_n``     0.2030 ns   -0.4962 ns
+shift   slow    ``presetn``  33.3947 ns   33.0344 ns
+shift   slow    ``rst_n``    37.2541 ns   35.5189 ns
+shift   fast    ``presetn``  32.1444 ns   31.9834 ns
+shift   fast    ``rst_n``    33.6645 ns   32.9162 ns
 ======  ======  ===========  ==========  ===========
 
 The model's setup of a reset lies below the flat figure by roughly the clock
@@ -346,8 +347,8 @@ The straps that pass below the notch stop at 1102.12 um, and the others run
 the full height.
 
 Metal1 to Metal5 are obstructed where the block has metal, with shapes grown
-until near ones merge. In release 2.2's LEF (run handoff-23) this covers
-97.5% of the outline on Metal1, 85% on Metal2, 86% on Metal3, 76% on Metal4
+until near ones merge. In release 2.3's LEF (run handoff-25) this covers
+97.5% of the outline on Metal1, 85% on Metal2, 85% on Metal3, 74% on Metal4
 and 55% on Metal5. The gaps hold no
 wire of the block, but the extraction saw no wire above the block, so the
 chip keeps its signals off the block. TopMetal1 is obstructed over the whole

@@ -1,6 +1,78 @@
 Epinal-ABD releases
 ===================
 
+Release 2.3
+-----------
+
+Release 2.3 repairs one defect of release 2.2 and is laid out anew from its
+RTL in the frozen outline of release 1.0, with release 2.2's flow, pins and
+spare cells. Its function differs from release 2.2's in two points:
+
+* A complete pair that was not accepted is dropped when its path ends the
+  first slot of a newer pair (Epinal-ABD specification, Windows). In release
+  2.2 such a pair between windows still counted for the next window's close,
+  which then came as soon as the other paths had their pairs, with that path
+  missing and its sector's burst lost.
+* ``ID`` reads 0x41424405.
+
+A lockstep with release 2.2's RTL, whose ``ID`` was set to the new value in a
+copy, found every port equal in every cycle of both clocks in all twelve
+simulations up to the first window of ``short_pair`` (run lockstep-22). The
+abstract has release 1.1's size, pins and pin shapes, as have releases 2.0
+to 2.2, so a chip takes release 2.3 in their place with no change of its
+floorplan or routing. The layout is new: scan chains and clock arrivals
+differ from release 2.2's, and test patterns must be made again (Epinal-ABD
+integration notes, Scan chains). Release 2.1's ECO stage stays outside the
+build and CI and runs at release 2.1's commit ``8b6f63a``.
+
+It was built and signed off in run signoff-25, ``make signoff
+SIGNOFF_ARGS=--record`` on the working tree of commit ``f94372c``: SIGNOFF
+PASS with every goal met, the record renewed, and every own check of ``make
+signoff`` passing on the final layout. ``make handoff`` then wrote the views
+and passed every hand-off check (run handoff-25). The run before it,
+signoff-24, failed the sign-off's electrical check on the buffer of
+``rst_n``, which the timing repair had removed; the place stage now keeps the
+buffer of every port (``runs/release_2_3.rst``). The release commit holds the
+record in ``runs/signoff.csv``; checking it out and running ``make signoff
+&& make handoff`` rebuilds the release.
+
+====================  ==============================================================
+item                  source
+====================  ==============================================================
+RTL                   ``rtl/``
+model and testbench   ``model/`` and ``tb/``, twelve simulations; ``tests/held_words_tb.sv``
+                      watches the held words through them
+layout                ``flow/``, every stage from synthesis to GDS, spare cells at
+                      the place stage
+sign-off              ``signoff/epinal_abd.toml`` with the locked limits
+views                 ``make handoff``, under ``build/epinal_abd/handoff/``
+records               ``runs/release_2_3.rst``, ``runs/signoff.csv``
+====================  ==============================================================
+
+==================================  =============================================  =============
+figure                              value                                          run
+==================================  =============================================  =============
+sign-off                            SIGNOFF PASS, 30 checks                        signoff-25
+power, sustained workload, typical  2.69 mW (clock network 1.27 mW)                signoff-25
+setup, slow corner, ``func``        +0.796 ns                                      signoff-25
+hold, slow corner, ``func``         +0.390 ns                                      signoff-25
+hold, fast corner, ``func``         +0.136 ns                                      signoff-25
+port skew of ``clk``, slow corner   0.081 ns (at most 0.5 ns)                      signoff-25
+placed cells                        57,993, of them 462 spare and tie cells        signoff-25
+pair not accepted between windows   ``MISSING`` 0x00 in all 144 cases              ``test=short_pair``
+one path's stray ``s_axis_tlast``   ``MISSING`` 0x01, healthy sectors reported     ``test=stray_last``
+held words through resets           unchanged in every simulation                  ``make held_words``
+unit clock gates                    every output equal to the open-gate copy       lockstep check
+abstract against release 1.1        size and every pin shape equal                 handoff-25
+CI                                  9 min 38 s on a clean clone                    ci-16
+==================================  =============================================  =============
+
+Open in release 2.3 (``tb/pending``): capture mode untimed as a mode of its
+own, a lost reset of three lock registers seen by no run, and the seven
+equivalent survivors of the sign-off's mutant draw. The flow's fast-corner
+setup reads 42 ps tighter than the sign-off's, within the aim of about
+50 ps, and that item is closed.
+
 Release 2.2
 -----------
 

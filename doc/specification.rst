@@ -87,8 +87,8 @@ either of these conditions:
 
 A transfer in the cycle of the close counts after the close. A pair that is
 not accepted never starts the late close. A complete pair that was not
-accepted is dropped when its path ends the first slot of a newer pair, so it
-counts towards no later window. While no path has a complete, accepted pair,
+accepted is dropped when its path ends the first slot of a newer pair, and
+it counts for no close after that. While no path has a complete, accepted pair,
 the window stays open until every path has a complete pair or until some path
 completes an accepted pair and receives 32 samples after it. A path with a
 complete, accepted pair can complete a newer pair before the close only when

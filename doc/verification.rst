@@ -250,16 +250,27 @@ exactly. On the RTL before the repair of the late close it fails with an
 end-of-window word without a closed window (``MISSING`` 111111), followed by
 no result for window 0 within 60,000 cycles.
 
-All twelve simulations passed in run signoff-23. The worst window of
+``short_pair`` keeps every limit of the sample stream: each path sends at
+most 64 samples in any 700 cycles, and the late path ends each slot up to
+24 of its own samples after the others. On the RTL and model before the
+repair every one of its 144 cases fails, with ``MISSING`` showing the short
+pair's path and that sector's burst lost. With ``LANES`` at 16, set by a
+``defparam`` beside the bench in the four-state simulator, the repaired RTL
+passes all 144 cases and the RTL before the repair fails all of them (run
+probe-lanes-16). The runs of the sign-off use the default of 10.
+
+All twelve simulations passed in run signoff-25. The worst window of
 ``workload`` took 7,558 cycles against the limit of 14,375, and the
-simulations ran 67,699 to 415,662 ``clk`` cycles. The bench check, build
-and simulations together, took 501 s.
+simulations ran 67,699 to 2,422,828 ``clk`` cycles, the longest being the
+seventh with ``short_pair``. The simulations took 67 s together, above the
+40 s that the sign-off advises for its gate-level and mutant checks, and the
+bench check, build and simulations together, 300 s.
 
 Coverage
 --------
 
-In run signoff-23 the runs reached 99.86% of the RTL's lines (1,431 of
-1,433) and 98.84% of its branches (598 of 605). Not reached:
+In run signoff-25 the runs reached 99.86% of the RTL's lines (1,433 of
+1,435) and 98.85% of its branches (600 of 607). Not reached:
 
 * the ``default`` arm of the peak detector's state machine, since no state
   code outside the enumeration arises,
@@ -281,11 +292,11 @@ change elsewhere in a file can renumber it.
 =======  ======  ======  ========  =====================================  ===========
 draw     judged  caught  survived  replaced after a proof of equivalence  run
 =======  ======  ======  ========  =====================================  ===========
-all      30      27      3         2                                      signoff-23
-control  20      16      4         0                                      signoff-23
+all      30      27      3         2                                      signoff-25
+control  20      16      4         0                                      signoff-25
 =======  ======  ======  ========  =====================================  ===========
 
-The seven survivors are those of releases 2.0 and 2.1. None of them changes
+The seven survivors are those of releases 2.0 to 2.2. None of them changes
 an output of the block in any functional use, for the reasons below, so no
 test can catch them and the bench has no run for them. Each is a row of
 ``tb/pending``.
@@ -469,7 +480,7 @@ bench, and when one of the words was never copied.
 the load terms before the repair, to a copy of the RTL, and passes only
 when a word changes. Both targets run in CI, and ``make held_words`` also in
 ``make signoff``. The watch passed in all twelve simulations in runs
-signoff-23 and ci-13, and in run ci-13 the broken copy changed a word in 5
+signoff-25 and ci-16, and in run ci-16 the broken copy changed a word in 5
 of them.
 
 Lockstep
@@ -483,14 +494,14 @@ twelve simulations, and no difference is allowed. It shows nothing for
 stimulus that the runs do not give. ``make lockstep_broken`` opens the capture
 gate one cycle late in a copy of the top and passes only when a run reports a
 mismatch. ``make lockstep`` runs in CI and in ``make signoff``, and it passed
-in all twelve simulations in runs signoff-23 and ci-13.
+in all twelve simulations in runs signoff-25 and ci-16.
 
-Results of release 2.2
+Results of release 2.3
 ----------------------
 
-Run signoff-23 is ``make signoff SIGNOFF_ARGS=--record`` on the working tree
-of commit ``ec04131``, and every check of ``make signoff`` passed on its
-routed layout. Run ci-13 is ``make ci`` on a clean clone of the same commit.
+Run signoff-25 is ``make signoff SIGNOFF_ARGS=--record`` on the working tree
+of commit ``f94372c``, and every check of ``make signoff`` passed on its
+routed layout. Run ci-16 is ``make ci`` on a clean clone of the same commit.
 
 .. list-table::
    :header-rows: 1
@@ -500,62 +511,62 @@ routed layout. Run ci-13 is ``make ci`` on a clean clone of the same commit.
      - run
      - result
    * - sign-off
-     - signoff-23
+     - signoff-25
      - SIGNOFF PASS, 30 checks passed
    * - bench on the synthesized and the final netlist
-     - signoff-23
+     - signoff-25
      - 24 of 24 passed from all four initial states
    * - final netlist against the synthesized one
-     - signoff-23
+     - signoff-25
      - 101 outputs and 7,956 registers proved equal
    * - final netlist against the RTL
-     - signoff-23
-     - 101 outputs proved equal, 7,660 of 7,956 registers' next states
-       proved; 296 of 25,627 compare points rest on 64 random runs of 20,000
+     - signoff-25
+     - 101 outputs proved equal, 7,849 of 7,956 registers' next states
+       proved; 107 of 25,627 compare points rest on 64 random runs of 20,000
        cycles, which found no difference
    * - late capture gate planted
-     - signoff-23
+     - signoff-25
      - caught by ``workload`` (no result for window 0 within 60,000 cycles)
    * - power breakdown
-     - signoff-23
+     - signoff-25
      - written (Epinal-ABD integration notes, Power)
    * - floorplan check, routed layout
-     - signoff-23
+     - signoff-25
      - passed on every rule, with eight complete chains and the worst of
-       1,219 inferred gates 50.5 um from the centre of its registers
+       1,181 inferred gates 71.5 um from the centre of its registers
    * - layout check
-     - signoff-23
+     - signoff-25
      - passed
    * - clock gate structure
-     - signoff-23
-     - passed for 1,230 gates, test enables and enable cones
+     - signoff-25
+     - passed for 1,192 gates, test enables and enable cones
    * - unit gate timing
-     - signoff-23
+     - signoff-25
      - passed in both modes at both corners
    * - reset, RTL and routed netlist
-     - signoff-23
+     - signoff-25
      - passed
    * - scan flush
-     - signoff-23
+     - signoff-25
      - passed on all eight chains at their lengths
    * - gate x check
-     - signoff-23
+     - signoff-25
      - passed
    * - held words, lockstep
-     - signoff-23
+     - signoff-25
      - passed in all twelve simulations
    * - proof of the routed netlist against the RTL
-     - signoff-23
+     - signoff-25
      - equivalent
    * - floorplan and clock gate checks of the placed layout, proof of the
        placed netlist, early sign-off of the placed layout
-     - ci-13
+     - ci-16
      - passed
    * - bench, coverage and mutant checks
-     - ci-13
+     - ci-16
      - passed
    * - held words, broken copy, lockstep
-     - ci-13
+     - ci-16
      - passed, and the broken copy failed as it must
 
 Open gaps

@@ -96,3 +96,16 @@ ci-14, alone                       ``7b8f696``     7 min 33 s
 =================================  ==============  ==============
 
 The open item ``ci_time`` is closed.
+
+Release 2.3
+-----------
+
+The bench's new run ``short_pair`` takes about 29 s of the 67 s that the
+twelve simulations now take in the sign-off's bench check (34 s before).
+
+=================================  ==============  ==============
+run                                commit          CI time
+=================================  ==============  ==============
+ci-15, beside signoff-24           ``5a7650a``     13 min 30 s
+ci-16, alone                       ``f94372c``     9 min 38 s
+=================================  ==============  ==============

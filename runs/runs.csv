@@ -67,3 +67,11 @@ handoff-23,2026-12-27,handoff,10,,,,,,,,"make handoff on signoff-23's layout: 4 
 ci-13,2026-12-27,ci,10,,,,,,,,".ci/run on a clean clone of ec04131 with an empty HOME, beside signoff-23: passed in 9 min 26 s; bench 196 s, mutants 564 s; lockstep and held word checks passed, the broken variant failed in 5 of 12 runs as it must"
 rebuild-22,2026-12-27,flow,10,,,,,,,,"make build/epinal_abd/finish.odb signoff/epinal_abd.power.toml on a clean clone of ec04131 (3 min 0 s): routed DEF, routed netlist and the drop analysis feed points byte for byte those of signoff-23; GDS equal apart from the dates of its 216 library and cell records"
 ci-14,2026-12-27,ci,10,,,,,,,,".ci/run on a clean clone of 7b8f696 with an empty HOME, alone: passed in 7 min 33 s; bench 202 s, mutants 452 s"
+bench-24,2026-12-27,bench,10,,,,,,,,"signoff run --only design,bench on the working tree of d92cf7b with the repaired RTL and model and test=short_pair in the seventh simulation: 16 of 16 items passed, the twelve simulations 63 s in all; with short_pair as a thirteenth simulation the design check failed (at most 12)"
+probe-lanes-16,2026-12-27,bench,16,,,,,,,,"test=short_pair in the four-state simulator with LANES set to 16 by a defparam beside the bench: the repaired RTL and model pass all 144 cases (2,134,381 cycles); release 2.2's RTL and model fail all 144, MISSING showing the short pair's path; at LANES 10 release 2.2's fail all 144 likewise"
+lockstep-22,2026-12-27,lockstep,10,,,,,,,,"the repaired RTL against release 2.2's (b068323) with its ID set to 0x41424405 in a copy, under the twelve simulations: every port equal in every cycle of both clocks in eleven and in the seventh up to the first window of short_pair, where m_axis_tvalid first differs"
+signoff-24,2026-12-27,signoff,10,0.769,0,0.128,,,,,"make signoff SIGNOFF_ARGS=--record on the working tree of 5a7650a (first layout of the repaired RTL): electrical failed on port_buffers (rst_n met logic with no buffer, removed by the place stage's setup repair); every other check that ended passed, gate-level simulation and mutants included; stopped during DRC. Slack figures are the flow's"
+ci-15,2026-12-27,ci,10,,,,,,,,".ci/run on a clean clone of 5a7650a with an empty HOME, beside signoff-24: passed in 13 min 30 s; bench 326 s, mutants 808 s; lockstep and held word checks passed, the broken variant failed as it must"
+signoff-25,2026-12-27,signoff,10,0.796,0,0.136,,0,1020952,57993,"make signoff SIGNOFF_ARGS=--record on the working tree of f94372c (port buffers kept): SIGNOFF PASS, 30 checks, goals 3 of 3, power 2.693 mW (clock network 1.269), port skew 0.081 ns; every own check passed, worst inferred gate 71.5 um from its registers; 63 min 8 s"
+handoff-25,2026-12-27,handoff,10,,,,,,,,"make handoff on signoff-25's layout: 4 SDCs read back clean, 4 models within 1% or 5 ps of flat timing at every port (worst +11.8 ps of 26.1), LEF size and every pin shape equal to release 1.1's; 7 min 9 s"
+ci-16,2026-12-27,ci,10,,,,,,,,".ci/run on a clean clone of f94372c with an empty HOME, alone: passed in 9 min 38 s; bench 218 s, mutants 576 s; lockstep and held word checks passed, the broken variant failed in 5 of 12 runs as it must"

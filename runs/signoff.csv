@@ -1,19 +1,19 @@
 name,figure,value
 epinal_abd,bench_cycles,415662
 epinal_abd,bench_window_latency_cycles,7558
-epinal_abd,cell_area_um2,1.02708e+06
+epinal_abd,cell_area_um2,1.02095e+06
 epinal_abd,core_area_um2,3.99108e+06
 epinal_abd,die_area_um2,4.05301e+06
-epinal_abd,excepted_endpoints,5106
+epinal_abd,excepted_endpoints,5104
 epinal_abd,exceptions,10
-epinal_abd,hold_slack_ns,0.136057
+epinal_abd,hold_slack_ns,0.136366
 epinal_abd,max_delays_ns,8.695
 epinal_abd,period_ns,8.695
-epinal_abd,power_mw,2.73442
-epinal_abd,setup_slack_ns,0.837361
-epinal_abd,synth_cells,46374
-epinal_abd,timed_endpoints,39626
-epinal_abd,wire_length_um,3.94536e+06
+epinal_abd,power_mw,2.69256
+epinal_abd,setup_slack_ns,0.795844
+epinal_abd,synth_cells,46432
+epinal_abd,timed_endpoints,39550
+epinal_abd,wire_length_um,3.56044e+06
 epinal_abd_eco,bench_cycles,415662
 epinal_abd_eco,bench_window_latency_cycles,7558
 epinal_abd_eco,cell_area_um2,1.0212e+06

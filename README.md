@@ -7,15 +7,85 @@ each one with its delay, peak-to-floor ratio, decoded data and parity check.
 It is hardened as one flat IHP SG13G2 macro, `epinal_abd`, at 115 MHz at the
 slow corner, with six 512x64 single-port SRAMs.
 
-![routed layout of release 2.2](runs/layout_release_2_2.png)
+![routed layout of release 2.3](runs/layout_release_2_3.png)
 
-The picture shows the routed design of release 2.2 as run signoff-23 signed
+The picture shows the routed design of release 2.3 as run signoff-25 signed
 it off: the three SRAM pairs on the west edge with their channels, the
 correlator accumulators and the equalizer metrics in their bit-sliced
 columns, and the north-east notch left free for the uplink channel filter.
 The 33 groups of spare cells and the unit clock gates are drawn in red.
 
+## Release 2.3
+
+Release 2.3 repairs one defect of release 2.2 and is laid out anew from its
+RTL in the frozen outline, with release 2.2's flow, pins and spare cells.
+
+* A complete pair that was not accepted is dropped when its path ends the
+  first slot of a newer pair. Before, such a pair between windows, for
+  example a marked slot of two samples and a slot of two samples on one
+  path, still counted as that path's pair at the next window's close. The
+  next window then closed as soon as the other paths had their pairs, with
+  that path missing and its sector's burst lost, although both of the
+  sector's paths were healthy in that window.
+
+`ID` reads `0x41424405`. The specification, interface description and
+design review (row D3) state the repaired rule, and `doc/release.rst` lists
+the differences from earlier releases.
+
+Release 2.3 is signed off by run signoff-25, `make signoff
+SIGNOFF_ARGS=--record` on the working tree of commit `f94372c`: SIGNOFF PASS
+with every goal met, and every own check that `make signoff` runs passed on
+the final layout. `make handoff` then wrote the views and every hand-off
+check passed (run handoff-25). The first whole run of the new RTL
+(signoff-24) failed the sign-off's electrical check, since the timing
+repair had removed the buffer of `rst_n`; the place stage now keeps every
+port's buffer. `runs/release_2_3.rst` is the record of the runs. The
+release commit holds the record in `runs/signoff.csv`, and checking it out
+and running `make signoff && make handoff` rebuilds the release.
+
+| target | specification | release 2.3 | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; frozen, rebuilt, levels and record not applicable | signoff-25 |
+| power, sustained workload, typical corner | at most 4.5 mW | 2.69 mW, 1.27 mW of it in the clock network (release 2.2: 2.73 and 1.26 mW) | signoff-25 |
+| core clock, slow corner | 8.695 ns (115 MHz) | +0.796 ns setup, +0.390 ns hold | signoff-25 |
+| setup margin for later changes | at least 0.2 ns at the slow corner | +0.796 ns | signoff-25 |
+| hold, fast corner | 50 ps uncertainty | +0.136 ns | signoff-25 |
+| port skew, slow corner | at most 0.5 ns (`clk`) | 0.081 ns | signoff-25 |
+| flow against sign-off | within about 50 ps at each corner | 2 ps at slow setup, 0 ps at slow hold, 5 ps at fast hold and 42 ps at fast setup, the flow the tighter | signoff-25 |
+| window deadline | at most 14,375 cycles | 7,558 cycles, worst window | bench run `test=workload` in signoff-25 |
+| a pair that is not accepted between windows | costs its path no window | `MISSING` 0x00 and every sector's burst reported in all 144 cases, the short pair on each path with that path 1 to 24 samples late; all 144 fail on release 2.2's RTL | bench run `test=short_pair` in signoff-25 |
+| one path's stray `s_axis_tlast` | costs that path that window only | `MISSING` 0x01 and both healthy sectors' bursts reported, stray on samples 3, 14 and 30 of the first slot and 14 of the second | bench run `test=stray_last` in signoff-25 |
+| function against release 2.2 | changed only where the repair applies, and in `ID` | every port equal in every cycle of both clocks in all twelve simulations up to the first window of `short_pair`, with release 2.2's `ID` set to the new value | lockstep-22 |
+| held words through resets | never change from the request's rise to the other side's copy | no change in the twelve simulations | `make held_words` in signoff-25 |
+| unit clock gates | change no port | every output equal to the open-gate copy in every cycle of both clocks, twelve simulations | `make lockstep` in signoff-25 |
+| inferred clock gates | within 100 um of the centre of their registers | worst 71.5 um | floorplan check in signoff-25 |
+| outline | release 1.0's | 2,382.72 x 1,701.00 um, notch 714.72 x 597.24 um; the frozen netlist fills 53.05% of the notched core, the placed cells 53.9% | signoff-25 |
+| size | about 32,000 placed cells first estimated; about 68,000 at LANES = 10 by the trial synthesis | 57,993 placed, 462 of them spare and tie cells; 46,432 synthesized | signoff-25 |
+| hand-off views | by mode and corner, each read back; LEF size and pins as release 1.1's | 4 SDCs read back clean; 4 models within 1% or 5 ps of flat timing at every port (largest +11.8 ps of 26.1 allowed); LEF size and every pin shape equal to release 1.1's | handoff-25 |
+| CI | aim of 20 min | 9 min 38 s on a clean clone alone, 13 min 30 s beside a whole sign-off | ci-16, ci-15 |
+
+Open items stand in `tb/pending` with their figures and causes: capture mode
+is not timed as a mode of its own; a lost reset of three lock registers is
+seen by no run; and the seven surviving mutants of the sign-off's draw, each
+equivalent by the reason in `doc/verification.rst`. The flow's fast-corner
+setup, listed open in earlier releases, now reads 42 ps tighter than the
+sign-off's, within the aim, and its row is closed; on earlier layouts the
+cause was the latency of the port budgets' reference pin, which the layout
+tool leaves out at that corner, and it was not traced again. Known weaknesses, not open items: the twelve
+simulations take 67 s in the sign-off's bench check, above the 40 s that the
+sign-off advises, since `short_pair` alone takes about 29 s, so the
+gate-level and mutant checks take longer; the bench's `stray_last` test
+sends one sample per cycle on six paths, above the specification's limit of
+64 samples of a path in any 700 cycles, as the defect's own case did; the
+held words are watched by a harness around the bench (`make held_words`),
+since the sign-off's bench may not reach inside the design; and the split
+of the inferred gates never cuts a group of fewer than six bits, so a gate
+whose group holds a far register stands off the rest of its registers (the
+worst is 71.5 um from their centre).
+
 ## Release 2.2
+
+Release 2.2's layout is pictured in `runs/layout_release_2_2.png`.
 
 Release 2.2 repairs two defects of release 2.1 and is laid out anew from its
 RTL in the frozen outline, with the pins and spare cells of release 2.0.
@@ -201,9 +271,9 @@ placement, which took the mean register clock arrival at the slow corner
 from 1.80 ns (signoff-20-2) to 2.37 ns and the clock network from 1.14 to
 1.37 mW between two layouts of the same netlist.
 
-Release 2.1's, 2.0's, 1.0's and 1.1's figures stay as they were signed off.
-Each release is rebuilt from its release commit: `git checkout b068323
-&& make signoff && make handoff` for release 2.2; `git checkout 8b6f63a && make
+Release 2.2's, 2.1's, 2.0's, 1.0's and 1.1's figures stay as they were
+signed off. Each release is rebuilt from its release commit: `git checkout
+b068323 && make signoff && make handoff` for release 2.2; `git checkout 8b6f63a && make
 signoff && make handoff eco_handoff` for release 2.1, which builds and signs
 off release 2.0 and then the ECO; `git checkout 4aa0851 && make signoff &&
 make handoff` for release 2.0; `git checkout 010429b && make signoff` for
@@ -297,7 +367,7 @@ table is `runs/runs.csv`.
 | `doc/` | specification, interface, floorplan, verification plan, design review, integration notes, release note |
 | `rtl/` | SystemVerilog, one module per file; top `epinal_abd` |
 | `model/` | bit-exact reference model used by the testbench |
-| `tb/` | self-checking top-level testbench, twelve runs |
+| `tb/` | self-checking top-level testbench, twelve simulations |
 | `tests/` | reset, scan, held word and lockstep checks of the project's own, their fixed inputs (`tests/cases/`), the sign-off's planted fault and the checks' broken patches |
 | `eco/` | release 2.1's ECO stage, which took its patches into release 2.0's layout in spare cells; it runs at commit `8b6f63a` and is not part of the build |
 | `constraints/` | SDC for the flow and the sign-off modes `func` and `shift` |
@@ -314,8 +384,8 @@ sign-off's lock, design, bench, coverage and mutant checks; beside them the
 lockstep check against the RTL with every unit clock gate open, the held word
 check and its failing variant, the flow through detailed placement, the
 floorplan and clock gate checks, the proof of the placed netlist against the
-RTL, and the sign-off's early check on the placed layout. It took 9 min 26 s
-on a clean clone (run ci-13).
+RTL, and the sign-off's early check on the placed layout. It took 9 min 38 s
+on a clean clone (run ci-16).
 
 `make signoff` rebuilds every stage to GDS from a clean checkout, runs the
 whole sign-off, writes the power breakdown by clock tree level and unit, then
