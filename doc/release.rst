@@ -32,9 +32,10 @@ signoff`` passing on the final layout. ``make handoff`` then wrote the views
 and passed every hand-off check (run handoff-25). The run before it,
 signoff-24, failed the sign-off's electrical check on the buffer of
 ``rst_n``, which the timing repair had removed; the place stage now keeps the
-buffer of every port (``runs/release_2_3.rst``). The release commit holds the
-record in ``runs/signoff.csv``; checking it out and running ``make signoff
-&& make handoff`` rebuilds the release.
+buffer of every port (``runs/release_2_3.rst``). Its release commit is
+``c97e797``, which holds the record in ``runs/signoff.csv``. To rebuild it::
+
+    git checkout c97e797 && make signoff && make handoff
 
 ====================  ==============================================================
 item                  source

@@ -40,8 +40,8 @@ check passed (run handoff-25). The first whole run of the new RTL
 (signoff-24) failed the sign-off's electrical check, since the timing
 repair had removed the buffer of `rst_n`; the place stage now keeps every
 port's buffer. `runs/release_2_3.rst` is the record of the runs. The
-release commit holds the record in `runs/signoff.csv`, and checking it out
-and running `make signoff && make handoff` rebuilds the release.
+release commit `c97e797` holds the record in `runs/signoff.csv`, and `git
+checkout c97e797 && make signoff && make handoff` rebuilds the release.
 
 | target | specification | release 2.3 | run |
 |---|---|---|---|
@@ -273,6 +273,7 @@ from 1.80 ns (signoff-20-2) to 2.37 ns and the clock network from 1.14 to
 
 Release 2.2's, 2.1's, 2.0's, 1.0's and 1.1's figures stay as they were
 signed off. Each release is rebuilt from its release commit: `git checkout
+c97e797 && make signoff && make handoff` for release 2.3; `git checkout
 b068323 && make signoff && make handoff` for release 2.2; `git checkout 8b6f63a && make
 signoff && make handoff eco_handoff` for release 2.1, which builds and signs
 off release 2.0 and then the ECO; `git checkout 4aa0851 && make signoff &&
