@@ -37,6 +37,10 @@ buffer of every port (``runs/release_2_3.rst``). Its release commit is
 
     git checkout c97e797 && make signoff && make handoff
 
+On a clean clone of that commit this gave SIGNOFF PASS with the record check
+holding all 17 figures, every own and hand-off check passed, and the routed
+DEF and netlist were byte for byte signoff-25's (run rebuild-23).
+
 ====================  ==============================================================
 item                  source
 ====================  ==============================================================

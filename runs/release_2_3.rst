@@ -127,6 +127,17 @@ ci-16, commit ``f94372c``), against 9 min 26 s beside a sign-off and 7 min
 33 s alone for release 2.2 (ci-13, ci-14). In ci-16 the bench check took
 218 s and the mutant check 576 s, against 202 s and 452 s in ci-14.
 
-Not run: a whole ``make signoff`` from a clean checkout of the release
-commit; the flow's rebuild and comparison of release 2.2 (rebuild-22) was
-not repeated either.
+Rebuild
+-------
+
+A clean clone of the release commit ``c97e797`` ran ``make signoff`` and
+``make handoff`` in 62 min 57 s (run rebuild-23). The sign-off passed with
+the record check holding every figure to signoff-25's, every own check and
+every hand-off check passed, and the routed DEF and the routed netlist are
+byte for byte signoff-25's::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS epinal_abd: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+The clone has no locked limits beside it, so its lock check does not apply;
+signoff-25 compared the lock and passed it.

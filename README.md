@@ -41,7 +41,10 @@ check passed (run handoff-25). The first whole run of the new RTL
 repair had removed the buffer of `rst_n`; the place stage now keeps every
 port's buffer. `runs/release_2_3.rst` is the record of the runs. The
 release commit `c97e797` holds the record in `runs/signoff.csv`, and `git
-checkout c97e797 && make signoff && make handoff` rebuilds the release.
+checkout c97e797 && make signoff && make handoff` rebuilds the release. On a
+clean clone of that commit it did so with SIGNOFF PASS, the record check
+holding all 17 figures, every own and hand-off check passing, and the routed
+DEF and netlist byte for byte signoff-25's (run rebuild-23).
 
 | target | specification | release 2.3 | run |
 |---|---|---|---|
