@@ -143,9 +143,8 @@ marks a pin that touches it as a short. At the place stage each port that
 does not yet drive a single buffer gets one (74 inputs and 109 outputs in
 run signoff-25; the clocks get none, and ``scan_en`` drives its own tree).
 The buffers start at their pins and are legalized into the nearest rows. The
-nets between the ports and their single buffers are then dont-touch, since
-the timing repair otherwise removes such a buffer, as it did on ``rst_n`` in
-run signoff-24.
+nets between the ports and their single buffers are then dont-touch, so the
+timing repair keeps the buffer between each port and its logic.
 
 The supply pins are the TopMetal1 straps of the grid.
 

@@ -5,8 +5,10 @@ Release 2.3
 -----------
 
 Release 2.3 repairs one defect of release 2.2 and is laid out anew from its
-RTL in the frozen outline of release 1.0, with release 2.2's flow, pins and
-spare cells. Its function differs from release 2.2's in two points:
+RTL in the frozen outline of release 1.0, with release 2.2's pins and spare
+cells, and with release 2.2's flow but for its place stage, which keeps the
+buffer between each port and its logic (Epinal-ABD floorplan notes, Pins).
+Its function differs from release 2.2's in two points:
 
 * A complete pair that was not accepted is dropped when its path ends the
   first slot of a newer pair (Epinal-ABD specification, Windows). In release
@@ -29,11 +31,9 @@ It was built and signed off in run signoff-25, ``make signoff
 SIGNOFF_ARGS=--record`` on the working tree of commit ``f94372c``: SIGNOFF
 PASS with every goal met, the record renewed, and every own check of ``make
 signoff`` passing on the final layout. ``make handoff`` then wrote the views
-and passed every hand-off check (run handoff-25). The run before it,
-signoff-24, failed the sign-off's electrical check on the buffer of
-``rst_n``, which the timing repair had removed; the place stage now keeps the
-buffer of every port (``runs/release_2_3.rst``). Its release commit is
-``c97e797``, which holds the record in ``runs/signoff.csv``. To rebuild it::
+and passed every hand-off check (run handoff-25); ``runs/release_2_3.rst``
+is the record of the runs. Its release commit is ``c97e797``, which holds
+the record in ``runs/signoff.csv``. To rebuild it::
 
     git checkout c97e797 && make signoff && make handoff
 

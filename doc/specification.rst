@@ -645,6 +645,6 @@ notch (north-east corner)                  714.72 x 597.24 um
 die area                                   3,626,147 um2
 =========================================  ========================
 
-The current RTL (release 2.2) is laid out anew in this outline, with spare
+The current RTL (release 2.3) is laid out anew in this outline, with spare
 cells. The differences between releases are listed in the release note
 (Epinal-ABD releases).

@@ -296,7 +296,7 @@ all      30      27      3         2                                      signof
 control  20      16      4         0                                      signoff-25
 =======  ======  ======  ========  =====================================  ===========
 
-The seven survivors are those of releases 2.0 to 2.2. None of them changes
+The seven survivors are those of releases 2.0 to 2.3. None of them changes
 an output of the block in any functional use, for the reasons below, so no
 test can catch them and the bench has no run for them. Each is a row of
 ``tb/pending``.

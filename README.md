@@ -18,33 +18,25 @@ The 33 groups of spare cells and the unit clock gates are drawn in red.
 ## Release 2.3
 
 Release 2.3 repairs one defect of release 2.2 and is laid out anew from its
-RTL in the frozen outline, with release 2.2's flow, pins and spare cells.
-
-* A complete pair that was not accepted is dropped when its path ends the
-  first slot of a newer pair. Before, such a pair between windows, for
-  example a marked slot of two samples and a slot of two samples on one
-  path, still counted as that path's pair at the next window's close. The
-  next window then closed as soon as the other paths had their pairs, with
-  that path missing and its sector's burst lost, although both of the
-  sector's paths were healthy in that window.
-
-`ID` reads `0x41424405`. The specification, interface description and
-design review (row D3) state the repaired rule, and `doc/release.rst` lists
-the differences from earlier releases.
+RTL in the frozen outline, with release 2.2's pins and spare cells. A
+complete pair that was not accepted is dropped when its path ends the first
+slot of a newer pair, so such a pair between windows costs its path no
+window. `ID` reads `0x41424405`. The specification, interface description
+and design review (row D3) state the rule, and `doc/release.rst` lists the
+differences from earlier releases. The place stage keeps the buffer between
+each port and its logic.
 
 Release 2.3 is signed off by run signoff-25, `make signoff
 SIGNOFF_ARGS=--record` on the working tree of commit `f94372c`: SIGNOFF PASS
 with every goal met, and every own check that `make signoff` runs passed on
 the final layout. `make handoff` then wrote the views and every hand-off
-check passed (run handoff-25). The first whole run of the new RTL
-(signoff-24) failed the sign-off's electrical check, since the timing
-repair had removed the buffer of `rst_n`; the place stage now keeps every
-port's buffer. `runs/release_2_3.rst` is the record of the runs. The
-release commit `c97e797` holds the record in `runs/signoff.csv`, and `git
-checkout c97e797 && make signoff && make handoff` rebuilds the release. On a
-clean clone of that commit it did so with SIGNOFF PASS, the record check
-holding all 17 figures, every own and hand-off check passing, and the routed
-DEF and netlist byte for byte signoff-25's (run rebuild-23).
+check passed (run handoff-25). `runs/release_2_3.rst` is the record of the
+runs. The release commit `c97e797` holds the record in `runs/signoff.csv`,
+and `git checkout c97e797 && make signoff && make handoff` rebuilds the
+release. On a clean clone of that commit it did so with SIGNOFF PASS, the
+record check holding all 17 figures, every own and hand-off check passing,
+and the routed DEF and netlist byte for byte signoff-25's (run
+rebuild-23).
 
 | target | specification | release 2.3 | run |
 |---|---|---|---|
