@@ -27,9 +27,9 @@ source $flow_dir/spare_cells.tcl
 # sides of their pins.
 buffer_ports -inputs -outputs
 
-# The timing repair removes buffers, port buffers included, and one layout left rst_n without one. A port
-# that already drove a single buffer, one that the global placement's repair added, keeps it too. The nets
-# between the ports and their buffers are kept as they are.
+# The timing repair removes buffers, port buffers included, so the nets between the ports and their single
+# buffers are kept as they are. A port that already drives a single buffer, one that the global placement's
+# repair added, keeps it too.
 foreach term [$block getBTerms] {
     set net [$term getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
