@@ -77,3 +77,4 @@ handoff-25,2026-12-27,handoff,10,,,,,,,,"make handoff on signoff-25's layout: 4 
 ci-16,2026-12-27,ci,10,,,,,,,,".ci/run on a clean clone of f94372c with an empty HOME, alone: passed in 9 min 38 s; bench 218 s, mutants 576 s; lockstep and held word checks passed, the broken variant failed in 5 of 12 runs as it must"
 rebuild-23,2026-12-27,signoff,10,0.796,0,0.136,,0,1020952,57993,"clean clone of the release commit c97e797: make signoff gave SIGNOFF PASS, 30 checks, record 17 of 17 (lock not applicable, no locked limits beside the clone), every own check passed; make handoff passed every check; routed DEF and netlist byte for byte signoff-25's; 62 min 57 s for both"
 ci-17,2026-12-27,ci,10,,,,,,,,".ci/run on a clean clone of e849fb1 with an empty HOME, alone: passed in 8 min 50 s"
+ci-18,2026-12-27,ci,10,,,,,,,,".ci/run on a clean clone of ef7818f with an empty HOME, alone: passed in 9 min 8 s; bench 214 s, mutants 546 s; lockstep and held word checks passed, the broken variant failed in 5 of 12 runs as it must"
