@@ -5,3 +5,5 @@ CHECK_THREADS ?= 4
 CHECK_SIMULATOR = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify
 CHECK_RTL_SIMULATE = $(CHECK_SIMULATOR) -G LANES=$(LANES) -f @FILES@ --top @TOP@
 CHECK_GATE_SIMULATE = $(CHECK_SIMULATOR) -f @FILES@ --top @TOP@
+# the bench sets no parameter of the design, which takes its own defaults
+CHECK_BENCH_SIMULATE = $(CHECK_SIMULATOR) -f @FILES@ --top @TOP@
