@@ -103,6 +103,7 @@ ci_bench:
 ci_layout:
 	$(MAKE) lockstep
 	$(MAKE) held_words held_words_broken
+	$(MAKE) bench_faults
 	$(MAKE) place
 	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_DEF=$(BUILD_DIR)/place.def openroad -no_splash -exit scripts/check_clock_gates.tcl

@@ -66,7 +66,7 @@
    "+test=resets,lock_resets,locked_resets",
    "+test=reset_lengths,locked_transfer_resets,crossing_resets",
    "+test=config,lock_close,locked_close",
-   "+test=stall",
+   "+test=stall,window_count",
    "+test=random +seed=1"
   ],
   "timescale": "1ns/1ps"

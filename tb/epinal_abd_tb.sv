@@ -997,7 +997,7 @@ module epinal_abd_tb;
       fail($sformatf("TRUNCATIONS reads %0d, %0d seen", status[23:16], truncations_seen));
     if (status[31:24] !== 0 || status[7] !== 0)
       fail($sformatf("STATUS reserved bits read %08h", status));
-    apb_expect(WINDOWS, 32'(16'(windows_closed)));
+    apb_expect(WINDOWS, {16'h0, 16'(windows_closed)});
   endtask
 
   task automatic end_run();
@@ -1297,7 +1297,7 @@ module epinal_abd_tb;
     apb_read(STATUS, status);
     if (status[15:8] !== 8'(overruns_seen))
       fail($sformatf("OVERRUNS reads %0d after the flood, %0d overrun windows", status[15:8], overruns_seen));
-    apb_expect(WINDOWS, 32'(16'(windows_closed)));
+    apb_expect(WINDOWS, {16'h0, 16'(windows_closed)});
 
     // the core reset clears the counts
     core_reset_in_traffic(150.0, 1);
@@ -2396,7 +2396,7 @@ module epinal_abd_tb;
     repeat (50) @(posedge pclk);
     if (windows_closed != closed + 1)
       fail($sformatf("%0d windows closed while disabled", windows_closed - closed - 1));
-    apb_expect(WINDOWS, 32'(16'(windows_closed)));
+    apb_expect(WINDOWS, {16'h0, 16'(windows_closed)});
     if (locked_reads)
       expect_locked(3'b000, "while disabled with lock 110 received");
 
@@ -2911,6 +2911,39 @@ module epinal_abd_tb;
       end
   endtask
 
+  // WINDOWS and the window number of each end-of-window word count closed windows in 16 bits, so bit 15 is
+  // first set by window 32,768. Windows of one-sample slots on the six paths in turn close every 24 cycles,
+  // one transfer every other cycle, which gives each path one sample in twelve cycles, 59 in any 700. The
+  // core processes one such window in about 160 cycles, and those that close meanwhile each give an
+  // overrun word. WINDOWS and STATUS are read below, at and above that close.
+  localparam int WINDOW_COUNT_TOP = 32768;
+  localparam int WINDOW_COUNT_MORE = 341;
+
+  task automatic expect_windows(int count, string what);
+    if (windows_closed != count)
+      fail($sformatf("%0d windows closed %s, expected %0d", windows_closed, what, count));
+    check_counters();
+  endtask
+
+  task automatic run_window_count();
+    config_t set = random_set();
+    commit(set);
+    throttle = 0;
+    gap_low = 1;
+    gap_high = 1;
+    allow_overrun = 1;
+    send_lead();
+    send_stream(short_windows(WINDOW_COUNT_TOP - 1));
+    drain();
+    expect_windows(WINDOW_COUNT_TOP - 1, "below bit 15");
+    send_stream(short_windows(1));
+    drain();
+    expect_windows(WINDOW_COUNT_TOP, "at bit 15");
+    send_stream(short_windows(WINDOW_COUNT_MORE));
+    drain();
+    expect_windows(WINDOW_COUNT_TOP + WINDOW_COUNT_MORE, "above bit 15");
+  endtask
+
   // Each run is made by a process of its own, started by its number. The simulator of the sign-off copies
   // every task into the process that calls it, and a process that called every run was built as one
   // function, in over half an hour.
@@ -2940,6 +2973,7 @@ module epinal_abd_tb;
       "crossing_resets": return 19;
       "stray_last": return 20;
       "short_pair": return 21;
+      "window_count": return 22;
       default: return -1;
     endcase
   endfunction
@@ -3081,6 +3115,12 @@ module epinal_abd_tb;
     run_request = -1;
   end
 
+  initial forever begin
+    wait (run_request == 22);
+    run_window_count();
+    run_request = -1;
+  end
+
   // +test takes a list, whose runs follow one another in one simulation
   function automatic void split_names(string text, ref string names[$]);
     int start = 0;
@@ -3142,7 +3182,8 @@ module epinal_abd_tb;
     seed = base_seed;
     foreach (name[i])
       seed = seed * 31 + int'(name[i]);
-    watchdog_ns = $realtime + (name == "short_pair" ? 3.0e7 : (name == "workload" || name == "random") ? 6.0e6 : 3.0e6);
+    watchdog_ns = $realtime + ((name == "short_pair" || name == "window_count") ? 3.0e7 :
+                               (name == "workload" || name == "random") ? 6.0e6 : 3.0e6);
     rng = new(seed);
     event_rng = new(seed ^ 32'h3C3C9876);
     apb_rng = new(seed ^ 32'h6B6B4321);

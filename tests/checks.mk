@@ -12,6 +12,7 @@ checks_default_goal := $(.DEFAULT_GOAL)
 .PHONY: checks reset_xcheck reset_xcheck_broken reset_xcheck_netlist reset_xcheck_netlist_broken
 .PHONY: scan_shift scan_shift_broken held_words held_words_broken
 .PHONY: clock_gate_check clock_gate_check_broken gate_xcheck gate_xcheck_broken floorplan_check_broken
+.PHONY: bench_faults
 
 checks: reset_xcheck reset_xcheck_netlist scan_shift gate_xcheck held_words
 
@@ -32,6 +33,13 @@ held_words_broken: $(RTL_FILES) $(HELD_WORDS_FAULT) tests/held_words_tb.sv scrip
 	CHECK_SIMULATE='$(CHECK_RTL_SIMULATE)' \
 	    python3 scripts/run_held_words.py --broken --rtl $(RTL_FILES:%=$(HELD_WORDS_FAULT_SRC)/%) \
 	    --build $(CHECKS_DIR)/held_words_reload
+
+# faults that the bench must catch: each patch is applied to a copy of the RTL, and the run named beside it
+# must pass on the RTL and fail on the copy with the error line named beside it
+bench_faults: $(RTL_FILES) tests/faults/windows_top_bit.patch tb/epinal_abd_tb.sv scripts/run_bench_fault.py
+	CHECK_SIMULATE='$(CHECK_BENCH_SIMULATE)' \
+	    python3 scripts/run_bench_fault.py --patch tests/faults/windows_top_bit.patch --test window_count \
+	    --expect 'register 014 reads 00000000, expected 00008000' --build $(CHECKS_DIR)/bench_fault_windows_top_bit
 
 # four-state reset of the RTL
 reset_xcheck: $(RTL_FILES) tests/reset_xcheck_tb.sv
