@@ -31,7 +31,7 @@ simulation  runs
 8           ``resets``, ``lock_resets``, ``locked_resets``
 9           ``reset_lengths``, ``locked_transfer_resets``, ``crossing_resets``
 10          ``config``, ``lock_close``, ``locked_close``
-11          ``stall``
+11          ``stall``, ``window_count``
 12          ``random`` (``+seed=1``)
 ==========  ===============================================
 
@@ -137,6 +137,15 @@ run covers.
        window and during candidate processing in the next, so that SRAM writes
        meet sector reads many times.
      - O5
+   * - ``window_count``
+     - 33,109 windows of one-sample slots on the six paths in turn, one
+       transfer every other cycle, so that each path sends 59 samples in any
+       700 cycles. A window closes every 24 cycles, and those that close
+       while one is processed give overrun words. ``WINDOWS`` and ``STATUS``
+       are read at 32,767, 32,768 and 33,109 windows, and the words of
+       windows 32,768 and above carry bit 15 of the window number, a 16-bit
+       count (Epinal-ABD specification, Results).
+     - none
    * - ``random``
      - A random mix of configurations, faults, marked second slots, sample
        rates, ``m_axis_tready`` duty cycles and resets of either domain.
@@ -259,12 +268,16 @@ pair's path and that sector's burst lost. With ``LANES`` at 16, set by a
 passes all 144 cases and the RTL before the repair fails all of them (run
 probe-lanes-16). The runs of the sign-off use the default of 10.
 
-All twelve simulations passed in run signoff-25. The worst window of
-``workload`` took 7,558 cycles against the limit of 14,375, and the
-simulations ran 67,699 to 2,422,828 ``clk`` cycles, the longest being the
-seventh with ``short_pair``. The simulations took 67 s together, above the
-40 s that the sign-off advises for its gate-level and mutant checks, and the
-bench check, build and simulations together, 300 s.
+All twelve simulations passed in run signoff-26, with ``window_count``. The
+worst window of ``workload`` took 7,558 cycles against the limit of 14,375,
+and the simulations ran 74,687 to 2,422,828 ``clk`` cycles, the longest
+being the seventh with ``short_pair`` and the next the eleventh with
+``window_count`` (864,659). The simulations took 122 s together, above the
+40 s that the sign-off advises for its gate-level and mutant checks. Alone
+on the same machine the bench check, build and simulations together took
+286 s, and of the simulations, timed one by one, the seventh took about 52 s
+and ``window_count`` about 22 s (run bench-26). In run signoff-25, before
+``window_count``, they took 67 s together.
 
 Coverage
 --------
@@ -480,8 +493,8 @@ bench, and when one of the words was never copied.
 the load terms before the repair, to a copy of the RTL, and passes only
 when a word changes. Both targets run in CI, and ``make held_words`` also in
 ``make signoff``. The watch passed in all twelve simulations in runs
-signoff-25 and ci-16, and in run ci-16 the broken copy changed a word in 5
-of them.
+signoff-25 and ci-16, and with ``window_count`` in runs signoff-26 and
+ci-19; in runs ci-16 and ci-19 the broken copy changed a word in 5 of them.
 
 Lockstep
 --------
@@ -494,7 +507,19 @@ twelve simulations, and no difference is allowed. It shows nothing for
 stimulus that the runs do not give. ``make lockstep_broken`` opens the capture
 gate one cycle late in a copy of the top and passes only when a run reports a
 mismatch. ``make lockstep`` runs in CI and in ``make signoff``, and it passed
-in all twelve simulations in runs signoff-25 and ci-16.
+in all twelve simulations in runs signoff-25 and ci-16, and with
+``window_count`` in runs signoff-26 and ci-19.
+
+Faults the bench must catch
+---------------------------
+
+``make bench_faults`` applies ``tests/faults/windows_top_bit.patch`` to a
+copy of the RTL. The patch narrows the ``WINDOWS`` read value to bits 14:0,
+so that the register loses bit 15. The check passes only when
+``window_count`` passes on the RTL and fails on the copy with ``WINDOWS``
+reading 0 where 0x8000 is expected, at window 32,768. It runs in CI. In run
+faults-1 the check failed, as it must, on a patch that changes only a
+comment and on a wrong expected line, and in run ci-19 it passed.
 
 Results of release 2.3
 ----------------------
@@ -568,6 +593,15 @@ routed layout. Run ci-16 is ``make ci`` on a clean clone of the same commit.
    * - held words, broken copy, lockstep
      - ci-16
      - passed, and the broken copy failed as it must
+
+Run signoff-26 is ``make signoff`` on the tree of commit ``035211b``, whose
+bench adds ``window_count`` and whose RTL and layout are release 2.3's. It
+gave SIGNOFF PASS, 31 checks passed, with the record check holding all 17
+figures of release 2.3, the coverage of signoff-25 (99.86% of lines and
+98.85% of branches) and the same seven survivors of the mutant draw. The
+bench passed on the synthesized and the final netlist from all four initial
+states (24 of 24), and every check of ``make signoff`` passed on the routed
+layout.
 
 Open gaps
 ---------

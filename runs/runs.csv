@@ -78,3 +78,7 @@ ci-16,2026-12-27,ci,10,,,,,,,,".ci/run on a clean clone of f94372c with an empty
 rebuild-23,2026-12-27,signoff,10,0.796,0,0.136,,0,1020952,57993,"clean clone of the release commit c97e797: make signoff gave SIGNOFF PASS, 30 checks, record 17 of 17 (lock not applicable, no locked limits beside the clone), every own check passed; make handoff passed every check; routed DEF and netlist byte for byte signoff-25's; 62 min 57 s for both"
 ci-17,2026-12-27,ci,10,,,,,,,,".ci/run on a clean clone of e849fb1 with an empty HOME, alone: passed in 8 min 50 s"
 ci-18,2026-12-27,ci,10,,,,,,,,".ci/run on a clean clone of ef7818f with an empty HOME, alone: passed in 9 min 8 s; bench 214 s, mutants 546 s; lockstep and held word checks passed, the broken variant failed in 5 of 12 runs as it must"
+faults-1,2026-12-27,bench,10,,,,,,,,"make bench_faults on 035211b: window_count passed on the RTL and failed with tests/faults/windows_top_bit.patch, WINDOWS reading 0 where 0x8000 is expected; the check failed as it must on a comment-only patch and on a wrong expected line"
+bench-26,2026-12-27,bench,10,,,,,,,,"signoff --only design,bench alone on 035211b: passed, runs 127 s in all, 286 s with the build; timed one by one, malformed,stray_last,short_pair 52.5 s and window_count 22.3 s; see bench_window_count.rst"
+signoff-26,2026-12-27,signoff,10,0.796,0,0.136,,0,1020952,57993,"make signoff on 035211b (bench with window_count, release 2.3's RTL and layout) from an empty build folder: SIGNOFF PASS, 31 checks, record 17 of 17, every own check passed; runs 122 s in the bench check; 106 min 0 s, ci-19 beside it"
+ci-19,2026-12-27,ci,10,,,,,,,,".ci/run on a clean clone of 035211b with an empty HOME, beside signoff-26: passed in 20 min 29 s; bench runs 124 s, mutants 1225 s; lockstep, held words and bench fault checks passed, the broken held-words variant failed in 5 of 12 runs as it must"

@@ -38,6 +38,16 @@ record check holding all 17 figures, every own and hand-off check passing,
 and the routed DEF and netlist byte for byte signoff-25's (run
 rebuild-23).
 
+Since the release commit the bench has one more run, `window_count`, in the
+eleventh simulation after `stall`. It closes 33,109 windows and reads
+`WINDOWS` at and above 32,768, the first count with bit 15 set, which no
+run reached before. `make bench_faults` shows it failing on a `WINDOWS`
+read that loses bit 15 (`tests/faults/windows_top_bit.patch`), and CI runs
+it. The RTL and layout are release 2.3's: `make signoff` with the new bench,
+on the tree of commit `035211b`, gave SIGNOFF PASS with the record check
+holding all 17 figures of release 2.3, and every own check passed (run
+signoff-26).
+
 | target | specification | release 2.3 | run |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; frozen, rebuilt, levels and record not applicable | signoff-25 |
@@ -67,9 +77,14 @@ setup, listed open in earlier releases, now reads 42 ps tighter than the
 sign-off's, within the aim, and its row is closed; on earlier layouts the
 cause was the latency of the port budgets' reference pin, which the layout
 tool leaves out at that corner, and it was not traced again. Known weaknesses, not open items: the twelve
-simulations take 67 s in the sign-off's bench check, above the 40 s that the
-sign-off advises, since `short_pair` alone takes about 29 s, so the
-gate-level and mutant checks take longer; the bench's `stray_last` test
+simulations take 122 s in the sign-off's bench check (run signoff-26), above
+the 40 s that the sign-off advises. Timed one by one on the same machine, the
+simulation with `short_pair` takes about 52 s (about 29 s in signoff-25, when
+the twelve took 67 s) and `window_count`, which must close 32,768 windows
+within the sample stream's limits, about 22 s (run bench-26); so the
+gate-level and mutant checks, which repeat them, take longer (signoff-26
+reports them at 1,933 s and 2,279 s, signoff-25 at 1,380 s and 1,410 s);
+the bench's `stray_last` test
 sends one sample per cycle on six paths, above the specification's limit of
 64 samples of a path in any 700 cycles, as the defect's own case did; the
 held words are watched by a harness around the bench (`make held_words`),
@@ -364,7 +379,7 @@ table is `runs/runs.csv`.
 | `rtl/` | SystemVerilog, one module per file; top `epinal_abd` |
 | `model/` | bit-exact reference model used by the testbench |
 | `tb/` | self-checking top-level testbench, twelve simulations |
-| `tests/` | reset, scan, held word and lockstep checks of the project's own, their fixed inputs (`tests/cases/`), the sign-off's planted fault and the checks' broken patches |
+| `tests/` | reset, scan, held word and lockstep checks of the project's own, their fixed inputs (`tests/cases/`), the sign-off's planted fault, the checks' broken patches and the faults that the bench must catch |
 | `eco/` | release 2.1's ECO stage, which took its patches into release 2.0's layout in spare cells; it runs at commit `8b6f63a` and is not part of the build |
 | `constraints/` | SDC for the flow and the sign-off modes `func` and `shift` |
 | `flow/` | one Tcl script per layout stage, and their settings |
@@ -378,9 +393,11 @@ table is `runs/runs.csv`.
 The test command is `make ci` (the CI entry `.ci/run` calls it). It runs the
 sign-off's lock, design, bench, coverage and mutant checks; beside them the
 lockstep check against the RTL with every unit clock gate open, the held word
-check and its failing variant, the flow through detailed placement, the
-floorplan and clock gate checks, the proof of the placed netlist against the
-RTL, and the sign-off's early check on the placed layout. It took 9 min 38 s
+check and its failing variant, the check that the bench catches the faults
+of `tests/faults/` made for it (`make bench_faults`), the flow through
+detailed placement, the floorplan and clock gate checks, the proof of the
+placed netlist against the RTL, and the sign-off's early check on the placed
+layout. It took 9 min 38 s
 on a clean clone (run ci-16).
 
 `make signoff` rebuilds every stage to GDS from a clean checkout, runs the
