@@ -104,3 +104,14 @@ the mutant check reported 1,225 s::
     held words on the broken RTL: a word changed in 5 of 12 runs, as it must
     bench fault: PASS (run window_count passes on the RTL and catches windows_top_bit.patch)
     PASS  mutants      2 of 2 items passed, 1225 s
+
+Run ci-20
+---------
+
+``.ci/run`` on a clean clone of ``0a9eee0`` with an empty HOME, alone:
+passed in 14 min 2 s::
+
+    PASS  bench        16 of 16 items passed, 312 s
+            note: the runs took 120 s in all; over 40 s makes gatesim and mutants slow
+    bench fault: PASS (run window_count passes on the RTL and catches windows_top_bit.patch)
+    PASS  mutants      2 of 2 items passed, 840 s

@@ -82,3 +82,4 @@ faults-1,2026-12-27,bench,10,,,,,,,,"make bench_faults on 035211b: window_count 
 bench-26,2026-12-27,bench,10,,,,,,,,"signoff --only design,bench alone on 035211b: passed, runs 127 s in all, 286 s with the build; timed one by one, malformed,stray_last,short_pair 52.5 s and window_count 22.3 s; see bench_window_count.rst"
 signoff-26,2026-12-27,signoff,10,0.796,0,0.136,,0,1020952,57993,"make signoff on 035211b (bench with window_count, release 2.3's RTL and layout) from an empty build folder: SIGNOFF PASS, 31 checks, record 17 of 17, every own check passed; runs 122 s in the bench check; 106 min 0 s, ci-19 beside it"
 ci-19,2026-12-27,ci,10,,,,,,,,".ci/run on a clean clone of 035211b with an empty HOME, beside signoff-26: passed in 20 min 29 s; bench runs 124 s, mutants 1225 s; lockstep, held words and bench fault checks passed, the broken held-words variant failed in 5 of 12 runs as it must"
+ci-20,2026-12-27,ci,10,,,,,,,,".ci/run on a clean clone of 0a9eee0 with an empty HOME, alone: passed in 14 min 2 s; bench runs 120 s, mutants 840 s; lockstep, held words and bench fault checks passed, the broken held-words variant failed in 5 of 12 runs as it must"

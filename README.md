@@ -76,15 +76,15 @@ equivalent by the reason in `doc/verification.rst`. The flow's fast-corner
 setup, listed open in earlier releases, now reads 42 ps tighter than the
 sign-off's, within the aim, and its row is closed; on earlier layouts the
 cause was the latency of the port budgets' reference pin, which the layout
-tool leaves out at that corner, and it was not traced again. Known weaknesses, not open items: the twelve
-simulations take 122 s in the sign-off's bench check (run signoff-26), above
-the 40 s that the sign-off advises. Timed one by one on the same machine, the
-simulation with `short_pair` takes about 52 s (about 29 s in signoff-25, when
-the twelve took 67 s) and `window_count`, which must close 32,768 windows
-within the sample stream's limits, about 22 s (run bench-26); so the
-gate-level and mutant checks, which repeat them, take longer (signoff-26
-reports them at 1,933 s and 2,279 s, signoff-25 at 1,380 s and 1,410 s);
-the bench's `stray_last` test
+tool leaves out at that corner, and it was not traced again. Known
+weaknesses, not open items: the twelve simulations take 122 s in the
+sign-off's bench check (run signoff-26; 67 s in signoff-25, before
+`window_count`), above the 40 s that the sign-off advises. Timed one by one
+on the same machine, the simulation with `short_pair` takes about 52 s and
+`window_count`, which must close 32,768 windows within the sample stream's
+limits, about 22 s (run bench-26); so the gate-level and mutant checks,
+which repeat them, take longer (signoff-26 reports them at 1,933 s and
+2,279 s, signoff-25 at 1,380 s and 1,410 s); the bench's `stray_last` test
 sends one sample per cycle on six paths, above the specification's limit of
 64 samples of a path in any 700 cycles, as the defect's own case did; the
 held words are watched by a harness around the bench (`make held_words`),
@@ -397,8 +397,8 @@ check and its failing variant, the check that the bench catches the faults
 of `tests/faults/` made for it (`make bench_faults`), the flow through
 detailed placement, the floorplan and clock gate checks, the proof of the
 placed netlist against the RTL, and the sign-off's early check on the placed
-layout. It took 9 min 38 s
-on a clean clone (run ci-16).
+layout. It took 14 min 2 s
+on a clean clone alone (run ci-20), of which the mutant check 840 s.
 
 `make signoff` rebuilds every stage to GDS from a clean checkout, runs the
 whole sign-off, writes the power breakdown by clock tree level and unit, then
