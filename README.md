@@ -398,7 +398,7 @@ of `tests/faults/` made for it (`make bench_faults`), the flow through
 detailed placement, the floorplan and clock gate checks, the proof of the
 placed netlist against the RTL, and the sign-off's early check on the placed
 layout. It took 14 min 2 s
-on a clean clone alone (run ci-20), of which the mutant check 840 s.
+on a clean clone alone (run ci-20), with the mutant check reported at 840 s.
 
 `make signoff` rebuilds every stage to GDS from a clean checkout, runs the
 whole sign-off, writes the power breakdown by clock tree level and unit, then
